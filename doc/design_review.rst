@@ -1,0 +1,167 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began, by
+reading only, for ordinary operation, limits and mode changes, and budgets. A
+second reading of the plan added cases S1 to S6. Each row gives the failing
+case, its severity, the fix (or why there is none) and the test or run that
+covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With a pass per tile, tile k+1 can't load while tile k is read out, so a
+       tile costs about 2,608 cycles (7.07 values a cycle).
+     - high
+     - A SORT pass covers every tile of the column and a MERGE pass every pair
+       of one level, with TLAST after each tile or run.
+     - ``test=workload``: ``tile_sort_cycles`` over four tiles
+   * - R2
+     - A FILL row with a hole carries 0xFFFFFFFF in the S' lane, which is at or
+       above p, so every hole would set the non-canonical flag.
+     - high
+     - In FILL the S' lane accepts exactly 0xFFFFFFFF as the hole code. Any
+       other value at or above p still counts.
+     - ``test=errors``: holes leave the flag clear, 0x78000001 in the S' lane
+       sets it
+   * - R3
+     - The kit's ``fakeram_256x64`` model ORs each write into the old word, so
+       merge pass 2 writing (5, 9) over (2, 6) stores (7, 15).
+     - high
+     - Own behavioral models of both macros, in which a write replaces the
+       word and read data changes only after an enabled read.
+     - every bench run, and gate simulation, with those models named in the
+       sign-off configuration
+   * - R4
+     - LANES = 4 breaks the bank schedule (nine merge passes) and halves MERGE.
+     - medium
+     - A tile loads into the bank that is not being read out, and each macro
+       keeps its own write enable. LANES below 8 would be a listed miss of the
+       sort and MERGE rates. LANES is 8.
+     - the first synthesis count in the run records
+   * - R5
+     - A block that sees ``term_ready`` one edge late sends a term twice and
+       loses another.
+     - high
+     - ``m_axis_tready`` and ``term_ready`` drive the hold enables of their
+       output registers through buffers only, with a skid buffer behind that
+       takes the registered ready.
+     - ``test=stalls``: random ready patterns on both ports, with a
+       scoreboard that fails on a duplicate or a lost word
+   * - R6
+     - A reset of one side alone makes the start toggle and its copy differ,
+       which starts a pass with old setup.
+     - high
+     - While a side is in reset the core's copy follows the synchronized
+       toggle, and the APB reset clears the toggle, so both agree when reset
+       ends. Each reset lasts at least 50 ns.
+     - the reset runs: each reset alone mid-pass and after an odd number of
+       starts, with no pass starting without a START write
+   * - R7
+     - Handshake outputs still offer or accept a transfer at the first edge
+       after reset is asserted.
+     - medium
+     - ``s_axis_tready``, ``m_axis_tvalid`` and ``term_valid`` pass one AND
+       gate with the synchronized core reset. No transfer completes from the
+       third ``clk`` edge after ``rst_n`` falls.
+     - the reset runs and the four-state reset simulation
+   * - R8
+     - FILL and BUILD can't reach one row a cycle through one prefetch SRAM
+       with alternating slots.
+     - high
+     - The high-rate tag goes to the two idle run banks, even beats to bank 0
+       and odd beats to bank 1, the low-rate tag to a prefetch SRAM, and the
+       walk compares A' with a whole table chunk each cycle.
+     - ``test=workload`` rates, and ``test=build_edge`` with all of A in the
+       top quarter of T
+   * - R9
+     - MERGE has no margin on one prefetch SRAM when one run supplies every
+       chunk.
+     - medium
+     - None to the structure: the merger reads a run at most every second
+       cycle, which matches the write slots. The staging register and a round
+       trip of up to 100 cycles are stated.
+     - ``test=merge_disjoint``, reporting ``merge_values_per_cycle``
+   * - R10
+     - The throughput goals were 5% below requirement 8, and the measurement
+       window held nine pass drains.
+     - high
+     - The goals hold the in-pass sort rate to at least 8.0, the tile time to
+       at most 2,400 cycles and the build and fill rates to at least 0.99.
+     - the FIGURE lines of ``test=workload``, judged by sign-off's goals
+   * - R11
+     - SRAM power was counted at 6.8 mW, not 4 mW.
+     - high
+     - Sign-off adds 1.2 mW to each macro's Liberty power of 2.8 mW.
+     - the first power run's per-instance figures
+   * - R12
+     - The locked cell figure is twice the planned size.
+     - medium
+     - None: it is a ceiling at twice the estimate, and the planned size stays
+       50,000.
+     - the cell count at synthesis and placement in the run records
+   * - R13
+     - Bank 1 under the notch's inner corner kept the quotient unit from
+       reaching both inner edges.
+     - medium
+     - The lower band holds, west to east, the input strip, bank 0, the
+       network and bank 1, ending west of 0.65 W.
+     - the floorplan picture and the floorplan check of macro positions
+   * - R14
+     - BUILD's unused values after the last distinct A' value leave after the
+       last row.
+     - medium
+     - The build rate counts from the first to the last row, and the interface
+       document states this tail.
+     - ``test=build_edge`` with A' all equal
+   * - S1
+     - The fetch level can't bound the beats in flight, so a MERGE pass either
+       never raises fetch or fills a buffer and blocks the other tag behind it.
+     - high
+     - ``s_axis_fetch[t]`` is a grant: each pulse permits one burst of up to
+       eight beats, and the block grants only room it holds.
+     - ``test=workload`` and ``test=stalls`` with a 64-cycle and random round
+       trips
+   * - S2
+     - With both resets asserted from a random state, the toggle, its
+       synchronizer and its copy form a ring that keeps changing, and a pass
+       starts on release.
+     - high
+     - The APB reset clears the toggle, and the core's copy follows it without
+       starting while either reset is seen in ``clk``.
+     - the reset runs with both resets from a random start state
+   * - S3
+     - Asynchronous assertion of the core reset reaches the neighbors'
+       synchronous handshake inputs through the output AND gates.
+     - high
+     - Reset assertion is synchronized too, and the same synchronized reset
+       drives the core registers and the output gates.
+     - the reset runs (no transfer from the third edge on)
+   * - S4
+     - An empty or partly filled run of unused values has no encoding, so a
+       sequencer waiting for TLAST hangs.
+     - medium
+     - BUILD pads the last tag 1 beat with zeros and sends one all-zero beat
+       with TLAST when no value is unused. FILL reads tag 1 through TLAST.
+     - ``test=build_edge`` with A a permutation of T
+   * - S5
+     - A START written during a core reset is accepted and lost.
+     - medium
+     - The core reset is synchronized into ``pclk``, and a START while it is
+       seen gets PSLVERR. The short window before it is seen is stated, and
+       STATUS.CORE_RESET tells the sequencer.
+     - the reset runs
+   * - S6
+     - The fetch rule adds a sender round trip to every tile, so the tile time
+       exceeds 2,400 cycles.
+     - high
+     - In SORT the block grants the next tile's first bursts before its bank is
+       free. Beats wait at TREADY, which can't deadlock with one tag.
+     - ``test=workload`` with a 64-cycle sender

@@ -1,0 +1,399 @@
+doha_lkp specification
+======================
+
+doha_lkp builds the permuted columns of one PLONKish lookup argument and the
+quotient terms that go with them. It sorts the input column A and the table
+column T in tiles of 2,048 values, merges the sorted tiles with runs that stream
+back from HBM, pairs each first occurrence in A' (sorted A) with its table row in
+S', and fills the holes that repeats leave. For every row it then sends the
+numerator (A + beta)(S + gamma) and the denominator (A' + beta)(S' + gamma) to
+the batch-inversion block that abuts it. Values are canonical elements of the
+field p = 2^31 - 2^27 + 1 (0x78000001) in 32 bits, compared as unsigned
+integers.
+
+The block is one flat ASAP7 hard macro, ``doha_lkp``, closed at 1.0 GHz at the
+slow corner (SS, 0.63 V, 100 C) with hold also checked at the fast corner. It
+holds about 50,000 standard cells, eight ``fakeram_256x64`` and two
+``fakeram7_64x256`` macros. What is seen at the pins, the register map and the
+reset behavior are given in the interface document. This document gives the
+plan that the RTL, the constraints and the layout follow.
+
+Passes
+------
+
+The accelerator's sequencer runs the block one pass at a time over APB. A SORT
+pass covers every tile of a column and a MERGE pass every pair of runs of one
+merge level, so that tile k+1 loads while tile k is read out and no APB
+turnaround falls between tiles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Input
+     - Work
+     - Output
+     - Rate
+   * - SORT
+     - the column's tiles, tag 0
+     - the sort network makes runs of 8, then eight in-tile merge passes
+       between the banks
+     - sorted tiles, TLAST after each
+     - 8 values a cycle
+   * - MERGE
+     - run 0 on tag 0 and run 1 on tag 1, pair after pair
+     - merge of each pair through the prefetch SRAMs
+     - merged runs, TLAST after each
+     - 4 values a cycle
+   * - BUILD
+     - A' on tag 0, sorted T on tag 1
+     - walk A' against T
+     - S' with holes (tag 0), unused table values (tag 1)
+     - 1 row a cycle
+   * - FILL
+     - rows (A, S, A', S' with holes) on tag 0, unused values on tag 1
+     - the k-th hole takes the k-th unused value, then both products
+     - final S' (tag 0) and the term port
+     - 1 row a cycle
+
+Column lengths are powers of two from 2^11 to 2^22, so every tile is full. A
+hole is written as 0xFFFFFFFF, which no canonical value can equal.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+   * - Run merger
+     - ``lkp_merge``
+     - two-context 8-wide merge, run-head compare, bank and prefetch addressing
+   * - Sort network
+     - ``lkp_sort``
+     - 8-lane bitonic sorter, 6 compare-exchange levels, pipelined
+   * - Quotient terms
+     - ``lkp_quotient``, ``lkp_mul_mod``, ``lkp_add_mod``
+     - four modular adds, two pipelined field multipliers, the term port
+   * - Build and fill
+     - ``lkp_build``, ``lkp_fill``
+     - walk, hole marking, unused values, hole fill
+   * - Pass control
+     - ``lkp_ctrl``
+     - pass sequencing, counters, status, the core side of the start crossing
+   * - Stream ports
+     - ``lkp_stream_in``, ``lkp_stream_out``
+     - port registers, skid buffers, tag routing, grants, input checks
+   * - APB and crossings
+     - ``lkp_apb_regs``, ``lkp_sync``, ``lkp_handshake``, ``lkp_reset_sync``
+     - registers in the ``pclk`` domain and the crossings to the core
+   * - SRAM interface
+     - ``lkp_run_banks``, ``lkp_prefetch``
+     - bank and prefetch port muxing, FIFO modes for BUILD and FILL
+   * - Wrappers
+     - ``lkp_sram_256x64``, ``lkp_sram_64x256``, ``lkp_clock_gate``
+     - the only places that name a macro or a kit cell
+
+The sorter lane count is the parameter ``LANES`` of ``lkp_sort`` and
+``lkp_merge``. It is 8, the planned value, which gives the eight values a cycle
+of the sort and in-tile merge passes. The first synthesis count and the choice
+are recorded in the run records.
+
+The merger
+----------
+
+A merge keeps the eight largest values seen but not yet sent (H). Each step
+takes the next chunk C of eight values from one run, sends the lower eight of H
+and C, and keeps the upper eight. The run that supplies C is the one whose next
+chunk has the smaller first value, with ties going to run 0. The lower half is
+min(H[i], C[7-i]), which a feed-forward three-level bitonic stage sorts. The
+upper half is max(H[i], C[7-i]) and must be sorted again before the next step,
+so the loop through H is four compare-exchange levels. That is too long for
+1 ns at the slow corner.
+
+The loop is therefore cut into two pipeline stages, and two independent merge
+contexts take alternate cycles. Each context steps every second cycle and moves
+eight values, so the two contexts together move eight values a cycle. In-tile
+passes give each context its own pairs of runs. The last in-tile pass has one
+pair, so context 0 merges it from the front and context 1 from the back on
+complemented values, read backwards with lanes reversed. Each writes exactly
+1,024 values from its own end of the destination bank and then drops its H. A
+MERGE pass merges one pair at a time, since each prefetch SRAM holds one run,
+and uses context 0 alone, which gives four values a cycle.
+
+The path that stays in one cycle runs from the registered first values of a
+context's two head chunks through a 32-bit compare and the run select to the
+read address of the four macros of the source bank, or of one prefetch SRAM.
+Both candidate addresses are computed a cycle early, and read data is
+registered next to the network before any logic. A context refills the head
+chunk that it consumed with a read issued in the same cycle, and it fetches the
+heads of its next pair in the read slots that an exhausted run leaves free. A
+pair's last write (its H) shares a step with the next pair's first load into H,
+so a context writes in every one of its slots and a pass takes 256 cycles plus
+the pipeline depth. Every path through the sort network and the merger is
+single-cycle, with no multicycle or false path.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Macro
+     - Organization
+     - Use
+   * - bank 0 and bank 1, four macros each
+     - ``fakeram_256x64`` (16.72 x 42.0 um)
+     - word = 2 values; a bank is 4 macros at one address, one chunk of 8
+       values a word, 256 chunks (one tile)
+     - ping-pong run buffers in SORT; the FIFO of the high-rate tag in BUILD
+       and FILL
+   * - prefetch 0 and prefetch 1
+     - ``fakeram7_64x256`` (33.25 x 46.8 um)
+     - word = one chunk, 64 chunks
+     - one run's heads each in MERGE; the FIFO of the low-rate tag in BUILD and
+       FILL
+
+Every macro is single-port and does one access a cycle. In-tile passes read one
+bank and write the other. A prefetch SRAM alternates a write slot and a read
+slot behind a two-beat staging register. Tile k ends in the bank it was loaded
+into, and tile k+1 loads into the other bank while tile k is read out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - Bank 0 and bank 1
+     - Prefetch 0
+     - Prefetch 1
+   * - SORT
+     - load, eight merge passes, read-out
+     - idle
+     - idle
+   * - MERGE
+     - idle
+     - run 0 heads
+     - run 1 heads
+   * - BUILD
+     - T (tag 1), even beats in bank 0 and odd beats in bank 1
+     - A' (tag 0)
+     - idle
+   * - FILL
+     - rows (tag 0), even beats in bank 0 and odd beats in bank 1
+     - unused values (tag 1)
+     - idle
+
+In MERGE each run's prefetch SRAM is read at most every second cycle, which
+matches its write slots. Its 64 chunks cover a sender round trip of up to 100
+cycles at that rate.
+
+The macros have one Liberty view for all corners, so timing and power that rest
+on them are estimates. The testbench and sign-off use the project's own
+behavioral models of both macros, in which a write replaces the word and read
+data changes only after an enabled read.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Functional period
+     - Shift period
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - 10 ns
+     - everything but the APB registers
+   * - ``pclk``
+     - 10 ns
+     - 10 ns
+     - APB registers, asynchronous to ``clk``
+
+Each reset is synchronized in each clock domain that it acts on, for assertion
+as well as release, by three flip-flops in ``lkp_reset_sync``. The handshake
+outputs that the neighbors sample therefore change only at ``clk`` edges. The
+core reset reaches ``clk`` for the core and ``pclk`` for STATUS.CORE_RESET, and
+the APB reset reaches ``pclk`` for the registers and ``clk`` for the start
+crossing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crossing
+     - Direction
+     - Scheme
+   * - start toggle
+     - APB to core
+     - two-flop synchronizer; the setup registers are held while a pass can
+       start and are captured on the synchronized toggle edge
+   * - status, flags and counts
+     - core to APB
+     - one bundle through a request and acknowledge handshake, so BUSY and the
+       counts always agree
+   * - core reset state
+     - core to APB
+     - reset synchronizer in ``pclk``
+   * - APB reset state
+     - APB to core
+     - reset synchronizer in ``clk``
+
+The start toggle follows these rules, so that no reset alone, nor both together,
+starts a pass. The APB reset clears the toggle. While either reset is seen in
+the ``clk`` domain, the core's copy follows the synchronized toggle and starts
+nothing. Once both resets are released the two agree, and only a START write
+makes them differ again. A START written while the core is in reset, as the
+APB side sees it, is refused with PSLVERR.
+
+Each reset must be held low for at least 50 ns. That is five ``pclk`` cycles:
+three for the synchronizer of the slower clock to assert, and two for the
+cleared toggle to cross into the core before the APB reset's own ``clk``
+synchronizer releases.
+
+The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
+(``test_mode`` = 1, ``scan_en`` = 1, both clocks at 10 ns). In test mode the
+reset synchronizers are bypassed and every clock gate is open through its test
+enable. Registers take a synchronous reset from the synchronized reset, because
+the kit's scan flip-flop (``SDFH``) has no asynchronous clear.
+
+Scan and clock gating
+^^^^^^^^^^^^^^^^^^^^^
+
+There are 16 scan chains. Chains 0 to 14 hold the ``clk`` flip-flops and chain
+15 the ``pclk`` flip-flops, so no chain crosses a domain. The reset
+synchronizers stay off the chains, and no chain ends on a synchronizer's first
+stage. The flip-flops are swapped for scan flip-flops after the floorplan and
+stitched by location after a first global placement. ``scan_en`` is buffered as
+a tree.
+
+Clock gates (``ICGx2_ASAP7_75t_L``, through ``lkp_clock_gate``) stop the sort
+network and the merger during BUILD and FILL, and the build, fill and quotient
+units during SORT and MERGE. Both gates are open while the core is in reset, so
+that the synchronous reset reaches every register.
+
+Ports
+-----
+
+Each input and output is registered at the port, with no logic between the pin
+and the flip-flop, with two exceptions. ``m_axis_tready`` and ``term_ready``
+drive the hold enable of their output registers through buffers only, because
+an output register must know at each edge whether its word was taken. A skid
+buffer behind each output register takes the registered ready. The handshake
+outputs ``s_axis_tready``, ``m_axis_tvalid`` and ``term_valid`` each pass one
+AND gate with the synchronized core reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Prefix
+     - Side
+     - Budget in ``func``
+   * - ``s_axis_``
+     - west
+     - 500 ps in and out
+   * - ``m_axis_``
+     - south
+     - 450 ps in and out
+   * - ``term_``
+     - notch inner edges
+     - 350 ps in and out
+   * - ``apb_``
+     - south
+     - 4 ns of 10 ns
+   * - ``scan_``, ``test_mode``
+     - south
+     - 4 ns of 10 ns in ``shift``
+   * - clocks and resets
+     - south, near the centre
+     - asynchronous resets
+
+Every port budget counts from the mean clock arrival at the registers.
+
+Floorplan
+---------
+
+The outline is an L. Its bounding box is W by H with W = 1.5 H, and the
+northeast corner is notched by 0.35 W by 0.4 H, so the L covers 0.86 W H. The
+batch-inversion block sits in the notch, which keeps the term port short. The
+notch lies outside the placement and routing area, so nothing is placed or
+routed there.
+
+The core area of the L is set so that standard cells and macros fill 46% of it
+at the start, counting the scan-inserted netlist. The layout scripts compute W
+and H from the netlist's area and print the derivation. The figures of the
+frozen outline are in the run records.
+
+Data enters from the west, is sorted and merged in the centre, and leaves by the
+south edge or by the notch. From west to east the lower band (the full width,
+0.6 H tall) holds the input-stream registers in a strip about 10 um wide, bank
+0, the sort and merge network, bank 1, and the numerator multiplier under the
+notch. Each bank is two columns of two macros, about 47 um wide with a channel
+of about 10 um and 2 um halos. Both banks lie west of the notch's inner corner
+at 0.65 W. Every macro's pin edge faces the network or a channel that opens onto
+it. The macros' pins are on one edge in M4, so macros are only flipped (N or
+FN), never turned.
+
+The upper arm holds the two prefetch SRAMs at its west end with their pins
+facing east, then the build and fill units, then the denominator multiplier at
+its east end. The numerator multiplier lies in the lower band under the notch,
+with ``term_num`` on the notch's south-facing edge. The denominator multiplier
+has ``term_den`` on the notch's west-facing edge, and ``term_valid``,
+``term_ready`` and ``term_last`` lie at the inner corner. Operands reach both
+multipliers through two register stages from the fill unit.
+
+Macros get a 2 um halo and soft blockages over the channels' mouths.
+
+Power, clock tree and routing
+-----------------------------
+
+Signals route on M1 to M7. M8 and M9 carry only power. The grid has the kit's
+M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the
+block's supply pins. Each SRAM's M4 supply pins join the grid through a macro
+grid. Static IR drop is at most 3% per rail at the workload's power, with each
+SRAM counted at 4 mW. SLVT cells are at most 28% of cells. LVT is the main
+flavor, so flip-flops and clock buffers are LVT.
+
+The clock root is the ``clk`` pin on the south edge. The tree is built with
+clock wires estimated on M5, and the SRAM clock pins are hung on the register
+tree after it is built, not on a separate macro tree.
+
+Throughput
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Definition
+     - Goal
+   * - ``sort_values_per_cycle``
+     - values written to the banks by the sort network and the in-tile merge
+       passes, over the sum of each pass's cycles from its first bank write to
+       its last
+     - at least 8.0
+   * - ``tile_sort_cycles``
+     - mean cycles from the first accepted beat of one tile to that of the
+       next, over at least four tiles of one SORT pass, with the sender's round
+       trip at 64 cycles
+     - at most 2,400
+   * - ``build_rows_per_cycle``
+     - rows emitted over the cycles from the first to the last row, with A
+       drawn at random from a table as long as the column
+     - at least 0.99
+   * - ``fill_rows_per_cycle``
+     - final rows over the cycles from the first to the last row
+     - at least 0.99
+   * - ``merge_values_per_cycle``
+     - values written by a MERGE pass over the cycles from its first output
+       beat to its last, with the sender's round trip at 64 cycles
+     - 4.0, reported
+
+Each in-tile pass writes a chunk every cycle from its first write to its last.
+A pass still waits for the previous pass to drain, because a single-port bank
+can't be read and written in one cycle, so a tile takes 2,304 cycles plus nine
+pipeline drains. In SORT the block grants the next tile's first bursts before
+its bank is free, so the sender's round trip does not add to the tile time.
