@@ -239,7 +239,7 @@ block follows this walk, with j the table position and N rows.
        a = A'[i]
        if i > 0 and a == A'[i-1]:
            S'[i] = HOLE
-           if the previous row had no match: no-match count += 1
+           if not matched: no-match count += 1
            next row
        while j < N and T[j] < a:
            emit T[j] as unused
@@ -247,15 +247,18 @@ block follows this walk, with j the table position and N rows.
        if j < N and T[j] == a:
            S'[i] = a
            j += 1
+           matched = true
        else:
            S'[i] = HOLE
            no-match count += 1
+           matched = false
    while j < N:
        emit T[j] as unused
        j += 1
 
-A table value that appears twice is matched once, and its second copy is
-unused. The unused values leave on output tag 1, eight a beat in order. The
+So every row whose value T lacks counts once, and no copy of a matched value
+counts. A table value that appears twice is matched once, and its second copy
+is unused. The unused values leave on output tag 1, eight a beat in order. The
 lanes after the last unused value in its beat hold 0. If no value is unused,
 one beat of eight zeros with TLAST is sent, so that tag 1 always ends with
 TLAST.
@@ -317,7 +320,9 @@ block gives these rates. The testbench measures them.
      - at least 8.0
    * - ``tile_sort_cycles``
      - mean cycles from the first accepted beat of one tile to that of the
-       next, over at least four tiles
+       next, over the intervals after the first of a SORT pass of at least
+       eight tiles (the first interval is shorter, because tile 1 loads while
+       tile 0 is still in its merge passes)
      - at most 2,400
    * - ``build_rows_per_cycle``
      - output tag 0 values over the cycles from the first to the last output
@@ -417,7 +422,7 @@ PSLVERR is raised, and the write has no effect, in these cases:
 - a write to a read-only register, and any access to an offset not listed
   (which reads as 0).
 
-A write of 0 to CTRL.START is accepted and does nothing.
+A write of 0 to CTRL.START while no pass runs is accepted and does nothing.
 
 Status
 ^^^^^^
@@ -429,6 +434,11 @@ Once BUSY reads 0 after a pass, every status register holds that pass's final
 values. START clears DONE, the flags and the counts. DONE rises when the pass
 ends. The counts saturate at 0xFFFFFFFF. SORT_VALUES and SORT_CYCLES stay 0 in
 other passes.
+
+STATUS and the counts show the core's state, which only a START or a core
+reset changes. An APB reset reads them as 0 while it lasts, and once it ends
+they show the core's values again within 16 ``pclk`` cycles, so the DONE and
+counts of a pass that ended before or during the APB reset are not lost.
 
 Requests that meet
 ^^^^^^^^^^^^^^^^^^
@@ -479,9 +489,10 @@ while either reset is asserted.
      - 50 ns
      - at the third ``pclk`` edge after it falls, and is released at the third
        ``pclk`` edge after it rises
-     - sets every register to its reset value and drives PREADY and PSLVERR
-       low; a pass in flight runs to its end with the setup it started with,
-       and its status is seen once the reset ends
+     - sets PASS, BETA, GAMMA and the start toggle to their reset values and
+       drives PREADY and PSLVERR low; a pass in flight runs to its end with the
+       setup it started with, and the core's status is seen once the reset
+       ends
 
 A transfer may still complete at the first and second ``clk`` edges after
 ``rst_n`` falls, and none completes from the third edge on until a pass is

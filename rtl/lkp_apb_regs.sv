@@ -69,8 +69,6 @@ module lkp_apb_regs (
   logic [31:0] gamma_q;
   logic        toggle_q;
   logic        pending_q;
-  logic        shown_q;
-  logic        rst_seen_q;
 
   // Status from the core
   logic [STATUS_WIDTH-1:0] status_src;
@@ -137,7 +135,7 @@ module lkp_apb_regs (
 
   // Derive busy and what the status registers show
   assign busy = !core_in_reset && (pending_q || rx_busy);
-  assign visible = shown_q && !pending_q;
+  assign visible = !pending_q;
 
   // Check the setup that a start would use
   assign setup_valid = (log2_length_q >= 5'd11) && (log2_length_q <= 5'd22)
@@ -255,19 +253,6 @@ module lkp_apb_regs (
       pending_q <= 1'b1;
     end else if (status_update && (rx_copy == toggle_q)) begin
       pending_q <= 1'b0;
-    end
-  end
-
-  // Show the core's status after a start, and across a reset only for a pass still running
-  always_ff @(posedge pclk) begin
-    rst_seen_q <= rst;
-  end
-
-  always_ff @(posedge pclk) begin
-    if (rst) begin
-      shown_q <= rx_busy || (shown_q && rst_seen_q && !core_in_reset);
-    end else begin
-      shown_q <= shown_q || rx_busy || start_accept;
     end
   end
 
