@@ -1,0 +1,78 @@
+# Project checks of the placed or routed layout
+
+CHECKS_DIR ?= $(BUILD)/checks
+CHECKS_DEF ?= $(BUILD)/3_place.def
+CHECKS_ODB ?=
+CHECKS_SDC ?= constraints/$(DESIGN)_func.sdc
+CHECKS_SPEF ?=
+CHECKS_JOBS ?= 4
+NETWORK_UNITS ?= u_sort* u_merge*
+SLVT_LIMIT ?= 28
+
+CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS_DEF) ODB=$(CHECKS_ODB) JOBS=$(CHECKS_JOBS)
+MISSING = DEF=$(CHECKS_DIR)/selftest/missing.def ODB=
+
+.PHONY: checks checks-selftest scan-shift scan-shift-selftest network-report network-report-selftest \
+  slvt-share slvt-share-selftest
+
+checks: scan-shift network-report slvt-share
+
+checks-selftest: scan-shift-selftest network-report-selftest slvt-share-selftest
+
+# Show that a check fails, and for the reason given
+# $(1) is the case name, $(2) the command, $(3) the line that the failure must print.
+define must_fail
+	@mkdir -p $(CHECKS_DIR)/selftest
+	@echo "selftest: $(1)"
+	@if $(2) > $(CHECKS_DIR)/selftest/$(1).log 2>&1; then \
+	  echo "selftest: $(1) passed, but must fail"; exit 1; \
+	fi
+	@grep -E '$(3)' $(CHECKS_DIR)/selftest/$(1).log || { \
+	  tail -n 20 $(CHECKS_DIR)/selftest/$(1).log; echo "selftest: $(1) failed for another reason"; exit 1; }
+	@echo "selftest: $(1) fails as it must"
+endef
+
+# Scan shift through every chain
+scan-shift:
+	$(CHECKS_ENV) OUT_DIR=$(CHECKS_DIR)/scan_shift scripts/scan_shift.sh
+
+# Break one link of chain 3 after the trace, so that only the simulation can see it
+SCAN_BROKEN = $(CHECKS_ENV) OUT_DIR=$(CHECKS_DIR)/selftest/scan_shift BREAK_CHAIN=3 scripts/scan_shift.sh
+SCAN_NO_LAYOUT = $(CHECKS_ENV) $(MISSING) OUT_DIR=$(CHECKS_DIR)/selftest/scan_shift scripts/scan_shift.sh
+
+scan-shift-selftest:
+	$(call must_fail,scan_broken_link,$(SCAN_BROKEN),^scan-shift: FAIL chain 3:)
+	@! grep -E '^scan-shift: FAIL chain ([0-24-9]|1[0-5]):' $(CHECKS_DIR)/selftest/scan_broken_link.log || \
+	  { echo "selftest: scan_broken_link failed on a chain that was not broken"; exit 1; }
+	$(call must_fail,scan_no_layout,$(SCAN_NO_LAYOUT),^scan-shift: FAIL no layout)
+
+# Wire share of delay on the worst sort network and merger paths
+# Scan and test mode are held off here, whatever the layout flow sets.
+NETWORK_ENV = $(CHECKS_ENV) SDC=$(CHECKS_SDC) SPEF=$(CHECKS_SPEF) SCAN_PINS_FREE=0 OUT_DIR=$(CHECKS_DIR)
+NETWORK_REPORT = openroad -exit scripts/network_report.tcl
+
+network-report:
+	@mkdir -p $(CHECKS_DIR)
+	$(NETWORK_ENV) NETWORK_UNITS="$(NETWORK_UNITS)" $(NETWORK_REPORT) 2>&1 | \
+	  tee $(CHECKS_DIR)/network_report.log | grep -E '^(network-report:| *[0-9]+ |rank)'; exit $${PIPESTATUS[0]}
+
+# Name a unit that the netlist lacks
+NETWORK_NO_UNIT = NETWORK_UNITS="$(NETWORK_UNITS) u_no_such_unit*" OUT_DIR=$(CHECKS_DIR)/selftest
+NETWORK_NO_UNIT_FAIL = ^network-report: FAIL .u_no_such_unit.. matches no register
+
+network-report-selftest:
+	$(call must_fail,network_no_unit,$(NETWORK_ENV) $(NETWORK_NO_UNIT) $(NETWORK_REPORT),$(NETWORK_NO_UNIT_FAIL))
+	$(call must_fail,network_no_layout,$(NETWORK_ENV) $(MISSING) $(NETWORK_REPORT),^network-report: FAIL no layout)
+
+# SLVT share of standard cells
+SLVT_SHARE = openroad -exit scripts/slvt_share.tcl
+
+slvt-share:
+	@mkdir -p $(CHECKS_DIR)
+	$(CHECKS_ENV) SLVT_LIMIT=$(SLVT_LIMIT) $(SLVT_SHARE) 2>&1 | tee $(CHECKS_DIR)/slvt_share.log | grep '^slvt-share:'; \
+	  exit $${PIPESTATUS[0]}
+
+# Set the limit below any real share
+slvt-share-selftest:
+	$(call must_fail,slvt_low_limit,$(CHECKS_ENV) SLVT_LIMIT=1 $(SLVT_SHARE),^slvt-share: FAIL SLVT share .* above 1.0 %)
+	$(call must_fail,slvt_no_layout,$(CHECKS_ENV) $(MISSING) $(SLVT_SHARE),^slvt-share: FAIL no layout)
