@@ -154,7 +154,7 @@ or fewer where the burst ends with a beat that has TLAST set. Grants add up and
 do not expire within a pass. The beats of a burst need not be consecutive, and
 beats of the two tags may interleave in any order. The block grants a burst
 only when it holds room for all its beats, so granted beats never wait long at
-TREADY, and a tag whose buffer is full never blocks the other.
+TREADY.
 
 There are two exceptions. In SORT only tag 0 is used, and the block grants up
 to eight bursts of the next tile before the bank that takes them is free, so
@@ -164,7 +164,12 @@ pass does not need, as it can't know the length of FILL's tag 1 in advance.
 Grants that are left when a pass ends are void.
 
 A beat sent without a grant is not lost. It waits at TREADY until there is room
-for it.
+for it, and it holds back every beat behind it, of either tag, because the
+block takes the beats in the order they come. A sender that starts bursts only
+on grants never meets this.
+
+The block keeps at most 64 granted and not yet buffered beats of each tag, and
+a sender may serve its bursts in any order.
 
 The block needs a sender round trip (from a grant to the first beat of its
 burst) of at most 64 cycles to reach its rated throughput, and works with any
@@ -454,8 +459,8 @@ Requests that meet
      - PSLVERR, no effect
    * - a read while a pass runs
      - answered normally, with status at most 16 ``pclk`` cycles old
-   * - a beat of a tag whose buffer is full
-     - waits at TREADY; the other tag's granted beats pass it
+   * - a beat of a tag whose buffer is full (sent without a grant)
+     - waits at TREADY and holds back the beats behind it, of either tag
    * - beats of both tags offered together
      - only one beat is taken a cycle; the order is free
    * - output beats of both tags in BUILD
