@@ -135,6 +135,38 @@ so a context writes in every one of its slots and a pass takes 256 cycles plus
 the pipeline depth. Every path through the sort network and the merger is
 single-cycle, with no multicycle or false path.
 
+Pass sequencing
+^^^^^^^^^^^^^^^
+
+A free-running phase bit orders every shared resource. Context 0 steps, and the
+prefetch SRAMs are read, in cycles with phase 0. Context 1 steps, and the
+prefetch SRAMs are written, in cycles with phase 1.
+
+In SORT, tile t loads into bank t mod 2, passes k = 1 to 8 read bank
+(t + k - 1) mod 2, and the tile ends in bank t mod 2, from which it is read out
+at one chunk a cycle. Tile t + 1 may load once the last pass of tile t has
+issued its last read of that bank. Eight bursts of tile t + 1 are granted as
+soon as tile t has all its grants, and the other 24 when its bank is free, so a
+sender with a 64-cycle round trip keeps the load writing a chunk every cycle.
+Pass k + 1 starts as soon as both contexts of pass k have taken their last
+step, and its first read of a bank that pass k writes waits for the last write
+there. Each pass takes 265 cycles and the hand-over between tiles 9, so a tile
+takes 2,385 cycles.
+
+In the last pass each context takes 129 chunks (a load into H and 128 steps),
+writes 128 chunks from its own end and drops its H, which is not final, because
+values still unread may be smaller than some of it.
+
+In MERGE, BUILD and FILL the block keeps at most 64 beats of each tag granted
+and not yet buffered. That is enough for a 64-cycle round trip at a beat a
+cycle, and keeps a sender that serves bursts in grant order from holding the
+low-rate tag behind hundreds of beats of the other. The merger steps only when
+its output queue can take the result.
+
+The input port takes beats in arrival order through one two-entry queue that
+both tags share, so a beat that comes without a grant and finds its tag's
+buffer full holds back the beats behind it.
+
 Memories
 --------
 

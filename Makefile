@@ -1,0 +1,82 @@
+# doha_lkp build
+
+SHELL := /bin/bash
+DESIGN := doha_lkp
+BUILD := build/$(DESIGN)
+STAMPS := $(BUILD)/stamps
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+SDC ?= constraints/$(DESIGN)_func.sdc
+CPUS ?= 0-7
+
+export DESIGN PLATFORM_DIR NETLIST SDC
+export BUILD_DIR := $(BUILD)
+export FLOW_DIR := flow
+
+# Leave scan_en and test_mode free in layout, so that repair also sees the shift paths
+export SCAN_PINS_FREE := 1
+
+.PHONY: all synth floorplan place check-floorplan check-floorplan-selftest picture cts route gds FORCE
+
+all: place check-floorplan picture
+
+floorplan: $(BUILD)/2_floorplan.odb
+
+place: $(BUILD)/3_place.odb $(BUILD)/flow_checks.ok
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage behind it follows content, not dates.
+.SECONDEXPANSION:
+$(STAMPS)/%.sha: $$(INPUTS_$$*) FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(sort $(INPUTS_$*)) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $* inputs changed"; fi
+
+FORCE:
+
+# Layout picture
+INPUTS_picture = flow/picture.tcl $(STAMPS)/3_place.sha
+
+picture: $(BUILD)/place.png
+
+$(BUILD)/place.png: $(STAMPS)/picture.sha | $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/logs
+	DEF=$(BUILD)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
+	@echo "picture: $@"
+
+# Floorplan and scan check
+check-floorplan: $(BUILD)/3_place.odb
+	@mkdir -p $(BUILD)/logs
+	set -o pipefail; DEF=$(BUILD)/3_place.def openroad -exit scripts/check_floorplan.tcl 2>&1 | \
+	  tee $(BUILD)/logs/check_floorplan.log | grep '^check'
+
+# Show the check failing on a rotated macro and on a moved pin
+SELFTEST := $(BUILD)/selftest
+
+check-floorplan-selftest: $(BUILD)/3_place.odb
+	@mkdir -p $(SELFTEST)
+	awk '!done && / fakeram_256x64 \+ FIXED/ { sub(/\) F?N ;/, ") W ;"); done = 1 } { print }' \
+	  $(BUILD)/3_place.def > $(SELFTEST)/rotated_macro.def
+	awk '/^ *- s_axis_tdata\[0\] / { hit = 1 } hit && /PLACED|FIXED/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 60000 42 )"); hit = 0 } { print }' \
+	  $(BUILD)/3_place.def > $(SELFTEST)/moved_pin.def
+	@for case in rotated_macro:'is N or FN' moved_pin:'on their sides'; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if DEF=$(SELFTEST)/$$name.def openroad -exit scripts/check_floorplan.tcl > $(SELFTEST)/$$name.log 2>&1; then \
+	    echo "selftest: $$name passed the check, but must fail"; exit 1; \
+	  fi; \
+	  grep "check: FAIL.*$$message" $(SELFTEST)/$$name.log || { echo "selftest: $$name failed for another reason"; exit 1; }; \
+	  echo "selftest: $$name fails as it must"; \
+	done
+
+# Later stages
+cts route gds:
+	@echo "$@: not part of the flow yet" >&2
+	@exit 1
+
+-include tools/synth.mk
+-include tools/pnr.mk
+-include tb/bench.mk
+-include scripts/checks.mk
+-include tools/sim.mk

@@ -1,0 +1,145 @@
+# Layout setup
+
+set design $::env(DESIGN)
+set platform $::env(PLATFORM_DIR)
+set build $::env(BUILD_DIR)
+
+# Pin the thread count so that runs repeat
+set_thread_count 8
+
+# Read slow-corner timing views
+# Flops and clock gates come in LVT alone, as in synthesis, so that repair never moves them to another flavor.
+foreach vt {LVT RVT SLVT} {
+  foreach group {AO INVBUF OA SIMPLE} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
+  }
+}
+read_liberty $platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+foreach macro {fakeram_256x64 fakeram7_64x256} {
+  read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Keep repair off undersized cells, clock gates, latches and flops without a scan twin
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* SDFL* DFFL* DH* DL*}
+
+# Signal and clock layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# Read a saved stage with its constraints and wire values
+proc open_stage {name} {
+  read_db $::build/$name.odb
+  read_sdc $::env(SDC)
+  load_wire_values
+}
+
+# Set wire values for estimates
+# The kit gives M8 and M9 no resistance, which stops power-grid analysis, so they take the extraction rules' values.
+proc load_wire_values {} {
+  source $::platform/setRC.tcl
+  set_wire_rc -clock -layer M5
+  set_layer_rc -layer M8 -resistance 8.4E-03
+  set_layer_rc -layer M9 -resistance 8.9E-03
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Find the clock port behind a clock pin
+proc clock_root {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[info exists ::clock_root_of([$net getName])]} {
+      return $::clock_root_of([$net getName])
+    }
+    set ports [$net getBTerms]
+    if {[llength $ports]} {
+      set root [[lindex $ports 0] getName]
+      break
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      set root ""
+      break
+    }
+    set inst [$driver getInst]
+    set inputs {}
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+        lappend inputs $pin
+      }
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set inputs [list [$inst findITerm CLK]]
+    }
+    if {[llength $inputs] != 1} {
+      set root ""
+      break
+    }
+    set net [[lindex $inputs 0] getNet]
+  }
+  if {$net ne "NULL"} {
+    set ::clock_root_of([$net getName]) $root
+  }
+  return $root
+}
+
+# Flag a register that samples a register of the other clock
+proc first_sync_stage {inst} {
+  set own [clock_root [$inst findITerm CLK]]
+  set net [[$inst findITerm D] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set source [$driver getInst]
+    set clock_pin [$source findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+      return [expr {[clock_root $clock_pin] ne $own}]
+    }
+    if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+      return 0
+    }
+    set net [[$source findITerm A] getNet]
+  }
+  return 0
+}
+
+# Find the reset synchronizers' flops
+# They are the flops that an asynchronous reset pin reaches through inverters, buffers and each other.
+proc reset_sync_flops {} {
+  set found [dict create]
+  set grew 1
+  while {$grew} {
+    set grew 0
+    foreach inst [[ord::get_db_block] getInsts] {
+      set data [$inst findITerm D]
+      if {$data eq "NULL" || [$inst findITerm CLK] eq "NULL" || [dict exists $found [$inst getName]]} {
+        continue
+      }
+      set net [$data getNet]
+      while {$net ne "NULL"} {
+        set ports [lmap port [$net getBTerms] { $port getName }]
+        if {"rst_n" in $ports || "presetn" in $ports} {
+          dict set found [$inst getName] 1
+          set grew 1
+          break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          break
+        }
+        set source [$driver getInst]
+        if {[dict exists $found [$source getName]]} {
+          dict set found [$inst getName] 1
+          set grew 1
+          break
+        }
+        if {![regexp {^(BUF|INV|HB)} [[$source getMaster] getName]]} {
+          break
+        }
+        set net [[$source findITerm A] getNet]
+      }
+    }
+  }
+  return $found
+}
