@@ -1,0 +1,37 @@
+# Layout with laypnr
+
+LAYOUT := taskset -c $(CPUS) laypnr -exit
+
+# Run one layout script, keeping its log
+define layout
+	@mkdir -p $(BUILD)/logs
+	@echo "layout: flow/$(1).tcl -> $@"
+	@set -o pipefail; $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log | \
+	  awk '/^(Outline|Macro|Network|Guide|Scan|Clock gate|Flow check|Warning|  [a-z_]*[./]|Utilization|SLVT|Worst|  [a-z]|wns|tns|worst|Design area|Error|Total )|ERROR|GRT-9011/'
+endef
+
+# Stage inputs
+INPUTS_2_1_floorplan = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl $(NETLIST) $(SDC) $(wildcard constraints/*.sdc)
+INPUTS_2_floorplan = flow/setup.tcl flow/pdn.tcl $(STAMPS)/2_1_floorplan.sha
+INPUTS_3_1_stitch = flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl $(STAMPS)/2_floorplan.sha
+INPUTS_3_place = flow/setup.tcl flow/place.tcl $(STAMPS)/3_1_stitch.sha
+
+# Stages
+$(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha
+	$(call layout,floorplan)
+
+$(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.sha | $(BUILD)/2_1_floorplan.odb
+	$(call layout,pdn)
+
+$(BUILD)/3_1_stitch.odb: $(STAMPS)/3_1_stitch.sha | $(BUILD)/2_floorplan.odb
+	$(call layout,global_place)
+
+$(BUILD)/3_place.odb: $(STAMPS)/3_place.sha | $(BUILD)/3_1_stitch.odb
+	$(call layout,place)
+
+# Checks of the placed design
+INPUTS_flow_checks = flow/setup.tcl flow/checks.tcl $(STAMPS)/3_place.sha
+
+$(BUILD)/flow_checks.ok: $(STAMPS)/flow_checks.sha | $(BUILD)/3_place.odb
+	@rm -f $@
+	$(call layout,checks)
