@@ -24,24 +24,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "doha_lkp_tb",
-    "files": ["tb/models/fakeram_256x64.sv", "tb/models/fakeram7_64x256.sv", "tb/lkp_model_pkg.sv", "tb/doha_lkp_tb.sv"],
+    "files": [
+      "tb/models/fakeram_256x64.sv",
+      "tb/models/fakeram7_64x256.sv",
+      "tb/lkp_model_pkg.sv",
+      "tb/doha_lkp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=stalls +seed=1",
+      "+test=stalls +seed=2",
+      "+test=errors",
+      "+test=build_edge",
+      "+test=merge_disjoint",
+      "+test=apb",
+      "+test=reset_core +seed=3",
+      "+test=reset_apb +seed=4",
+      "+test=test_mode +seed=5"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/lkp_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/doha_lkp_func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/doha_lkp_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
