@@ -1,0 +1,61 @@
+# Testbench build and runs
+
+BENCH_DIR ?= build/bench
+BENCH_JOBS ?= 2
+BENCH_PERIOD_NS ?= 1
+
+BENCH_RTL := $(sort $(wildcard rtl/*.sv))
+BENCH_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv tb/models/icg_cell.sv
+BENCH_SOURCES := tb/lkp_model_pkg.sv tb/doha_lkp_tb.sv
+XCHECK_SOURCES := tb/doha_lkp_xcheck_tb.sv
+
+# Runs of the bench, each with its plusargs
+BENCH_RUNS := workload stalls-1 stalls-2 errors build_edge merge_disjoint apb reset_core reset_apb test_mode
+bench_args_workload := +test=workload
+bench_args_stalls-1 := +test=stalls +seed=1
+bench_args_stalls-2 := +test=stalls +seed=2
+bench_args_errors := +test=errors
+bench_args_build_edge := +test=build_edge
+bench_args_merge_disjoint := +test=merge_disjoint
+bench_args_apb := +test=apb
+bench_args_reset_core := +test=reset_core +seed=3
+bench_args_reset_apb := +test=reset_apb +seed=4
+bench_args_test_mode := +test=test_mode +seed=5
+
+# Start registers and memories at random values, as the gate-level runs do
+BENCH_BUILD_FLAGS := --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique -j $(BENCH_JOBS)
+BENCH_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+7
+
+BENCH_BIN := $(BENCH_DIR)/doha_lkp_tb/Vdoha_lkp_tb
+XCHECK_BIN := $(BENCH_DIR)/doha_lkp_xcheck_tb/Vdoha_lkp_xcheck_tb
+
+.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS)) bench-xcheck
+
+bench: $(addprefix bench-,$(BENCH_RUNS)) bench-xcheck
+
+bench-build: $(BENCH_BIN) $(XCHECK_BIN)
+
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+	@mkdir -p $(dir $@)
+	verilator $(BENCH_BUILD_FLAGS) --Mdir $(dir $@) --top doha_lkp_tb $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL)
+
+$(XCHECK_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(XCHECK_SOURCES)
+	@mkdir -p $(dir $@)
+	verilator $(BENCH_BUILD_FLAGS) --Mdir $(dir $@) --top doha_lkp_xcheck_tb $(XCHECK_SOURCES) $(BENCH_MODELS) $(BENCH_RTL)
+
+# Pass only when the last bench line is BENCH PASS
+define bench_verdict
+	@grep -E '^BENCH (PASS|FAIL)' $(1) | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $(1) || { echo "$(1): failed"; exit 1; }
+endef
+
+$(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
+	@echo "bench run $*: $(bench_args_$*)"
+	@/usr/bin/time -o $(BENCH_DIR)/$*.time -f '%e' $(BENCH_BIN) $(BENCH_RUN_FLAGS) $(bench_args_$*) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1 || true
+	@echo "bench run $* took $$(tail -n 1 $(BENCH_DIR)/$*.time) s"
+	@grep -E '^(FIGURE|BENCH|ERROR)' $(BENCH_DIR)/$*.log | head -n 20
+	$(call bench_verdict,$(BENCH_DIR)/$*.log)
+
+bench-xcheck: $(XCHECK_BIN)
+	@$(XCHECK_BIN) $(BENCH_RUN_FLAGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/xcheck.log 2>&1 || true
+	@grep -E '^(BENCH|ERROR)' $(BENCH_DIR)/xcheck.log | head -n 20
+	$(call bench_verdict,$(BENCH_DIR)/xcheck.log)
