@@ -516,6 +516,7 @@ Test mode
 ---------
 
 With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and
-``presetn`` act directly, and every clock gate is open. With ``scan_en`` high as
+``presetn`` act directly, at the first edge of their clock after the pin falls,
+and every clock gate is open. With ``scan_en`` high as
 well, the flip-flops shift from ``scan_in`` to ``scan_out`` along 16 chains at
 up to 100 MHz. In functional use both pins are 0.
