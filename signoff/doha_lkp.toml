@@ -65,3 +65,43 @@ input_ns = [0.0, 0.5]
 output_ns = [0.0, 0.5]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+[[allow]]
+what = "constant_output"
+names = ["m_axis_tdest[1]"]
+reason = "bit 1 of TDEST is reserved and always 0 on the output stream"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "the registers are word-aligned, so the two low address bits are ignored"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.toggle_q", "u_apb_regs.u_status_sync.ack_q", "u_apb_regs.u_status_sync.req_q"]
+reason = "the start toggle and the status handshake's request and acknowledge toggles, each through two flip-flops"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_core.stage_q", "u_reset_core_apb.stage_q"]
+modes = ["func"]
+reason = "the core reset pin enters only its synchronizers in clk and pclk"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_reset_apb.stage_q", "u_reset_apb_core.stage_q"]
+modes = ["func"]
+reason = "the APB reset pin enters only its synchronizers in pclk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.kind_q", "u_apb_regs.log2_length_q", "u_apb_regs.log2_run_q", "u_apb_regs.beta_q", "u_apb_regs.gamma_q"]
+reason = "the pass setup is held while a pass can start, and the core loads it on the edge of the synchronized start toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_status_sync.hold_q"]
+reason = "the status bundle is held while the synchronized acknowledge toggle loads it into the pclk copy"
