@@ -268,9 +268,10 @@ lanes after the last unused value in its beat hold 0. If no value is unused,
 one beat of eight zeros with TLAST is sent, so that tag 1 always ends with
 TLAST.
 
-The walk compares a row with a chunk of eight table values at once, so it
-passes up to eight unused values a cycle. A row waits only where more than
-eight unused values lie between two distinct values of A'. The unused values
+The walk compares a row with a window of table values at once, so it passes up
+to eight unused values a cycle. A row waits only where more than eight unused
+values lie between two distinct values of A', or exactly eight that begin in
+lane 7 of a table beat, because one step retires at most one table beat. The unused values
 after the last distinct value of A' leave after the last row.
 
 FILL
