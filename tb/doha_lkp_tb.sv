@@ -36,6 +36,7 @@ module doha_lkp_tb;
 
   localparam int BEATS_PER_TILE = 256;
   localparam int BURST_BEATS = 8;
+  localparam int GRANT_AHEAD_BEATS = 64;
   localparam int ERROR_LIMIT = 40;
 
   // The APB clock runs 0.3% slow, so its phase drifts across the core clock.
@@ -278,6 +279,14 @@ module doha_lkp_tb;
   int tile_position = 0;
   longint tile_first_cycle[$];
 
+  // Grant accounting, in beats of the pass that the sender serves
+  int grant_kind = KIND_SORT;
+  int stream_beats[2] = '{0, 0};
+  bit length_known[2] = '{1'b1, 1'b1};
+  int granted_beats[2] = '{0, 0};
+  int taken_beats[2] = '{0, 0};
+  bit grant_excess_seen[2] = '{1'b0, 1'b0};
+
   function automatic bit grant_available(int tag);
     for (int index = 0; index < grant_ready[tag].size(); index++) begin
       if (grant_ready[tag][index] <= cycle) return 1'b1;
@@ -302,6 +311,8 @@ module doha_lkp_tb;
     for (int tag = 0; tag < 2; tag++) begin
       if (s_axis_fetch[tag] === 1'b1) begin
         grant_ready[tag].push_back(cycle + longint'($urandom_range(round_trip_max, round_trip_min)) - 1);
+        granted_beats[tag] += BURST_BEATS;
+        check_grant(tag);
       end
     end
 
@@ -311,6 +322,7 @@ module doha_lkp_tb;
       if (offer_wait > longest_wait) longest_wait = offer_wait;
       offer_wait = 0;
       if (!head.free) begin
+        taken_beats[sending_tag]++;
         burst_left[sending_tag] = (head.burst_end || burst_left[sending_tag] <= 1) ? 0 : burst_left[sending_tag] - 1;
         if (sending_tag == 0) begin
           if (tile_position == 0) tile_first_cycle.push_back(cycle);
@@ -329,6 +341,9 @@ module doha_lkp_tb;
         send_queue[tag].delete();
         grant_ready[tag].delete();
         burst_left[tag] = 0;
+        granted_beats[tag] = 0;
+        taken_beats[tag] = 0;
+        grant_excess_seen[tag] = 1'b0;
       end
       sending = 1'b0;
       offer_wait = 0;
@@ -411,6 +426,34 @@ module doha_lkp_tb;
   bit [1:0] stalled_dest;
   bit term_stalled = 1'b0;
   term_t stalled_term;
+
+  // Check that a new grant keeps within the room that the pass may hold
+  function automatic void check_grant(int tag);
+    int ahead;
+    int limit;
+    if (core_quiet || expect_idle) return;
+    if (grant_kind == KIND_SORT) begin
+      // The block reads one tile at a time and grants up to eight bursts of the next, so grants reach at most one
+      // tile and eight bursts past the tiles taken in full.
+      ahead = granted_beats[tag] - (taken_beats[tag] / BEATS_PER_TILE) * BEATS_PER_TILE;
+      limit = BEATS_PER_TILE + GRANT_AHEAD_BEATS;
+    end else begin
+      ahead = granted_beats[tag] - taken_beats[tag];
+      limit = GRANT_AHEAD_BEATS;
+    end
+    if (ahead > limit && !grant_excess_seen[tag]) begin
+      grant_excess_seen[tag] = 1'b1;
+      fail($sformatf("grant of tag %0d leaves %0d granted beats ahead, more than %0d", tag, ahead, limit));
+    end
+
+    // Grant no burst past a stream whose length the pass setup gives. Only tag 1 of FILL ends by TLAST alone, so
+    // only it may be granted past its end.
+    if (length_known[tag] && granted_beats[tag] > stream_beats[tag] && !grant_excess_seen[tag]) begin
+      grant_excess_seen[tag] = 1'b1;
+      fail($sformatf("grants of tag %0d reach %0d beats, past the %0d beats of the stream", tag, granted_beats[tag],
+                     stream_beats[tag]));
+    end
+  endfunction
 
   function automatic string lane_difference(bit [255:0] got, bit [255:0] expected);
     for (int lane = 0; lane < LANES; lane++) begin
@@ -664,6 +707,17 @@ module doha_lkp_tb;
       last_term_cycle = -1;
       tile_position = 0;
       tile_first_cycle.delete();
+
+      // Size each stream by the pass setup, in whole bursts
+      grant_kind = plan.kind;
+      for (int tag = 0; tag < 2; tag++) begin
+        stream_beats[tag] = 0;
+        foreach (plan.inputs[tag][index]) begin
+          if (!plan.inputs[tag][index].free) stream_beats[tag]++;
+        end
+        stream_beats[tag] = (stream_beats[tag] + BURST_BEATS - 1) / BURST_BEATS * BURST_BEATS;
+        length_known[tag] = !(plan.kind == KIND_FILL && tag == 1);
+      end
       longest_wait = 0;
       scoreboard_armed = 1'b1;
     endtask
@@ -693,6 +747,9 @@ module doha_lkp_tb;
       bit [31:0] status;
       longint limit;
       limit = cycle + 6 * longint'(plan.inputs[0].size() + plan.inputs[1].size() + plan.terms.size()) + 20000;
+
+      // Add ten cycles a beat for SORT, above its rated 2,400 cycles a tile
+      if (plan.kind == KIND_SORT) limit += 10 * longint'(plan.inputs[0].size());
       ended = 1'b0;
       while (cycle < limit) begin
         reg_read(REG_STATUS, status);
@@ -811,6 +868,15 @@ module doha_lkp_tb;
       return column;
     endfunction
 
+    // Draw values from a window of 512 above a random base, so that many differ only in their low byte
+    function value_queue_t window_values(int count);
+      value_queue_t values;
+      value_t base;
+      base = $urandom_range(FIELD_PRIME - 513, 0);
+      repeat (count) values.push_back(base + $urandom_range(511, 0));
+      return values;
+    endfunction
+
     function value_t random_canonical();
       return $urandom_range(FIELD_PRIME - 1, 0);
     endfunction
@@ -925,6 +991,25 @@ module doha_lkp_tb;
       return real'(amount) / real'(last - first + 1);
     endfunction
 
+    function real sort_rate();
+      if (last_sort_cycles == 0) return 0.0;
+      return real'(last_sort_values) / real'(last_sort_cycles);
+    endfunction
+
+    // Mean cycles between tile starts, skipping tile 0, whose successor can load while tile 0 is still in its merge passes
+    function real tile_interval();
+      int tiles;
+      tiles = tile_first_cycle.size();
+      if (tiles < 5) return 0.0;
+      return real'(tile_first_cycle[tiles - 1] - tile_first_cycle[1]) / real'(tiles - 2);
+    endfunction
+
+    // Check a rate that the block gives with ready high and a 64-cycle round trip
+    function void check_rate(string figure, real value, real bound, bit at_least);
+      if (at_least && value < bound) fail($sformatf("%s %0.4f, below %0.2f", figure, value, bound));
+      if (!at_least && value > bound) fail($sformatf("%s %0.4f, above %0.2f", figure, value, bound));
+    endfunction
+
     // Tests
 
     task test_workload();
@@ -941,13 +1026,12 @@ module doha_lkp_tb;
       foreach (tile_first_cycle[tile])
         $display("[%0t] %s: tile %0d first accepted at cycle %0d", $realtime, test_name, tile, tile_first_cycle[tile]);
 
-      // Skip tile 0, whose successor can load while tile 0 is still in its merge passes
-      if (tiles >= 5) tile_cycles = real'(tile_first_cycle[tiles - 1] - tile_first_cycle[1]) / real'(tiles - 2);
-      else tile_cycles = 0.0;
+      tile_cycles = tile_interval();
       if (tiles != 8) fail($sformatf("%0d tile starts seen in a SORT of eight tiles", tiles));
-      $display("FIGURE sort_values_per_cycle %0.4f", (last_sort_cycles == 0) ? 0.0 :
-               real'(last_sort_values) / real'(last_sort_cycles));
+      $display("FIGURE sort_values_per_cycle %0.4f", sort_rate());
       $display("FIGURE tile_sort_cycles %0.1f", tile_cycles);
+      check_rate("sort_values_per_cycle", sort_rate(), 8.0, 1'b1);
+      check_rate("tile_sort_cycles", tile_cycles, 2400.0, 1'b0);
 
       // Merge the sorted tiles in pairs
       column = column[0 : (1 << 13) - 1];
@@ -962,9 +1046,12 @@ module doha_lkp_tb;
       run_pass(plan);
       $display("FIGURE build_rows_per_cycle %0.4f",
                rate(LANES * received_outputs[0], first_output_cycle[0], last_output_cycle[0]));
+      check_rate("build_rows_per_cycle", rate(LANES * received_outputs[0], first_output_cycle[0], last_output_cycle[0]),
+                 0.99, 1'b1);
       plan = plan_lookup_fill("FILL of 8192 rows", random_canonical(), random_canonical());
       run_pass(plan);
       $display("FIGURE fill_rows_per_cycle %0.4f", rate(received_terms, first_term_cycle, last_term_cycle));
+      check_rate("fill_rows_per_cycle", rate(received_terms, first_term_cycle, last_term_cycle), 0.99, 1'b1);
     endtask
 
     task test_stalls();
@@ -1177,6 +1264,38 @@ module doha_lkp_tb;
       // Merge one pair of 4096-value runs
       plan = plan_merge("MERGE of one pair of 4096-value runs", sorted_runs(1 << 13, 12), 12);
       run_pass(plan);
+
+      // Merge runs drawn from one narrow window
+      column = window_values(1 << 12);
+      column = {sort_values(column[0 : 2047]), sort_values(column[2048 : 4095])};
+      plan = plan_merge("MERGE of runs from one narrow window", column, 11);
+      run_pass(plan);
+    endtask
+
+    task test_long_passes();
+      value_queue_t column;
+      pass_plan plan;
+      int tiles;
+      tiles = 64;
+
+      // Sort a column of 64 tiles, every other one drawn from a narrow window
+      for (int tile = 0; tile < tiles; tile++) begin
+        if (tile % 2 == 0) column = {column, random_values(TILE_VALUES)};
+        else column = {column, window_values(TILE_VALUES)};
+      end
+      plan = plan_sort("SORT of 64 tiles", column);
+      run_pass(plan);
+      if (tile_first_cycle.size() != tiles)
+        fail($sformatf("%0d tile starts seen in a SORT of %0d tiles", tile_first_cycle.size(), tiles));
+      check_rate("sort_values_per_cycle", sort_rate(), 8.0, 1'b1);
+      check_rate("tile_sort_cycles", tile_interval(), 2400.0, 1'b0);
+
+      // Build a lookup of 2^16 rows
+      make_lookup(1 << 16);
+      plan = plan_lookup_build("BUILD of 65536 rows");
+      run_pass(plan);
+      check_rate("build_rows_per_cycle", rate(LANES * received_outputs[0], first_output_cycle[0], last_output_cycle[0]),
+                 0.99, 1'b1);
     endtask
 
     task test_apb();
@@ -1617,6 +1736,7 @@ module doha_lkp_tb;
         "errors": test_errors();
         "build_edge": test_build_edge();
         "merge_disjoint": test_merge_disjoint();
+        "long_passes": test_long_passes();
         "apb": test_apb();
         "reset_core": test_reset_core();
         "reset_apb": test_reset_apb();
@@ -1671,6 +1791,7 @@ module doha_lkp_tb;
       "workload": watchdog_cycles = 120000;
       "reset_core": watchdog_cycles = 300000;
       "reset_apb": watchdog_cycles = 300000;
+      "long_passes": watchdog_cycles = 400000;
       default: watchdog_cycles = 150000;
     endcase
 

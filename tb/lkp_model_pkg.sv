@@ -59,7 +59,12 @@ package lkp_model_pkg;
   // Pack values eight a beat, zero-padding the last beat
   function automatic beat_queue_t pack_values(value_queue_t values);
     beat_queue_t beats;
-    for (int first = 0; first < values.size(); first += LANES) beats.push_back(pack_beat(values, first));
+    beat_data_t beat;
+    for (int first = 0; first < values.size(); first += LANES) begin
+      beat = '0;
+      for (int lane = 0; lane < LANES && first + lane < values.size(); lane++) beat[32*lane +: 32] = values[first + lane];
+      beats.push_back(beat);
+    end
     return beats;
   endfunction
 
