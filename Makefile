@@ -17,7 +17,7 @@ export FLOW_DIR := flow
 # Leave scan_en and test_mode free in layout, so that repair also sees the shift paths
 export SCAN_PINS_FREE := 1
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-selftest picture cts route gds FORCE
+.PHONY: all synth floorplan place check-floorplan check-floorplan-selftest picture FORCE
 
 all: place check-floorplan picture
 
@@ -70,13 +70,9 @@ check-floorplan-selftest: $(BUILD)/3_place.odb
 	  echo "selftest: $$name fails as it must"; \
 	done
 
-# Later stages
-cts route gds:
-	@echo "$@: not part of the flow yet" >&2
-	@exit 1
-
 -include tools/synth.mk
 -include tools/pnr.mk
+-include tools/route.mk
 -include tb/bench.mk
 -include scripts/checks.mk
 -include tools/sim.mk
