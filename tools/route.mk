@@ -1,0 +1,93 @@
+# Clock tree, routing, final views and sign-off with laypnr
+
+ROUTE_TOOL := taskset -c $(CPUS) laypnr -exit
+
+# Tree limits
+# The tree builder spends skew on timing unless -max_skew bounds it. Its slew aim at the slow corner leaves room
+# under the 60 ps that sign-off allows at the typical one.
+CTS_ARGS ?= -max_skew 40 -max_slew 50
+export CTS_ARGS
+
+# Sign-off's extraction, which the ECO stage reads when it matches the routed layout
+ECO_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
+export ECO_SPEF_DIR
+
+.PHONY: cts route finish gds eco handoff signoff
+
+cts: $(BUILD)/4_cts.odb
+
+route: $(BUILD)/5_route.odb
+
+finish: $(BUILD)/6_final.odb $(BUILD)/final.png
+
+gds: $(BUILD)/6_final.gds
+
+handoff: $(BUILD)/handoff/$(DESIGN)_fast.lib
+
+# Run one routing-side script, keeping its log
+# $(1) is the script, $(2) settings for it, $(3) a suffix of the log's name.
+define route_stage
+	@mkdir -p $(BUILD)/logs
+	@echo "layout: flow/$(1).tcl -> $@"
+	@set -o pipefail; $(2) $(ROUTE_TOOL) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1)$(3).log | \
+	  awk '/^(Clock (tree|clk|pclk|slew)|ECO|Handoff|Limits|Cells|Design area|worst|wns|tns|Error)|ERROR|GRT-0116|DRT-0199|GRT-9011/'
+endef
+
+# Stage inputs
+ROUTE_COMMON = flow/setup.tcl flow/corners.tcl tools/route.mk $(SDC) $(wildcard constraints/*.sdc)
+INPUTS_4_cts = $(ROUTE_COMMON) flow/cts.tcl $(STAMPS)/3_place.sha
+INPUTS_5_route = $(ROUTE_COMMON) flow/route.tcl $(STAMPS)/4_cts.sha
+INPUTS_5_eco = $(ROUTE_COMMON) flow/eco.tcl $(STAMPS)/5_route.sha
+INPUTS_6_final = $(ROUTE_COMMON) flow/finish.tcl $(STAMPS)/5_eco.sha
+INPUTS_6_gds = flow/gds.py $(STAMPS)/6_final.sha
+INPUTS_final_picture = flow/picture.tcl $(STAMPS)/6_final.sha
+INPUTS_handoff = $(ROUTE_COMMON) flow/handoff.tcl $(STAMPS)/6_gds.sha
+
+# Stages
+$(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha | $(BUILD)/3_place.odb
+	$(call route_stage,cts)
+
+$(BUILD)/5_route.odb: $(STAMPS)/5_route.sha | $(BUILD)/4_cts.odb
+	$(call route_stage,route)
+
+$(BUILD)/5_eco.odb: $(STAMPS)/5_eco.sha | $(BUILD)/5_route.odb
+	$(call route_stage,eco)
+
+$(BUILD)/6_final.odb: $(STAMPS)/6_final.sha | $(BUILD)/5_eco.odb
+	$(call route_stage,finish)
+
+# Stream the layout with the kit's layer map and cells
+$(BUILD)/6_final.gds: $(STAMPS)/6_gds.sha | $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/logs
+	@set -o pipefail; taskset -c $(CPUS) klayout -zz -rd design=$(DESIGN) -rd def_file=$(BUILD)/6_final.def \
+	  -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -r flow/gds.py 2>&1 | tee $(BUILD)/logs/gds.log | grep '^gds:'
+
+# Draw the final layout
+$(BUILD)/final.png: $(STAMPS)/final_picture.sha | $(BUILD)/6_final.odb
+	@mkdir -p $(BUILD)/logs
+	DEF=$(BUILD)/6_final.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(BUILD)/logs/final_picture.log 2>&1 || { tail -20 $(BUILD)/logs/final_picture.log; exit 1; }
+	@echo "picture: $@"
+
+# Redo the ECO stage
+# Sign-off's extraction is no input of the stage's stamp, since each sign-off run rewrites it, so the stage is
+# redone on request.
+eco:
+	@rm -f $(STAMPS)/5_eco.sha
+	$(MAKE) finish gds
+
+# Write the hand-off views, one session for each corner
+# The test pins are held off, as in functional use.
+$(BUILD)/handoff/$(DESIGN)_fast.lib: $(STAMPS)/handoff.sha | $(BUILD)/6_final.gds
+	$(call route_stage,handoff,HANDOFF_CORNER=slow SCAN_PINS_FREE=0,_slow)
+	$(call route_stage,handoff,HANDOFF_CORNER=fast SCAN_PINS_FREE=0,_fast)
+	cp $(BUILD)/6_final.gds $(BUILD)/handoff/$(DESIGN).gds
+
+# Sign off the final layout and run the project's own checks on it
+# Both run, so that one failing still shows the other's findings.
+signoff: $(BUILD)/6_final.gds $(BUILD)/handoff/$(DESIGN)_fast.lib
+	@status=0; \
+	  signoff run signoff/$(DESIGN).toml || status=1; \
+	  $(MAKE) checks CHECKS_DEF=$(BUILD)/6_final.def CHECKS_SPEF=$(BUILD)/6_final.spef || status=1; \
+	  $(MAKE) check-floorplan sim-xcheck || status=1; \
+	  exit $$status
