@@ -17,7 +17,7 @@ export FLOW_DIR := flow
 # Leave scan_en and test_mode free in layout, so that repair also sees the shift paths
 export SCAN_PINS_FREE := 1
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-selftest picture FORCE
+.PHONY: all synth floorplan place check-floorplan check-floorplan-selftest picture doc-picture FORCE
 
 all: place check-floorplan picture
 
@@ -45,6 +45,13 @@ $(BUILD)/place.png: $(STAMPS)/picture.sha | $(BUILD)/3_place.odb
 	DEF=$(BUILD)/3_place.def PICTURE=$@ QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || { tail -20 $(BUILD)/logs/picture.log; exit 1; }
 	@echo "picture: $@"
+
+# Draw the routed layout for the README
+# The picture is committed, so it is redrawn only on request.
+doc-picture: $(BUILD)/6_final.odb
+	DEF=$(BUILD)/6_final.def PICTURE=doc/layout.png ROUTING=1 RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+	  openroad -exit flow/picture.tcl > $(BUILD)/logs/doc_picture.log 2>&1 || { tail -20 $(BUILD)/logs/doc_picture.log; exit 1; }
+	@echo "picture: doc/layout.png"
 
 # Floorplan and scan check
 check-floorplan: $(BUILD)/3_place.odb

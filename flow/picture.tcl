@@ -12,9 +12,20 @@ foreach macro {fakeram_256x64 fakeram7_64x256} {
 }
 read_def $::env(DEF)
 
-# Draw cells, macros, pins and the notch without the metal and the placement regions
+# Draw cells, macros, pins and the notch without the placement regions
+# Routing shows M3 and M4 only, the signal layers without power straps.
+set shown_layers {}
+if {[info exists ::env(ROUTING)] && $::env(ROUTING)} {
+  set shown_layers {M3 M4}
+}
 set hidden [list -display_option {Misc/Regions false}]
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
-  lappend hidden -display_option [list Layers/$layer false]
+  if {$layer ni $shown_layers} {
+    lappend hidden -display_option [list Layers/$layer false]
+  }
 }
-save_image -resolution 0.15 {*}$hidden $::env(PICTURE)
+set resolution 0.15
+if {[info exists ::env(RESOLUTION)]} {
+  set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution {*}$hidden $::env(PICTURE)
