@@ -35,3 +35,15 @@ INPUTS_flow_checks = flow/setup.tcl flow/checks.tcl $(STAMPS)/3_place.sha
 $(BUILD)/flow_checks.ok: $(STAMPS)/flow_checks.sha | $(BUILD)/3_place.odb
 	@rm -f $@
 	$(call layout,checks)
+
+# Prove the placed, scan-stitched netlist equal to the RTL
+# Taps have no logic, so the check leaves them out.
+equiv-place: $(BUILD)/3_place.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/3_place.v EQUIV_IGNORED_CELLS=TAPCELL_ASAP7_75t_L EQUIV_DIR=$(BUILD)/equiv_place
+
+# Check that the team's tools are installed
+tools-check:
+	@for tool in gatesyn laypnr poppy eqcheck; do \
+	  command -v $$tool > /dev/null || { echo "tools-check: $$tool is not installed"; exit 1; }; \
+	done
+	@echo "tools-check: gatesyn, laypnr, poppy and eqcheck found"
