@@ -52,9 +52,17 @@ name = "presetn"
 modes = ["func"]
 driver = "BUFx4_ASAP7_75t_L"
 
+# test_mode and scan_en are held at 0 in functional use, and are timed from the clock edge alone
 [[timing.port]]
 name = "test_mode"
 modes = ["func"]
+input_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_L"
+
+[[timing.port]]
+name = "scan_en"
+modes = ["func"]
+input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 
 # scan pins in functional mode: half the core period on clk, as the constraints give them

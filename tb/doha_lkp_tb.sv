@@ -307,9 +307,9 @@ module doha_lkp_tb;
     int candidates[$];
     input_beat_t head;
 
-    // Record grants
+    // Record grants once the power-on reset has acted, since the grant flops start at random
     for (int tag = 0; tag < 2; tag++) begin
-      if (s_axis_fetch[tag] === 1'b1) begin
+      if (power_on_done && s_axis_fetch[tag] === 1'b1) begin
         grant_ready[tag].push_back(cycle + longint'($urandom_range(round_trip_max, round_trip_min)) - 1);
         granted_beats[tag] += BURST_BEATS;
         check_grant(tag);
