@@ -84,10 +84,11 @@ $(BUILD)/handoff/$(DESIGN)_fast.lib: $(STAMPS)/handoff.sha | $(BUILD)/6_final.gd
 	cp $(BUILD)/6_final.gds $(BUILD)/handoff/$(DESIGN).gds
 
 # Sign off the final layout and run the project's own checks on it
-# Both run, so that one failing still shows the other's findings.
+# Both run, so that one failing still shows the other's findings. Sign-off runs without the flow's SCAN_PINS_FREE,
+# so that it reads the functional constraints as committed, with the test pins held off.
 signoff: $(BUILD)/6_final.gds $(BUILD)/handoff/$(DESIGN)_fast.lib
 	@status=0; \
-	  signoff run signoff/$(DESIGN).toml || status=1; \
+	  env -u SCAN_PINS_FREE signoff run signoff/$(DESIGN).toml || status=1; \
 	  $(MAKE) checks CHECKS_DEF=$(BUILD)/6_final.def CHECKS_SPEF=$(BUILD)/6_final.spef || status=1; \
 	  $(MAKE) check-floorplan sim-xcheck || status=1; \
 	  exit $$status
