@@ -247,12 +247,12 @@ module lkp_quotient (
     end
   end
 
-  // Reset the last flag, which the neighbor may sample as a control bit
+  // Clear the last flag whenever no term is offered, because the neighbor may sample it as a control bit
   always_ff @(posedge clk) begin
     if (rst) begin
       term_last <= 1'b0;
     end else if (!term_valid_q || term_ready) begin
-      term_last <= next_term[64];
+      term_last <= next_valid && next_term[64];
     end
   end
 
