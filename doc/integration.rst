@@ -22,13 +22,15 @@ Views
    * - abstract
      - ``doha_lkp.lef``
    * - timing, slow and fast corners
-     - ``doha_lkp_ss.lib``, ``doha_lkp_ff.lib``
+     - ``doha_lkp_slow.lib``, ``doha_lkp_fast.lib``
    * - scan-inserted netlist
      - ``doha_lkp.v``
    * - parasitics
      - ``doha_lkp.spef``
    * - constraints by mode
-     - ``doha_lkp_func.sdc``, ``doha_lkp_shift.sdc``
+     - ``doha_lkp_func.sdc``, ``doha_lkp_shift.sdc``, and
+       ``doha_lkp_func_routed.sdc`` with the port budgets resolved against the
+       routed clock tree
 
 The Liberty views are written one corner to a session, from constraints without
 a driving cell on the clock port, so that the fast view does not carry the slow
@@ -54,8 +56,9 @@ Clocks and budgets
 
 ``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other.
 The port budgets count from the mean clock arrival at the block's registers, so
-the top balances its clock to the block's insertion delay, which the run record
-gives.
+the top balances its clock to the block's insertion delay: 234 ps at SS and
+139 ps at FF for ``clk``, 94 ps and 55 ps for ``pclk`` (run record
+``r04_first_signoff.rst``).
 
 .. list-table::
    :header-rows: 1

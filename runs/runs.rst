@@ -1,0 +1,97 @@
+Runs
+====
+
+Each row is one run of the flow at 1.0 GHz. Timing is at SS for setup and at
+FF for hold, with OCV and uncertainty in. Runs before routing use ideal clocks
+and estimated wires. A record of each run that decided something is beside
+this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - first synthesis, build derate 1.05
+     - synthesis
+     - -198.8
+     - -155,800
+     -
+     -
+     -
+     - 17,369
+     - ``r01_first_synthesis.rst``
+   * - first synthesis, build derate 1.10
+     - synthesis
+     - -116.9
+     - -29,400
+     -
+     -
+     -
+     - 17,336
+     - ``r01_first_synthesis.rst``
+   * - placement without setup repair after legalization
+     - placement
+     - -40.2
+     - -317
+     -
+     - 0
+     -
+     -
+     - ``r02_placement.rst``
+   * - placement with setup repair after legalization
+     - placement
+     - +27.7
+     - 0
+     - -10.2 (no tree)
+     - 0
+     -
+     -
+     - ``r02_placement.rst``
+   * - first routing
+     - GDS
+     - +40.9
+     - 0
+     - +2.8
+     - 0
+     - 0
+     -
+     - ``r03_clock_tree_and_routing.rst``
+   * - 20 um leaf clusters, shift hold, port buffers
+     - GDS
+     - +43.7
+     - 0
+     - +4.7
+     - 0
+     - 0
+     -
+     - ``r03_clock_tree_and_routing.rst``
+   * - clean rebuild, first whole sign-off (commit d55826c)
+     - sign-off
+     - +50.9
+     - 0
+     - +6.7
+     - 0
+     - 0
+     - 10,902
+     - ``r04_first_signoff.rst``
+   * - clean rebuild, second whole sign-off (commit b06b321)
+     - sign-off
+     - +57.5
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 10,999
+     - ``r04_first_signoff.rst``
+
+Area is the standard-cell area that sign-off measures, in the runs that
+reached sign-off. The synthesis rows give the netlist's whole area, SRAMs
+included by their Liberty area. The placement and routing trials before the
+clean rebuild recorded no area.
