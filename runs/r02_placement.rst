@@ -65,3 +65,18 @@ scan-flop area) and 8,730 um2 of macros over 0.46 gave 39,709 um2 for the L,
 so W = 266.5 um and H = 177.7 um. The notch starts at x = 173.2 um (0.65 W)
 and y = 106.7 um (0.6 H). Global routing used 16.7% of capacity with no
 overflow. The busiest place, at 121% of its capacity, was bank 1's pin edge.
+
+The clean rebuild at commit b06b321 placed at WNS +44.7 ps and TNS 0, with
+the L at 45.94% utilization before placement and 47.46% after it, and SLVT at
+6.0% of the cells. Its worst 200 setup endpoints by unit:
+
+.. code-block:: text
+
+   Worst 200 endpoints by unit (count, worst slack in ps):
+     u_prefetch                          3     44.7
+     u_quotient                         32     46.9
+     u_stream_in                        17     52.0
+     u_build                             5     77.2
+     u_sort                             50     78.9
+     port                                1     80.0
+     u_merge                            92     81.7
