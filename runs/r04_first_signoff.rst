@@ -89,3 +89,32 @@ Each SRAM draws 2.84 mW by its Liberty view at the workload, and sign-off adds
 ran on 98 of the die's 486 windows, and its 52,275 markers in the 13 rules
 that stock blocks also break are not judged. The figures that rest on the
 SRAMs' single typical view (their timing, power and IR share) are estimates.
+
+A third run, ``make signoff`` at commit 50f7f2f with the pending list in
+place, rebuilt nothing (every stage's inputs were unchanged) and ended:
+
+.. code-block:: text
+
+   OPEN  gatesim      20 of 22 items passed, 420 s
+   PASS  slack        36 of 36 items passed, 530 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF OPEN doha_lkp (not signed off): 28 passed; open: gatesim;
+     not applicable: frozen, antenna, rebuilt, levels, faults
+   scan-shift: PASS 16 chains
+   network-report: wires take 0.9 % of the delay on the worst 200 paths
+   slvt-share: PASS SLVT share 4.37 %, at most 28.0 %
+   check_floorplan: 74 passed, 0 failed
+
+Its worst setup path at SS runs through the first stage of the sort network,
+two compare-exchange levels from the input register:
+
+.. code-block:: text
+
+   Startpoint: u_sort.in_data_q[100]$_DFF_P_
+   Endpoint: u_sort.g_stage[0].data_q[74]$_DFF_P_
+     0.2561 ^ u_sort.in_data_q[100]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+     0.7100 v u_sort._06099_/Y (OR2x2_ASAP7_75t_SL)
+     1.0867 ^ remap13576/Y (AND2x6_ASAP7_75t_SL)
+     1.1261   data arrival time
+     1.1836   data required time
+     0.0575   slack (MET)
