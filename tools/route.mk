@@ -90,5 +90,5 @@ signoff: $(BUILD)/6_final.gds $(BUILD)/handoff/$(DESIGN)_fast.lib
 	@status=0; \
 	  env -u SCAN_PINS_FREE signoff run signoff/$(DESIGN).toml || status=1; \
 	  $(MAKE) checks CHECKS_DEF=$(BUILD)/6_final.def CHECKS_SPEF=$(BUILD)/6_final.spef || status=1; \
-	  $(MAKE) check-floorplan sim-xcheck || status=1; \
+	  $(MAKE) check-floorplan sim-xcheck sim-gates || status=1; \
 	  exit $$status
