@@ -101,3 +101,8 @@ min = 0.99
 [[goal]]
 figure = "bench_fill_rows_per_cycle"
 min = 0.99
+
+# outline frozen at RTL freeze: the L's 1.5:1 bounding box (270.1 x 180.1 um), sized for 46% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 48650
