@@ -38,33 +38,28 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Derive the outline
-# The core of the L is the box W x H, less a margin all around, less the notch of 0.35 W x 0.4 H.
-# With W = 1.5 H its area is 1.29 H^2 - 5 m H + 4 m^2, solved here for H.
-set utilization 0.46
+# Fix the outline
+# The die, core and notch stay at the figures frozen with the RTL, so that an ECO or a new netlist cannot move them.
+set width 270.108
+set height 180.090
+set notch_x 175.554
+set notch_y 108.000
 set margin 1.08
-set row_height 0.27
-set site_width 0.054
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set a 1.29
-set b [expr {-5.0 * $margin}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
-
-# Snap the outline to rows and sites
-set height [expr {2 * $margin + $row_height * round(($height - 2 * $margin) / $row_height)}]
-set width [expr {2 * $margin + $site_width * round((1.5 * $height - 2 * $margin) / $site_width)}]
-set notch_x [expr {2 * $margin + $site_width * round((0.65 * $width - 2 * $margin) / $site_width)}]
-set notch_y [expr {2 * $margin + $row_height * round((0.6 * $height - 2 * $margin) / $row_height)}]
 set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
 
-# Report the derivation
+# Report the starting utilization of the L
+# The outline was derived for 46% of the L. A netlist that leaves it outside 44 to 48% needs a new outline, so the
+# floorplan stops there.
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 puts [format "Outline: cells %.1f um2 (%d flops at scan-flop area), macros %.1f um2" $cell_area $flop_count $macro_area]
-puts [format "Outline: core of the L = (%.1f + %.1f) / %.2f = %.1f um2 wanted" $cell_area $macro_area $utilization $core_target]
-puts [format "Outline: W x H = %.3f x %.3f um, notch from x = %.3f, y = %.3f (%.3f W, %.3f H)" \
+puts [format "Outline: W x H = %.3f x %.3f um, notch from x = %.3f, y = %.3f (%.3f W, %.3f H), fixed" \
   $width $height $notch_x $notch_y [expr {$notch_x / $width}] [expr {$notch_y / $height}]]
-puts [format "Outline: core of the L %.1f um2, utilization %.2f %%" $core_area \
-  [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
+puts [format "Outline: core of the L %.1f um2, die %.1f um2" $core_area [expr {$width * $height}]]
+puts [format "Outline: utilization (%.1f + %.1f) / %.1f = %.2f %%, aim 46 %%, allowed 44 to 48 %%" \
+  $cell_area $macro_area $core_area $utilization]
+if {$utilization < 44.0 || $utilization > 48.0} {
+  error [format "starting utilization of the L is %.2f %%, outside 44 to 48 %%" $utilization]
+}
 
 # Make the die and rows
 initialize_floorplan -site asap7sc7p5t \
