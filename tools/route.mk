@@ -83,12 +83,13 @@ $(BUILD)/handoff/$(DESIGN)_fast.lib: $(STAMPS)/handoff.sha | $(BUILD)/6_final.gd
 	$(call route_stage,handoff,HANDOFF_CORNER=fast SCAN_PINS_FREE=0,_fast)
 	cp $(BUILD)/6_final.gds $(BUILD)/handoff/$(DESIGN).gds
 
-# Sign off the final layout and run the project's own checks on it
-# Both run, so that one failing still shows the other's findings. Sign-off runs without the flow's SCAN_PINS_FREE,
-# so that it reads the functional constraints as committed, with the test pins held off.
+# Run the project's own checks on the final layout, then sign it off
+# The own checks run first, because sign-off's planted faults copy the build and rerun them there. Both parts run,
+# so that one failing still shows the other's findings. Sign-off runs without the flow's SCAN_PINS_FREE, so that it
+# reads the functional constraints as committed, with the test pins held off.
 signoff: $(BUILD)/6_final.gds $(BUILD)/handoff/$(DESIGN)_fast.lib
 	@status=0; \
-	  env -u SCAN_PINS_FREE signoff run signoff/$(DESIGN).toml || status=1; \
 	  $(MAKE) checks CHECKS_DEF=$(BUILD)/6_final.def CHECKS_SPEF=$(BUILD)/6_final.spef || status=1; \
 	  $(MAKE) check-floorplan sim-xcheck sim-gates || status=1; \
+	  env -u SCAN_PINS_FREE signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	  exit $$status
