@@ -563,7 +563,9 @@ foreach supply {VDD VSS} {
 set setup [read [open $flow_dir/setup.tcl]]
 set floorplan [read [open $flow_dir/floorplan.tcl]]
 check [regexp -line {^set signal_layers M\d+-M7$} $setup] "flow routes signals up to M7"
-check [regexp -line {^set utilization 0\.46$} $floorplan] "flow sizes the core for 46 %"
+check [regexp {\$utilization < 44\.0 \|\| \$utilization > 48\.0} $floorplan] "flow stops where the starting utilization leaves 44 to 48 %"
+check [expr {abs($width - 270.108) < 0.0005 && abs($height - 180.090) < 0.0005}] \
+  [format "die is the frozen 270.108 x 180.090 um (%.3f x %.3f)" $width $height]
 
 # Report the verdict
 if {[llength $failures]} {

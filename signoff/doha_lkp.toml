@@ -113,3 +113,45 @@ reason = "the pass setup is held while a pass can start, and the core loads it o
 scheme = "qualified"
 from = ["u_apb_regs.u_status_sync.hold_q"]
 reason = "the status bundle is held while the synchronized acknowledge toggle loads it into the pclk copy"
+
+# planted faults for the project's own checks
+[[fault]]
+name = "rotated_macro"
+build = "python3 tests/faults/rotate_macro.py build/doha_lkp/3_place.def"
+command = "make -o build/doha_lkp/3_place.odb check-floorplan"
+says = "is N or FN"
+needs = ["build/doha_lkp/3_place.def", "build/doha_lkp/3_place.odb"]
+
+[[fault]]
+name = "wide_outline"
+patch = "tests/faults/wide_outline.patch"
+command = "make -o build/doha_lkp/synth/doha_lkp.v BUILD=build/fault_outline NETLIST=build/doha_lkp/synth/doha_lkp.v build/fault_outline/2_1_floorplan.odb"
+says = "outside 44 to 48 %"
+needs = ["build/doha_lkp/synth/doha_lkp.v"]
+
+[[fault]]
+name = "cut_scan_link"
+build = "python3 tests/faults/cut_scan_link.py build/doha_lkp/6_final.def"
+command = "make scan-shift CHECKS_DEF=build/doha_lkp/6_final.def"
+says = "scan-shift: FAIL"
+needs = ["build/doha_lkp/6_final.def"]
+
+[[fault]]
+name = "all_slvt"
+build = "tests/faults/to_slvt.sh build/doha_lkp/6_final.def"
+command = "make slvt-share CHECKS_DEF=build/doha_lkp/6_final.def"
+says = "slvt-share: FAIL SLVT share"
+needs = ["build/doha_lkp/6_final.def"]
+
+[[fault]]
+name = "unreset_tvalid"
+patch = "tests/faults/unreset_tvalid.patch"
+command = "make sim-xcheck"
+says = "unknown core output"
+
+[[fault]]
+name = "inverted_tready"
+build = "python3 tests/faults/invert_tready.py build/doha_lkp/checks/scan_shift/netlist.v"
+command = "make sim-gates-build_edge"
+says = "s_axis_tready is not low in core reset"
+needs = ["build/doha_lkp/checks/scan_shift/netlist.v", "build/doha_lkp/checks/scan_shift/cells.v"]
