@@ -12,7 +12,7 @@ export CTS_ARGS
 ECO_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 export ECO_SPEF_DIR
 
-.PHONY: cts route finish gds eco handoff signoff
+.PHONY: cts route finish gds eco handoff signoff equiv-final
 
 cts: $(BUILD)/4_cts.odb
 
@@ -22,7 +22,7 @@ finish: $(BUILD)/6_final.odb $(BUILD)/final.png
 
 gds: $(BUILD)/6_final.gds
 
-handoff: $(BUILD)/handoff/$(DESIGN)_fast.lib
+handoff: $(BUILD)/handoff/manifest.txt
 
 # Run one routing-side script, keeping its log
 # $(1) is the script, $(2) settings for it, $(3) a suffix of the log's name.
@@ -41,7 +41,8 @@ INPUTS_5_eco = $(ROUTE_COMMON) flow/eco.tcl $(STAMPS)/5_route.sha
 INPUTS_6_final = $(ROUTE_COMMON) flow/finish.tcl $(STAMPS)/5_eco.sha
 INPUTS_6_gds = flow/gds.py $(STAMPS)/6_final.sha
 INPUTS_final_picture = flow/picture.tcl $(STAMPS)/6_final.sha
-INPUTS_handoff = $(ROUTE_COMMON) flow/handoff.tcl $(STAMPS)/6_gds.sha
+INPUTS_handoff = $(ROUTE_COMMON) flow/handoff.tcl flow/chain_table.tcl scripts/pin_table.py scripts/liberty_arcs.py \
+  $(STAMPS)/6_gds.sha
 
 # Stages
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha | $(BUILD)/3_place.odb
@@ -76,20 +77,43 @@ eco:
 	@rm -f $(STAMPS)/5_eco.sha
 	$(MAKE) finish gds
 
-# Write the hand-off views, one session for each corner
-# The test pins are held off, as in functional use.
-$(BUILD)/handoff/$(DESIGN)_fast.lib: $(STAMPS)/handoff.sha | $(BUILD)/6_final.gds
-	$(call route_stage,handoff,HANDOFF_CORNER=slow SCAN_PINS_FREE=0,_slow)
-	$(call route_stage,handoff,HANDOFF_CORNER=fast SCAN_PINS_FREE=0,_fast)
-	cp $(BUILD)/6_final.gds $(BUILD)/handoff/$(DESIGN).gds
+# Write the hand-off views, one session for each corner and mode
+# The functional views hold the test pins off, as in functional use. The first session also extracts the wires and
+# writes the LEF, and the views start from an empty folder, so that none is left from an earlier run.
+HANDOFF_DIR := $(BUILD)/handoff
+
+$(HANDOFF_DIR)/manifest.txt: $(STAMPS)/handoff.sha | $(BUILD)/6_final.gds
+	rm -rf $(HANDOFF_DIR)
+	$(call route_stage,handoff,HANDOFF_MODE=func HANDOFF_CORNER=slow SCAN_PINS_FREE=0,_func_slow)
+	$(call route_stage,handoff,HANDOFF_MODE=func HANDOFF_CORNER=fast SCAN_PINS_FREE=0,_func_fast)
+	$(call route_stage,handoff,HANDOFF_MODE=shift HANDOFF_CORNER=slow SCAN_PINS_FREE=0,_shift_slow)
+	$(call route_stage,handoff,HANDOFF_MODE=shift HANDOFF_CORNER=fast SCAN_PINS_FREE=0,_shift_fast)
+	$(call route_stage,chain_table)
+	python3 scripts/pin_table.py --check $(HANDOFF_DIR)/$(DESIGN).lef
+	for mode in func shift; do \
+	  python3 scripts/liberty_arcs.py $(HANDOFF_DIR)/$(DESIGN)_$${mode}_slow.lib $(HANDOFF_DIR)/$(DESIGN)_$${mode}_fast.lib || exit 1; \
+	done
+	cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	@cd $(HANDOFF_DIR) && { \
+	  echo "# written by make handoff: file, bytes, SHA-256"; \
+	  for view in $(DESIGN).gds $(DESIGN).v $(DESIGN)_slow_max.spef $(DESIGN)_fast_min.spef; do \
+	    echo "$$view $$(stat -c %s $$view) $$(sha256sum $$view | cut -d ' ' -f 1)"; \
+	  done; } > manifest.txt.new && mv manifest.txt.new manifest.txt
+	@cat $(HANDOFF_DIR)/manifest.txt
+
+# Prove the final, routed netlist equal to the RTL
+# Taps have no logic, so the check leaves them out.
+equiv-final: $(BUILD)/6_final.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/6_final.v EQUIV_IGNORED_CELLS=TAPCELL_ASAP7_75t_L EQUIV_DIR=$(BUILD)/equiv_final
 
 # Run the project's own checks on the final layout, then sign it off
 # The own checks run first, because sign-off's planted faults copy the build and rerun them there. Both parts run,
 # so that one failing still shows the other's findings. Sign-off runs without the flow's SCAN_PINS_FREE, so that it
 # reads the functional constraints as committed, with the test pins held off.
-signoff: $(BUILD)/6_final.gds $(BUILD)/handoff/$(DESIGN)_fast.lib
+signoff: $(BUILD)/6_final.gds $(BUILD)/handoff/manifest.txt
 	@status=0; \
 	  $(MAKE) checks CHECKS_DEF=$(BUILD)/6_final.def CHECKS_SPEF=$(BUILD)/6_final.spef || status=1; \
 	  $(MAKE) check-floorplan sim-xcheck sim-gates || status=1; \
+	  $(MAKE) equiv equiv-place equiv-final || status=1; \
 	  env -u SCAN_PINS_FREE signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	  exit $$status
