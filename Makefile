@@ -77,6 +77,22 @@ check-floorplan-selftest: $(BUILD)/3_place.odb
 	  echo "selftest: $$name fails as it must"; \
 	done
 
+# Copy the hand-off text views into the repository
+# The layout, netlist and parasitics stay in the build folder, where the manifest records their sizes and hashes.
+HANDOFF_VIEWS := $(DESIGN).lef $(foreach mode,func shift,$(foreach corner,slow fast,$(DESIGN)_$(mode)_$(corner).lib)) \
+  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_chains.csv
+
+.PHONY: handoff-commit doc-pins
+
+handoff-commit: $(BUILD)/handoff/manifest.txt
+	@mkdir -p handoff
+	cp $(addprefix $(BUILD)/handoff/,$(HANDOFF_VIEWS)) handoff/
+	@echo "handoff-commit: $(words $(HANDOFF_VIEWS)) views copied to handoff/"
+
+# Tabulate the pins of the committed abstract
+doc-pins: handoff/$(DESIGN).lef
+	python3 scripts/pin_table.py handoff/$(DESIGN).lef doc/pins.rst
+
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/route.mk
