@@ -65,6 +65,7 @@
       "+test=errors",
       "+test=build_edge",
       "+test=merge_disjoint",
+      "+test=merge_level",
       "+test=long_passes",
       "+test=apb",
       "+test=reset_core +seed=3",

@@ -10,13 +10,14 @@ BENCH_SOURCES := tb/lkp_model_pkg.sv tb/doha_lkp_tb.sv
 XCHECK_SOURCES := tb/doha_lkp_xcheck_tb.sv
 
 # Runs of the bench, each with its plusargs
-BENCH_RUNS := workload stalls-1 stalls-2 errors build_edge merge_disjoint long_passes apb reset_core reset_apb test_mode
+BENCH_RUNS := workload stalls-1 stalls-2 errors build_edge merge_disjoint merge_level long_passes apb reset_core reset_apb test_mode
 bench_args_workload := +test=workload
 bench_args_stalls-1 := +test=stalls +seed=1
 bench_args_stalls-2 := +test=stalls +seed=2
 bench_args_errors := +test=errors
 bench_args_build_edge := +test=build_edge
 bench_args_merge_disjoint := +test=merge_disjoint
+bench_args_merge_level := +test=merge_level
 bench_args_long_passes := +test=long_passes
 bench_args_apb := +test=apb
 bench_args_reset_core := +test=reset_core +seed=3

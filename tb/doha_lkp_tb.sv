@@ -412,6 +412,8 @@ module doha_lkp_tb;
   longint first_term_cycle = -1;
   longint last_term_cycle = -1;
 
+  longint output_beat_cycle[$];
+
   // Edges at which a reset acts; test mode bypasses the reset synchronizers
   int reset_lag_edges = 3;
   int release_lag_edges = 3;
@@ -552,6 +554,7 @@ module doha_lkp_tb;
                          expected_outputs[tag][received_outputs[tag]].last));
         if (received_outputs[tag] == 0) first_output_cycle[tag] = cycle;
         last_output_cycle[tag] = cycle;
+        if (tag == 0) output_beat_cycle.push_back(cycle);
         received_outputs[tag]++;
       end
     end
@@ -705,6 +708,7 @@ module doha_lkp_tb;
       received_terms = 0;
       first_term_cycle = -1;
       last_term_cycle = -1;
+      output_beat_cycle.delete();
       tile_position = 0;
       tile_first_cycle.delete();
 
@@ -1272,6 +1276,81 @@ module doha_lkp_tb;
       run_pass(plan);
     endtask
 
+    // Report a MERGE pass pair by pair, then its rate over the pass and from the second pair on
+    function void report_merge_level(string figure, pass_plan plan);
+      int pairs;
+      int pair_beats;
+      int first_beat;
+      int last_beat;
+      longint longest_gap;
+      longint idle_cycles;
+      string report;
+      pairs = 1 << (plan.log2_length - plan.log2_run - 1);
+      pair_beats = 2 * (1 << plan.log2_run) / LANES;
+      if (output_beat_cycle.size() != pairs * pair_beats) begin
+        fail($sformatf("%s: %0d output beats to measure, expected %0d", plan.name, output_beat_cycle.size(),
+                       pairs * pair_beats));
+        return;
+      end
+
+      // Show where the cycles go
+      if (tile_first_cycle.size() > 0)
+        $display("[%0t] %s: first run 0 beat taken at cycle %0d, first output beat %0d cycles later", $realtime,
+                 test_name, tile_first_cycle[0], output_beat_cycle[0] - tile_first_cycle[0]);
+      for (int pair = 0; pair < pairs; pair++) begin
+        first_beat = pair * pair_beats;
+        last_beat = first_beat + pair_beats - 1;
+        longest_gap = 0;
+        for (int beat = first_beat + 1; beat <= last_beat; beat++) begin
+          if (output_beat_cycle[beat] - output_beat_cycle[beat - 1] > longest_gap)
+            longest_gap = output_beat_cycle[beat] - output_beat_cycle[beat - 1];
+        end
+        report = $sformatf("pair %0d output from cycle %0d to %0d, %0d cycles, %0.4f values a cycle", pair,
+                           output_beat_cycle[first_beat], output_beat_cycle[last_beat],
+                           output_beat_cycle[last_beat] - output_beat_cycle[first_beat] + 1,
+                           rate(LANES * pair_beats, output_beat_cycle[first_beat], output_beat_cycle[last_beat]));
+        report = {report, $sformatf(", longest wait between beats %0d cycles", longest_gap)};
+        if (pair + 1 < pairs) begin
+          idle_cycles = output_beat_cycle[last_beat + 1] - output_beat_cycle[last_beat] - 1;
+          report = {report, $sformatf(", %0d idle cycles before the next pair", idle_cycles)};
+        end
+        $display("[%0t] %s: %s", $realtime, test_name, report);
+      end
+
+      $display("FIGURE %s_values_per_cycle %0.4f", figure,
+               rate(LANES * output_beat_cycle.size(), output_beat_cycle[0], output_beat_cycle[$]));
+      $display("FIGURE %s_sustained_values_per_cycle %0.4f", figure,
+               rate(LANES * (output_beat_cycle.size() - pair_beats), output_beat_cycle[pair_beats],
+                    output_beat_cycle[$]));
+    endfunction
+
+    // Merge one level of sixteen 2048-value runs, a pass of 32,768 values
+    task test_merge_level();
+      value_queue_t column;
+      value_queue_t low;
+      value_queue_t high;
+      pass_plan plan;
+
+      // Merge sorted random runs
+      column = sorted_runs(1 << 15, 11);
+      plan = plan_merge("MERGE level of eight pairs of 2048-value runs", column, 11);
+      run_pass(plan);
+      report_merge_level("merge_level", plan);
+
+      // Put run 0 of every pair below its run 1
+      column.delete();
+      for (int pair = 0; pair < 8; pair++) begin
+        low = sort_values(random_values(1 << 11, 32'h3000_0000));
+        high = random_values(1 << 11, 32'h3000_0000);
+        foreach (high[index]) high[index] = high[index] + 32'h3000_0000;
+        high = sort_values(high);
+        column = {column, low, high};
+      end
+      plan = plan_merge("MERGE level with run 0 below run 1", column, 11);
+      run_pass(plan);
+      report_merge_level("merge_level_disjoint", plan);
+    endtask
+
     task test_long_passes();
       value_queue_t column;
       pass_plan plan;
@@ -1736,6 +1815,7 @@ module doha_lkp_tb;
         "errors": test_errors();
         "build_edge": test_build_edge();
         "merge_disjoint": test_merge_disjoint();
+        "merge_level": test_merge_level();
         "long_passes": test_long_passes();
         "apb": test_apb();
         "reset_core": test_reset_core();
