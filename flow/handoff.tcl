@@ -44,6 +44,32 @@ proc mark_view {path open close source} {
   close $file
 }
 
+# Give a timing view the nominal conditions of its corner
+# The timing model takes its nominal voltage and temperature from whichever library came last, which can be an
+# SRAM's typical view, so they are set from the corner's flip-flop library.
+proc set_nominal {path corner} {
+  set flops $::platform/lib/NLDM/asap7sc7p5t_SEQ_LVT_[dict get {slow SS fast FF} $corner]_nldm_220123.lib
+  set file [open $flops]
+  set text [read $file]
+  close $file
+  if {![regexp {nom_voltage\s*:\s*([0-9.]+)} $text -> volts] || ![regexp {nom_temperature\s*:\s*([-0-9.]+)} $text -> degrees]} {
+    error "no nominal voltage or temperature in $flops"
+  }
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set count [regsub {nom_voltage : [-0-9.]+;} $text "nom_voltage : $volts;" text]
+  incr count [regsub {nom_temperature : [-0-9.]+;} $text "nom_temperature : $degrees;" text]
+  incr count [regsub {voltage_map\("VDD", [-0-9.]+\);} $text "voltage_map(\"VDD\", $volts);" text]
+  if {$count != 3} {
+    error "$path lacks a nominal voltage, temperature or VDD map"
+  }
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+  puts "Handoff: nominal $volts V, $degrees C in [file tail $path]"
+}
+
 # Leave the clock ports without a driving cell
 # A driving cell on a clock port enters every arc of the timing model, so the clock ports are taken out of
 # set_driving_cell while the constraints are read.
@@ -112,6 +138,7 @@ read_spef $handoff/${design}_[dict get $spef_of $corner].spef
 set view ${design}_${mode}_$corner
 write_timing_model -scene $corner -library_name $view -cell_name $design $handoff/$view.lib
 mark_view $handoff/$view.lib "/*" " */" "$constraints at the $corner corner"
+set_nominal $handoff/$view.lib $corner
 puts "Handoff: timing view $view.lib"
 report_clock_latency -digits 1
 report_worst_slack -max -digits 1
@@ -139,6 +166,22 @@ if {$mode eq "func" && $corner eq "slow"} {
   puts [format "Handoff: notch from x = %.3f, y = %.3f um to the northeast corner" \
     {*}[lmap value $notch { expr {double($value) / $dbu} }]]
   write_abstract_lef $handoff/$design.lef
+
+  # Mark the clock pins and the mirror the top may use
+  # Mirrored about the y axis, the pins leave the top's tracks, so the block may only be flipped about the x axis.
+  set file [open $handoff/$design.lef]
+  set text [read $file]
+  close $file
+  set count [regsub {(\n  CLASS BLOCK ;\n)} $text "\\1  SYMMETRY X ;\n" text]
+  foreach clock {clk pclk} {
+    incr count [regsub "(\n  PIN $clock\n    DIRECTION INPUT ;\n    USE )SIGNAL" $text {\1CLOCK} text]
+  }
+  if {$count != 3} {
+    error "the abstract lacks CLASS BLOCK or the clk and pclk pins as written"
+  }
+  set file [open $handoff/$design.lef w]
+  puts -nonewline $file $text
+  close $file
   mark_view $handoff/$design.lef "#" "" "the routed layout"
 
   # Copy the netlist and constraints
