@@ -1796,12 +1796,8 @@ module doha_lkp_tb;
       run_pass(plan);
     endtask
 
-    // Release the power-on resets and run one test
+    // Run one test
     task run();
-      #(RESET_LOW_NS + 13.7);
-      rst_n = 1'b1;
-      #7.9;
-      presetn = 1'b1;
       @(posedge pclk);
       apb_strict = 1'b0;
       wait_pclk(4);
@@ -1874,6 +1870,14 @@ module doha_lkp_tb;
       "long_passes": watchdog_cycles = 400000;
       default: watchdog_cycles = 150000;
     endcase
+
+    // Release the power-on resets here, so that this process holds delays of its own. Verilator updates logic on
+    // a pin written from class tasks only at the timing controls of the calling process, and with pclk edges alone
+    // the test-mode reset bypass stayed stale for up to ten cycles.
+    #(RESET_LOW_NS + 13.7);
+    rst_n = 1'b1;
+    #7.9;
+    presetn = 1'b1;
 
     sequence_runner = new();
     sequence_runner.run();
