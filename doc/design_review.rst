@@ -102,11 +102,17 @@ covers it. Bench runs are named by their plusargs.
      - Sign-off adds 1.2 mW to each macro's Liberty power of 2.8 mW.
      - the first power run's per-instance figures
    * - R12
-     - The locked cell figure is twice the planned size.
+     - The planned size of 50,000 cells does not follow the design. At
+       LANES = 8, which the locked sort rate needs, synthesis gives about
+       63,000 cells, and the locked cell figure of 100,000 is a ceiling, not a
+       plan.
      - medium
-     - None: it is a ceiling at twice the estimate, and the planned size stays
-       50,000.
-     - the cell count at synthesis and placement in the run records
+     - The specification's planned size now follows the design, unit by unit,
+       with the reason for each unit's difference from the requirements'
+       estimate. No logic is added or left out to meet the estimate, and LANES
+       stays 8.
+     - the size tables of the specification, read from the synthesis report of
+       cells by unit of run r04 (commit b06b321), and sign-off ``size``
    * - R13
      - Bank 1 under the notch's inner corner kept the quotient unit from
        reaching both inner edges.

@@ -3,14 +3,21 @@ Integration notes
 
 doha_lkp is delivered as a hard macro for the accelerator top, which carries
 eight copies, one per lookup argument in flight. This note tells you how to
-place it, connect it and drive it. The pins and registers are specified in the
-interface document, and the plan behind them in the specification.
+place, power, clock, connect and test it. The pins and registers are specified
+in the interface document, and the plan behind them in the specification.
+
+Every figure here names the run it comes from. Run r04 is the first whole
+sign-off run, on the layout built from a clean checkout at commit b06b321.
+Sign-off judged that layout there and again at commit 50f7f2f, with the same
+figures. Figures that rest on the SRAM macros' single typical view (their
+timing, power and IR share) are estimates.
 
 Views
 -----
 
 ``make handoff`` builds the views from a clean checkout into
-``build/doha_lkp/handoff/``.
+``build/doha_lkp/handoff/``, and ``make handoff-commit`` copies the text views
+among them into ``handoff/`` in the repository.
 
 .. list-table::
    :header-rows: 1
@@ -19,67 +26,381 @@ Views
      - File
    * - layout
      - ``doha_lkp.gds``
-   * - abstract
+   * - abstract, with the notch open
      - ``doha_lkp.lef``
-   * - timing, slow and fast corners
-     - ``doha_lkp_slow.lib``, ``doha_lkp_fast.lib``
+   * - timing, functional mode, slow and fast corners
+     - ``doha_lkp_func_slow.lib``, ``doha_lkp_func_fast.lib``
+   * - timing, shift mode, slow and fast corners
+     - ``doha_lkp_shift_slow.lib``, ``doha_lkp_shift_fast.lib``
    * - scan-inserted netlist
      - ``doha_lkp.v``
-   * - parasitics
-     - ``doha_lkp.spef``
+   * - parasitics, slow corner at maximum RC and fast corner at minimum RC
+     - ``doha_lkp_slow_max.spef``, ``doha_lkp_fast_min.spef``
    * - constraints by mode
      - ``doha_lkp_func.sdc``, ``doha_lkp_shift.sdc``, and
        ``doha_lkp_func_routed.sdc`` with the port budgets resolved against the
        routed clock tree
+   * - scan chains
+     - ``doha_lkp_chains.csv``
+   * - sizes and SHA-256 of the GDS, netlist and parasitics
+     - ``manifest.txt``
 
-The Liberty views are written one corner to a session, from constraints without
-a driving cell on the clock port, so that the fast view does not carry the slow
-clock-to-output.
+The Liberty views are written one corner and one mode to a session, from
+constraints without a driving cell on the clock ports, so that the fast view
+does not carry the slow clock-to-output.
 
-Placement at the top
---------------------
+Outline
+-------
 
-The outline is an L. Place the batch-inversion block in the notch, against the
-two inner edges, where the term port lies: ``term_num`` on the south-facing
-edge, ``term_den`` on the west-facing edge, and ``term_valid``, ``term_ready``
-and ``term_last`` at the inner corner. The input stream enters on the west edge.
-The output stream, APB, scan and test pins are on the south edge, with the
-clocks and resets near its centre.
-
-Signals use M1 to M7 inside the block. The block's supply pins are its M9
-straps (``VDD`` and ``VSS``). Join them from the top's grid on M9. The block's
-own static drop must leave the rest of the 3% budget to the top's grid, because
-the drops of the two levels add.
-
-Clocks and budgets
-------------------
-
-``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other.
-The port budgets count from the mean clock arrival at the block's registers, so
-the top balances its clock to the block's insertion delay: 234 ps at SS and
-139 ps at FF for ``clk``, 94 ps and 55 ps for ``pclk`` (run record
-``r04_first_signoff.rst``).
+The outline is an L, a bounding box of W by H with W = 1.5 H whose northeast
+corner is notched by 0.35 W by 0.4 H. The batch-inversion block sits in the
+notch, against the two inner edges, where the term port lies. The outline is
+frozen with the RTL, and the locked limits hold the die area to at most
+48,650 um2.
+Coordinates are in um, from the lower-left corner of the bounding box, with
+the block in orientation N.
 
 .. list-table::
    :header-rows: 1
 
-   * - Port
-     - Outside share of the cycle
-   * - ``s_axis_``
-     - 500 ps each way
-   * - ``m_axis_``
-     - 450 ps each way
-   * - ``term_``
-     - 350 ps each way
-   * - ``apb_``
+   * - Figure
+     - Value
+   * - bounding box, W by H
+     - 270.108 by 180.090 (48,643.7 um2)
+   * - notch
+     - x from 175.554 to 270.108, y from 108.000 to 180.090 (94.554 by
+       72.090)
+   * - inner corner of the notch
+     - (175.554, 108.000)
+   * - the L, counterclockwise
+     - (0, 0), (270.108, 0), (270.108, 108.000), (175.554, 108.000),
+       (175.554, 180.090), (0, 180.090), enclosing 41,827.4 um2
+   * - placement and routing area
+     - the L inset by 1.08 um on every edge, the inner edges included
+
+Nothing of the block lies in the notch. The abstract has no obstruction there
+on any layer, but its size is the whole bounding box, so a placer takes the
+notch as part of the block. Place the block and its batch-inversion neighbor as
+fixed instances, and expect a check of overlapping bounding boxes to report
+the notch. Signals use M1 to M7 inside the block and M8 and M9 carry its power
+grid, so the top routes nothing over the block.
+
+Orientation and placement grid
+------------------------------
+
+A mirror or a half turn keeps the notch at a corner of the bounding box, with
+its two inner edges facing into it. The batch-inversion block placed in that
+corner therefore still meets the term port in every one of these four
+orientations, with ``term_num`` on the horizontal inner edge, ``term_den`` on
+the vertical one, and ``term_valid``, ``term_ready`` and ``term_last`` next to
+the inner corner. A quarter turn is not allowed, because it would lay the M9
+supply straps and the pins across their layers' routing directions.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Notch
+     - Input stream
+     - Output stream, APB, clocks, resets, scan
+     - Use
+   * - N
+     - northeast
+     - west edge
+     - south edge
+     - yes
+   * - FS (mirrored about the x axis)
+     - southeast
+     - west edge
+     - north edge
+     - yes
+   * - FN (mirrored about the y axis)
+     - northwest
+     - east edge
+     - south edge
+     - no, see below
+   * - S (half turn)
+     - southwest
+     - east edge
+     - north edge
+     - no, see below
+
+The grid keeps the pins on the top's routing tracks, the rows in step with the
+top's rows, and the M9 straps under the top's straps. It assumes that the top
+uses the kit's track offsets from its die origin, rows of the 7.5-track site
+(``asap7sc7p5t``, 0.054 by 0.270 um) that start with an N row at y = 0, and M9
+supply pairs at the block's own positions (VSS at x = 7.08 um and VDD at
+x = 10.28 um, repeated every 21.6 um).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Orientation
+     - Origin x
+     - Origin y
+   * - N
+     - a multiple of 43.2 um
+     - a multiple of 2.16 um
+   * - FS
+     - a multiple of 43.2 um
+     - 0.27 um plus a multiple of 2.16 um
+
+The block is 5,002 sites wide and 667 rows high. Its signal pins lie on M4
+(the west edge and the notch's vertical edge, on the 0.048 um track), on M5
+(0.048 um) and on M7 (0.064 um) along the south edge and the notch's
+horizontal edge. In x the M5 and M7 tracks and the sites repeat together every
+1.728 um, and the M9 strap pattern every 21.6 um, so both repeat every
+43.2 um. In y the M4 tracks repeat every 0.048 um, and an N copy must start on
+an even row so that its N rows meet the top's, which gives 2.16 um. FS reverses
+the order of the block's 667 rows, an odd number, so an FS copy starts on an
+odd row. On that grid the M4 pins still fall on track.
+
+FN and S are not used. A mirror about the y axis takes a pin at x to W - x.
+The M5 pins then need an origin x of 0.012 um modulo 0.048 um and the M7 pins
+one of 0.004 um modulo 0.064 um, and no x meets both, because the two differ
+modulo 16 nm. The mirror also puts VDD west of VSS in each M9 pair, which a
+grid laid out for N copies does not give. The abstract therefore states
+``SYMMETRY X``, which lets a placer use N and FS only. Set each copy's
+orientation in the floorplan all the same, so that it lands on the grid above.
+
+Pins
+----
+
+The pin table at the end of this note is generated from the committed
+abstract by ``make doc-pins`` (``scripts/pin_table.py``). It gives the outline,
+the notch and the bounding box, and every signal pin by side (north, east,
+south, west and the notch's two inner edges) with its direction, layer and
+centre in um, for orientation N. Regenerate it whenever the abstract changes.
+In short, the input stream enters on the west edge on M4. The output stream,
+APB, scan and test pins lie on the south edge on M5 and M7, with the clocks and
+resets near its centre, and the term port lies on the notch's inner edges on
+M5 (``term_num`` and the control pins) and M4 (``term_den``).
+
+Power
+-----
+
+The block's supply pins are its M9 straps, which run north and south, 1.6 um
+wide on a 21.6 um pitch. Every layer from M1 to M8 is taken inside the block,
+so join the pins with the top's own M9 straps over the block, at the same
+positions and at least as wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Strap centres in x (um), orientation N
+     - Straps
+     - Extent in y (um)
+   * - VSS
+     - 7.08 + 21.6 k, k = 0 to 12
+     - 13
+     - 1.071 to 179.019, or to 107.000 for the straps east of the notch's
+       inner corner
+   * - VDD
+     - 10.28 + 21.6 k, k = 0 to 11
+     - 12
+     - as for VSS
+
+The requirements bound the static IR drop at 3% per rail, and the drops of
+the block and the top add. The block's own drop was computed with ideal
+supplies at its M9 pins, at the workload's power with each SRAM at 4.04 mW, so
+the top's grid may lose at most the rest between its supply and those pins
+(figures at 0.7 V, r04).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rail
+     - Drop inside the block
+     - Left to the top
+   * - VDD
+     - 2.17% (15.2 mV)
+     - 0.83% (5.8 mV)
+   * - VSS
+     - 1.68% (11.8 mV)
+     - 1.32% (9.2 mV)
+
+The power comes from the workload bench run in functional mode at the typical
+corner (r04). Each copy draws about 90 mA at 0.7 V, and eight copies about
+502 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power (mW)
+   * - clock tree
+     - 4.9
+   * - registers
+     - 10.9
+   * - other logic
+     - 6.5
+   * - standard cells
+     - 22.3
+   * - SRAMs, ten macros at 4.04 mW each (estimate)
+     - 40.4
+   * - total
+     - 62.7
+
+Clocks
+------
+
+``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other.
+Both enter on M5 near the centre of the south edge and drive trees inside the
+block. The port budgets count from the mean clock arrival at the block's
+registers, so balance the top's clock at each neighbor's flip-flops to that
+mean. The Liberty views give the insertion delay against the input slew
+(``min_clock_tree_path`` and ``max_clock_tree_path``) for the top's clock tree
+tool to balance to.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean insertion delay (ps)
+     - Earliest and latest register (ps)
+     - Port registers from the mean, at most (ps)
+   * - ``clk``
+     - SS
+     - 234.1
+     - 221.0, 246.1
+     - 11.5
+   * - ``clk``
+     - FF
+     - 139.0
+     - 130.3, 150.0
+     - 6.5
+   * - ``pclk``
+     - SS
+     - 94.1
+     - 93.0, 95.0
+     - 0.9
+   * - ``pclk``
+     - FF
+     - 55.0
+     - 53.6, 56.6
+     - 1.0
+
+These are the functional mode's figures of r04. The block was closed with each
+clock pin driven by a ``BUFx4_ASAP7_75t_L``, as every input, which gives a
+rising slew of about 46 ps at SS and 22 ps at FF into the pin's 13.1 fF by the
+kit's tables. A slower edge lengthens the insertion delay as the Liberty views
+state, up to their limit of about 300 ps.
+
+Hold at FF has 6.6 ps left on the worst path inside the block, from one scan
+flip-flop to the next (r04). Both ends of that path hang on the block's own
+tree, so the top does not change it. The hold margins at the ports are in the
+budget table below.
+
+Port budgets
+------------
+
+Each budget is the share of the cycle that lies outside the block, counted from
+the mean clock arrival at the block's registers. An input must arrive no later
+than the budget after that edge, and an output is valid no later than the
+period less the budget. The minimum delays assumed outside are 0 ps, so an
+input must not change before the edge at the block's registers, and a receiver
+must not need an output to hold past that edge. The margins are what sign-off
+left beyond those figures in functional mode, at SS for setup and at FF for
+hold (r04). Skew between the top's clock at a neighbor and the block's mean
+arrival comes out of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Pins
+     - Outside share, each way
+     - Setup margin at SS, in and out (ps)
+     - Hold margin at FF, in and out (ps)
+   * - input stream
+     - ``s_axis_*``
+     - 500 ps
+     - 241.5, 123.2
+     - 18.4, 96.0
+   * - output stream
+     - ``m_axis_*``
+     - 450 ps
+     - 127.2, 195.5
+     - 35.6, 46.7
+   * - term port
+     - ``term_*``
+     - 350 ps
+     - 218.5, 219.0
+     - 28.9, 41.5
+   * - APB
+     - ``apb_*``
      - 4 ns of 10 ns
+     - 5,833, 5,798
+     - 9.0, 53.0
+   * - scan pins in functional mode
+     - ``scan_in``, ``scan_out``
+     - 500 ps on chains 0 to 14, 4 ns on chain 15
+     - 199.3, 214.8
+     - 13.4, 45.3
+
+In shift mode every pin has 4 ns of its 10 ns period, and the resets are timed
+like data pins against both clocks. In functional mode ``test_mode`` and
+``scan_en`` are static at 0, and ``rst_n`` and ``presetn`` are asynchronous.
+Sign-off drove every input with a ``BUFx4_ASAP7_75t_L`` and loaded every
+output with 10 fF (5 fF on the term port), and the Liberty views give the arcs
+for other drivers and loads.
+
+The neighbors must meet these figures.
+
+- The network on chip drives ``s_axis_tdata``, ``s_axis_tvalid``,
+  ``s_axis_tlast`` and ``s_axis_tdest`` to arrive within 500 ps of the edge,
+  and samples ``s_axis_tready`` and the fetch grants ``s_axis_fetch`` with
+  500 ps left for its wire and setup. It starts a burst of eight beats only on
+  a one-cycle grant, and needs a round trip of at most 64 cycles from a grant
+  to the burst's first beat for the rated throughput.
+- The output stream's receiver gets ``m_axis_tdata``, ``m_axis_tvalid``,
+  ``m_axis_tlast`` and ``m_axis_tdest`` valid 550 ps after the edge at the
+  latest, and its ``m_axis_tready`` must arrive within 450 ps of the edge.
+  That ready drives the hold enable of the block's output register through
+  buffers only.
+- The batch-inversion block gets ``term_valid``, ``term_num``, ``term_den``
+  and ``term_last`` valid 650 ps after the edge at the latest, and its
+  ``term_ready`` must arrive within 350 ps of the edge. ``term_last`` is 0
+  whenever no term is offered, so it can be sampled as a control bit.
+- Each receiver's hold time, plus the skew of its clock after the block's mean
+  arrival, must stay within the output hold margins above.
 
 Resets and start-up
 -------------------
 
-Hold ``rst_n`` and ``presetn`` low for at least 50 ns with both clocks running.
-They may be released in either order. After release, read STATUS until
-CORE_RESET is 0 before the first START.
+Both resets are asserted asynchronously and act inside the block on edges of
+their own clock, because the scan flip-flops have no asynchronous clear. Keep
+both clocks running while either reset is low, and hold each low for at least
+50 ns. That is five ``pclk`` cycles, three for the slower clock's synchronizer
+to assert and two for the cleared start toggle to cross into the core before
+the APB reset's ``clk`` synchronizer releases. Assert both at power-up. They
+may be asserted and released in any order, and neither alone, nor both, starts
+a pass.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Acts
+     - What it does alone
+   * - ``rst_n``
+     - at the third ``clk`` edge after it falls, and is released at the third
+       after it rises
+     - Aborts the pass in flight, voids every grant and buffered beat, clears
+       the core's status and counts, and drives ``s_axis_tready``,
+       ``s_axis_fetch``, ``m_axis_tvalid`` and ``term_valid`` low. The
+       registers keep their values.
+   * - ``presetn``
+     - at the third ``pclk`` edge after it falls, and is released at the third
+       after it rises
+     - Sets PASS, BETA, GAMMA and the start toggle to their reset values and
+       drives PREADY and PSLVERR low. A pass in flight runs to its end.
+
+After release, read STATUS until CORE_RESET is 0 before the first START. A
+START written after ``rst_n`` has fallen and before CORE_RESET reads 1 can be
+lost, as the interface document states.
 
 Running a pass
 --------------
@@ -103,8 +424,21 @@ tag 1 are kept in HBM and sent back unchanged as tag 1 of FILL.
 Test
 ----
 
-Hold ``test_mode`` and ``scan_en`` low in functional use. In shift mode both
-are high and both clocks run at up to 100 MHz. Chains 0 to 14 are clocked by
-``clk``, chain 15 by ``pclk``. Each scan flip-flop drives the next from its
-inverting output, so a bit leaves a chain inverted when the chain has an odd
-number of cells. The scan report of the run records gives each chain's length.
+Hold ``test_mode`` and ``scan_en`` at 0 in functional use. For scan, set both
+to 1 and run both clocks at up to 100 MHz. ``test_mode`` bypasses the reset
+synchronizers, so ``rst_n`` and ``presetn`` act at the first edge of their
+clock, and it opens every clock gate.
+
+There are 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, so no chain crosses
+a domain, and the reset synchronizers are off the chains. At the top, join
+chains only with chains of the same clock, for example the same chain of the
+eight copies end to end. Each scan flip-flop feeds the next from its inverting
+output, the only one the kit's scan flip-flop has, so a chain can deliver
+its data inverted. The chain table (``doha_lkp_chains.csv``) gives each
+chain's ports, clock, length, first and last flip-flop, the buffers and
+inverters in its links, and whether its output is inverted. In r04 every chain
+but chain 14 inverts. The shift-mode Liberty views time the scan pins for the
+top's own chains.
+
+.. include:: pins.rst

@@ -13,10 +13,11 @@ integers.
 
 The block is one flat ASAP7 hard macro, ``doha_lkp``, closed at 1.0 GHz at the
 slow corner (SS, 0.63 V, 100 C) with hold also checked at the fast corner. It
-holds about 50,000 standard cells, eight ``fakeram_256x64`` and two
-``fakeram7_64x256`` macros. What is seen at the pins, the register map and the
-reset behavior are given in the interface document. This document gives the
-plan that the RTL, the constraints and the layout follow.
+holds about 63,000 standard cells, counted by unit under Size, and eight
+``fakeram_256x64`` and two ``fakeram7_64x256`` macros. What is seen at the
+pins, the register map and the reset behavior are given in the interface
+document. This document gives the plan that the RTL, the constraints and the
+layout follow.
 
 Passes
 ------
@@ -100,6 +101,184 @@ The sorter lane count is the parameter ``LANES`` of ``lkp_sort`` and
 ``lkp_merge``. It is 8, the planned value, which gives the eight values a cycle
 of the sort and in-tile merge passes. The first synthesis count and the choice
 are recorded in the run records.
+
+Size
+----
+
+The planned size is the synthesized netlist's, unit by unit. The requirements
+estimated 50,000 cells in four groups, and the first plan split that estimate
+by unit. The design needs more, mostly in the build unit, the ports, the SRAM
+interface and the merger. No logic was added or left out to meet an estimate.
+LANES = 4 would bring the block near 50,000 cells, but it would halve the sort
+rate, which the locked goal holds at eight values a cycle, so LANES stays 8.
+
+The figures below come from synthesis at commit b06b321, the netlist of run r04
+(the first whole sign-off run), and are refreshed from each new synthesis. The
+cells and Liberty area of each unit are read from the report of cells by unit
+(``build/doha_lkp/synth/units.rpt``), summing the instances of a row. The two
+SRAM-interface instances also hold the ten macros, whose Liberty area
+(687.971 um2 for each ``fakeram_256x64``, 1,517.411 um2 for each
+``fakeram7_64x256``) is taken out of that row. Area is before scan insertion
+and placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instances
+     - Estimate
+     - Cells
+     - Area (um2)
+   * - Sort network
+     - ``u_sort``
+     - 6,000
+     - 4,875
+     - 683.4
+   * - Run merger
+     - ``u_merge``
+     - 10,000
+     - 13,493
+     - 1,879.9
+   * - Quotient terms
+     - ``u_quotient``
+     - 20,000
+     - 12,515
+     - 1,872.9
+   * - Build
+     - ``u_build``
+     - 5,000 with fill
+     - 12,575
+     - 1,825.3
+   * - Fill
+     - ``u_fill``
+     - with build
+     - 4,353
+     - 694.2
+   * - Control
+     - ``u_ctrl``, the four ``u_reset_*``, ``u_gate_sort``, ``u_gate_terms``
+       and the top level
+     - 3,000
+     - 4,858
+     - 454.1
+   * - Stream ports
+     - ``u_stream_in``, ``u_stream_out``
+     - 3,500
+     - 5,341
+     - 911.0
+   * - APB and crossings
+     - ``u_apb_regs``
+     - 1,500
+     - 1,334
+     - 206.4
+   * - SRAM interface
+     - ``u_run_banks``, ``u_prefetch``, macros apart
+     - 1,000
+     - 4,025
+     - 542.5
+   * - Total
+     -
+     - 50,000
+     - 63,369
+     - 9,069.5
+   * - of which inverters right behind a flip-flop
+     - all units
+     -
+     - 8,417
+     -
+   * - SRAM macros
+     - in ``u_run_banks`` (8) and ``u_prefetch`` (2)
+     - 10
+     - 10
+     - 8,538.6
+   * - Final layout, with taps, buffers and the scan-enable tree (r04)
+     -
+     -
+     - 73,693
+     - 10,999.2
+
+The total's area is the report's total less the macros. The last row is the
+standard-cell count and area that sign-off measures on the final layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group of the requirements
+     - Units
+     - Estimate
+     - Cells
+   * - Sort and merge network
+     - sort network, run merger
+     - 16,000
+     - 18,368
+   * - Quotient terms
+     - quotient terms
+     - 20,000
+     - 12,515
+   * - Build unit and control
+     - build, fill, control
+     - 8,000
+     - 21,786
+   * - Ports, APB and SRAM interface
+     - stream ports, APB, SRAM interface
+     - 6,000
+     - 10,700
+
+Two rules of the flow add cells to every unit, and no estimate counted them.
+The kit's flip-flops have only an inverted output, and synthesis keeps every
+register under its own name and polarity, for the register-by-register
+equivalence check and the scan swap. Many register outputs therefore need an
+inverter, which the row of inverters counts. Scan adds no cell at synthesis,
+because each flip-flop is swapped one for one after the floorplan, but it makes
+every register larger, so the floorplan counts flip-flops at scan-flop area.
+
+The units differ from their estimates for these reasons.
+
+- The sort network is below its estimate. It is the eight-lane bitonic sorter
+  alone, 24 compare-exchange elements of 32 bits in six levels with a register
+  after every second level. The compare-exchange levels of the merge loop are
+  counted in the merger.
+- The run merger is above its estimate. The H loop does not fit 1 ns, so it is
+  cut into two stages and shared by two contexts. The second context brings its
+  own two head chunks, run counters and read pointers, and the cut loop adds
+  256-bit stage registers. The backward context of the last in-tile pass adds
+  the complement and lane reversal, and the output queue holds two chunks.
+- The quotient unit is below its estimate. Each of the two field multipliers is
+  a carry-save array with a Barrett reduction, pipelined over six stages.
+  Because p = 2^31 - 2^27 + 1, the reduction multiplies by a constant with ten
+  set bits and drops its low columns, which costs far less than a general
+  reduction. The four modular adds, two operand stages, a ten-entry output FIFO
+  and the term port's skid buffer make up the rest.
+- The build unit is far above the joint estimate for build and fill. The walk
+  compares the current row with fifteen table values at once, so that it passes
+  up to eight unused values a cycle and keeps one row a cycle (design review,
+  R8). Around the window sit the A' shift register with both next chunks
+  prepared, a two-chunk table buffer, the S' assembly register, and an
+  eight-lane packer that compacts each retired chunk's unused values and
+  appends them to those held for the next output beat.
+- The fill unit takes two rows a beat into a three-row queue, and unused values
+  a chunk at a time into a buffer and a lane shift register. It assembles the
+  final S' eight rows a chunk and registers the operands for the quotient unit.
+  These chunk-wide registers keep one row a cycle.
+- Control is above its estimate because of the top level. Pass control
+  sequences the passes and counts tiles, beats and the sort-rate figures. The
+  top level holds the 256-bit choice of the output among the banks, the merger,
+  build and fill, the tag routing of the input stream, and inverters that
+  synthesis puts at unit borders behind flip-flop outputs. The reset
+  synchronizers and clock gates add little.
+- The stream ports are above their estimate. Both ports register all 256 bits
+  at the pin. The input port adds a two-entry queue that both tags share, the
+  check of all eight values of every beat against p, the framing checks and the
+  grant counters of both tags. The output port adds a two-entry skid buffer
+  behind its port register.
+- The APB unit is near its estimate. It holds the registers, the start toggle
+  and the status bundle, which is held on both sides of its request and
+  acknowledge handshake.
+- The SRAM interface is far above its estimate, which counted port muxing
+  alone. Besides routing the address, data and write enables of ten macros
+  between the load, the merger, the read-out and the FIFOs, it keeps the FIFO
+  modes of BUILD and FILL (512 chunks over the two banks, 64 in each prefetch
+  SRAM) with their pointers and counters, and the output registers behind the
+  macros' read data.
 
 The merger
 ----------
