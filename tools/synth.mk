@@ -74,19 +74,19 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 	  --findings $(EQUIV_DIR)/ref/findings.txt -o $(EQUIV_DIR)/ref/doha_lkp.v $(SYNTH_RTL)
 	@tclsh tools/strip_ports.tcl $(EQUIV_NETLIST) $(EQUIV_DIR)/net/doha_lkp.v scan_out
 	@cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/hints
-	@# Let an x of the reference take any value where the RTL leaves a value open, as the reference's findings say.
-	@golden_x=free; \
-	if grep -E '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/ref/findings.txt; then \
-	  golden_x=dont_care; echo "equiv: the RTL leaves the values above open, so the check takes golden_x: dont_care"; \
-	fi; \
-	{ echo "input_paths:"; \
+	@# Refuse a reference with open values, because the check holds every value of the RTL under golden_x: free.
+	@test -f $(EQUIV_DIR)/ref/findings.txt || { echo "equiv: FAIL, the reference of the RTL came with no findings"; exit 1; }
+	@if grep -E '^(x|z|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/ref/findings.txt; then \
+	  echo "equiv: FAIL, the RTL leaves the values above open. Give each one a defined value in the RTL."; exit 1; \
+	fi
+	@{ echo "input_paths:"; \
 	  echo "  - ['ref/doha_lkp.v', 'ref/doha_lkp.v.boxes']"; \
 	  echo "  - ['net/doha_lkp.v', 'ref/doha_lkp.v.boxes']"; \
 	  echo "verilog_design1_top: doha_lkp"; \
 	  echo "verilog_design2_top: doha_lkp"; \
 	  echo "liberty_files: [$(subst $(synth_space),$(synth_comma) ,$(strip $(SYNTH_LIBS)))]"; \
 	  echo "mode: replace"; \
-	  echo "golden_x: $$golden_x"; \
+	  echo "golden_x: free"; \
 	  echo "coarse_cells: true"; \
 	  echo "clock: [clk, pclk]"; \
 	  echo "control_rule: off"; \
