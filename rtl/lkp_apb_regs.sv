@@ -104,7 +104,7 @@ module lkp_apb_regs (
   end
 
   // Answer a setup phase, or an access phase left waiting by a reset, in the next cycle
-  assign access = !rst && sel_q && (!enable_q || (!ready_q && !complete_q));
+  assign access = sel_q && (!enable_q || (!ready_q && !complete_q));
 
   // Receive the status bundle
   assign status_src = {core_start_copy, core_busy, core_underflow, core_framing, core_noncanon, core_nomatch,
@@ -202,7 +202,7 @@ module lkp_apb_regs (
   end
 
   always_ff @(posedge pclk) begin
-    if (access && !write_q) begin
+    if (!rst && access && !write_q) begin
       rdata_q <= read_value;
     end else begin
       rdata_q <= 32'd0;

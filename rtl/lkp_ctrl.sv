@@ -98,6 +98,7 @@ module lkp_ctrl (
 
   logic          start_sync;
   logic          start_request;
+  logic          pass_opening;
   pass_state_t   pass_state_q;
   sorter_state_t sorter_state_q;
   loader_state_t loader_state_q;
@@ -119,6 +120,11 @@ module lkp_ctrl (
   logic [21:0]   column_beats;
   logic [11:0]   tile_count;
   logic [3:0]    level_q;
+  logic          load_opening;
+  logic          tile_begin;
+  logic          level_begin;
+  logic          tile_merged;
+  sorter_state_t sorter_next;
 
   // Performance counting
   logic          load_counting_q;
@@ -140,6 +146,7 @@ module lkp_ctrl (
   );
 
   assign start_request = (start_sync != start_copy) && (pass_state_q == PASS_IDLE);
+  assign pass_opening = start_request && !apb_rst;
 
   always_ff @(posedge clk) begin
     if (rst || apb_rst) begin
@@ -184,10 +191,7 @@ module lkp_ctrl (
   always_ff @(posedge clk) begin
     if (rst) begin
       pass_state_q <= PASS_IDLE;
-      busy <= 1'b0;
-      done <= 1'b0;
       pass_start <= 1'b0;
-      pass_active <= 1'b0;
       build_start <= 1'b0;
       fill_start <= 1'b0;
       unit_done_q <= 1'b0;
@@ -205,9 +209,7 @@ module lkp_ctrl (
       end
       case (pass_state_q)
         PASS_IDLE: begin
-          if (start_request && !apb_rst) begin
-            busy <= 1'b1;
-            done <= 1'b0;
+          if (pass_opening) begin
             unit_done_q <= 1'b0;
             pass_state_q <= PASS_OPEN;
           end
@@ -217,7 +219,6 @@ module lkp_ctrl (
         end
         PASS_LAUNCH: begin
           pass_start <= 1'b1;
-          pass_active <= 1'b1;
           build_start <= (kind == KIND_BUILD);
           fill_start <= (kind == KIND_FILL);
           pass_state_q <= PASS_RUN;
@@ -242,9 +243,6 @@ module lkp_ctrl (
           endcase
         end
         PASS_DRAIN: begin
-          busy <= 1'b0;
-          done <= 1'b1;
-          pass_active <= 1'b0;
           wait_q <= 3'd4;
           pass_state_q <= PASS_CLOSE;
         end
@@ -258,6 +256,23 @@ module lkp_ctrl (
       if (pass_state_q != PASS_IDLE) begin
         sort_clock_enable <= (kind == KIND_SORT) || (kind == KIND_MERGE);
         terms_clock_enable <= (kind == KIND_BUILD) || (kind == KIND_FILL);
+      end
+    end
+  end
+
+  // Flag the pass as busy from its start, active from its launch, and done at its drain
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      busy <= 1'b0;
+      done <= 1'b0;
+      pass_active <= 1'b0;
+    end else begin
+      if (pass_opening || (pass_state_q == PASS_DRAIN)) begin
+        busy <= pass_opening;
+        done <= !pass_opening;
+      end
+      if ((pass_state_q == PASS_LAUNCH) || (pass_state_q == PASS_DRAIN)) begin
+        pass_active <= (pass_state_q == PASS_LAUNCH);
       end
     end
   end
@@ -278,41 +293,31 @@ module lkp_ctrl (
   assign load_bank = load_tile_q;
   assign load_address = written_q[7:0];
   assign sort_allowed = (admitted_q + 22'd64 < column_beats) ? admitted_q + 22'd64 : column_beats;
+  assign load_opening = (loader_state_q == LOADER_IDLE) && load_permit_q && (loads_left_q != 12'd0);
 
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
       loader_state_q <= LOADER_IDLE;
       load_tile_q <= 1'b0;
       loaded_q <= 1'b0;
-      entered_q <= '0;
-      written_q <= '0;
-      load_delay_q <= '0;
       admitted_q <= '0;
       loads_left_q <= (pass_start && sort_pass) ? tile_count : 12'd0;
     end else begin
       case (loader_state_q)
         LOADER_IDLE: begin
-          if (load_permit_q && (loads_left_q != 12'd0)) begin
+          if (load_opening) begin
             admitted_q <= admitted_q + 22'd256;
             loads_left_q <= loads_left_q - 1'b1;
-            load_delay_q <= LOAD_DELAY;
-            entered_q <= '0;
-            written_q <= '0;
             loader_state_q <= LOADER_DELAY;
           end
         end
         LOADER_DELAY: begin
-          load_delay_q <= load_delay_q - 1'b1;
           if (load_delay_q == 3'd1) begin
             loader_state_q <= LOADER_OPEN;
           end
         end
         LOADER_OPEN: begin
-          if (sort_enter) begin
-            entered_q <= entered_q + 1'b1;
-          end
           if (load_write) begin
-            written_q <= written_q + 1'b1;
             if (written_q == 9'd255) begin
               loaded_q <= 1'b1;
               loader_state_q <= LOADER_FULL;
@@ -330,20 +335,73 @@ module lkp_ctrl (
     end
   end
 
+  // Count the beats of the load window and the delay before it
+  always_ff @(posedge clk) begin
+    if (rst || pass_start || load_opening) begin
+      entered_q <= '0;
+      written_q <= '0;
+    end else if (loader_state_q == LOADER_OPEN) begin
+      if (sort_enter) begin
+        entered_q <= entered_q + 1'b1;
+      end
+      if (load_write) begin
+        written_q <= written_q + 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      load_delay_q <= '0;
+    end else if (load_opening || (loader_state_q == LOADER_DELAY)) begin
+      load_delay_q <= load_opening ? LOAD_DELAY : load_delay_q - 1'b1;
+    end
+  end
+
   // Sort each loaded tile by eight merge passes, then read it out
   assign merge_external = (kind == KIND_MERGE);
   assign merge_level = level_q;
   assign merge_log2_run_chunks = log2_run - 5'd3;
   assign merge_log2_pairs = log2_length - log2_run - 5'd1;
 
+  // Decide the sorter steps of a SORT pass
+  assign tile_begin = (kind != KIND_MERGE) && (sorter_state_q == SORTER_WAIT) && loaded_q && readout_reads_done
+                   && (tiles_left_q != 12'd0);
+  assign level_begin = (kind != KIND_MERGE) && (sorter_state_q == SORTER_RUN) && (level_q != 4'd7) && merge_steps_done;
+  assign tile_merged = (kind != KIND_MERGE) && (sorter_state_q == SORTER_RUN) && (level_q == 4'd7) && !merge_busy;
+
+  // Choose the next sorter state
+  always_comb begin
+    sorter_next = sorter_state_q;
+    case (sorter_state_q)
+      SORTER_WAIT: begin
+        if (tile_begin) begin
+          sorter_next = SORTER_SETTLE;
+        end
+      end
+      SORTER_SETTLE: begin
+        sorter_next = SORTER_RUN;
+      end
+      SORTER_RUN: begin
+        if (tile_merged) begin
+          sorter_next = SORTER_READOUT;
+        end
+      end
+      SORTER_READOUT: begin
+        if (!readout_busy) begin
+          sorter_next = (tiles_left_q == 12'd1) ? SORTER_FINISH : SORTER_WAIT;
+        end
+      end
+      default: begin
+      end
+    endcase
+  end
+
   always_ff @(posedge clk) begin
     if (rst || pass_start) begin
       sorter_state_q <= SORTER_WAIT;
       sort_tile_q <= 1'b0;
-      level_q <= '0;
       merge_start <= 1'b0;
-      merge_running <= 1'b0;
-      merge_source <= 1'b0;
       readout_start <= 1'b0;
       readout_bank <= 1'b0;
       load_permit_q <= pass_start && sort_pass;
@@ -351,7 +409,7 @@ module lkp_ctrl (
     end else begin
       merge_start <= 1'b0;
       readout_start <= 1'b0;
-      if (loader_state_q == LOADER_IDLE && load_permit_q && (loads_left_q != 12'd0)) begin
+      if (load_opening) begin
         load_permit_q <= 1'b0;
       end
       if (kind == KIND_MERGE) begin
@@ -359,18 +417,12 @@ module lkp_ctrl (
           merge_start <= 1'b1;
         end
       end else begin
+        sorter_state_q <= sorter_next;
         case (sorter_state_q)
           SORTER_WAIT: begin
-            if (loaded_q && readout_reads_done && (tiles_left_q != 12'd0)) begin
-              level_q <= '0;
+            if (tile_begin) begin
               merge_start <= 1'b1;
-              merge_running <= 1'b1;
-              merge_source <= sort_tile_q;
-              sorter_state_q <= SORTER_SETTLE;
             end
-          end
-          SORTER_SETTLE: begin
-            sorter_state_q <= SORTER_RUN;
           end
           SORTER_RUN: begin
             if ((level_q == 4'd7) && merge_reads_done && (tiles_left_q != 12'd1) && !load_permit_q
@@ -379,13 +431,8 @@ module lkp_ctrl (
             end
 
             // Start the next pass while the last chunks of this one are still being written
-            if ((level_q != 4'd7) && merge_steps_done) begin
+            if (level_begin) begin
               merge_start <= 1'b1;
-              merge_source <= sort_tile_q ^ ~level_q[0];
-              level_q <= level_q + 1'b1;
-            end else if ((level_q == 4'd7) && !merge_busy) begin
-              merge_running <= 1'b0;
-              sorter_state_q <= SORTER_READOUT;
             end
           end
           SORTER_READOUT: begin
@@ -394,16 +441,28 @@ module lkp_ctrl (
               readout_bank <= sort_tile_q;
               sort_tile_q <= ~sort_tile_q;
               tiles_left_q <= tiles_left_q - 1'b1;
-              if (tiles_left_q == 12'd1) begin
-                sorter_state_q <= SORTER_FINISH;
-              end else begin
-                sorter_state_q <= SORTER_WAIT;
-              end
             end
           end
           default: begin
           end
         endcase
+      end
+    end
+  end
+
+  // Step the in-tile merge passes
+  always_ff @(posedge clk) begin
+    if (rst || pass_start) begin
+      level_q <= '0;
+      merge_running <= 1'b0;
+      merge_source <= 1'b0;
+    end else begin
+      if (tile_begin || level_begin) begin
+        level_q <= tile_begin ? 4'd0 : level_q + 1'b1;
+        merge_source <= tile_begin ? sort_tile_q : sort_tile_q ^ ~level_q[0];
+      end
+      if (tile_begin || tile_merged) begin
+        merge_running <= tile_begin;
       end
     end
   end
@@ -433,7 +492,7 @@ module lkp_ctrl (
 
   // Keep the flags and saturating counts of the pass
   always_ff @(posedge clk) begin
-    if (rst || (pass_state_q == PASS_IDLE && start_request && !apb_rst)) begin
+    if (rst || pass_opening) begin
       nomatch <= 1'b0;
       noncanon <= 1'b0;
       framing_seen <= 1'b0;

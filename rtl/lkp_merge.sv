@@ -72,7 +72,8 @@ module lkp_merge #(
   logic [1:0]              active_q;
   logic [1:0]              flush_q;
   logic [1:0]              first_q;
-  logic [1:0]              head_valid_q [2];
+  // Pack the head flags, because synthesis reads a flag set alone in an array row as a write with unknown bits
+  logic [1:0][1:0]         head_valid_q;
   logic [1:0]              exhausted_q [2];
   logic [1:0]              run_last_q [2];
   logic [RUN_BITS-1:0]     run_count_q [2][2];

@@ -127,10 +127,8 @@ module lkp_prefetch (
       if (write[0] && in_last) begin
         last_seen_q <= 1'b1;
       end
-      if (fifo_read) begin
-        pending_q <= 1'b1;
-      end else if (move) begin
-        pending_q <= 1'b0;
+      if (fifo_read || move) begin
+        pending_q <= fifo_read;
       end
       if (move) begin
         move_count_q <= move_count_q + 1'b1;

@@ -61,6 +61,7 @@ module lkp_quotient (
   logic [POINTER_WIDTH-1:0] read_pointer;
   logic [COUNT_WIDTH-1:0]   fifo_count;
   logic                     fifo_pop;
+  logic [64:0]              fifo_head;
 
   logic [64:0]              skid_entry [2];
   logic [1:0]               skid_count;
@@ -195,6 +196,16 @@ module lkp_quotient (
     end
   end
 
+  // Read the head entry over the entries alone, because the pointer has more codes than the FIFO has entries
+  always_comb begin
+    fifo_head = fifo_entry[0];
+    for (int entry = 1; entry < FIFO_DEPTH; entry++) begin
+      if (read_pointer == POINTER_WIDTH'(entry)) begin
+        fifo_head = fifo_entry[entry];
+      end
+    end
+  end
+
   // Account a term taken at the previous edge, since the port ready arrives registered
   assign taken = (!term_valid_before_q || term_ready_q) && next_valid_q;
   assign skid_kept = skid_count - 2'(taken);
@@ -211,12 +222,12 @@ module lkp_quotient (
 
   always_ff @(posedge clk) begin
     if (taken) begin
-      skid_entry[0] <= skid_count == 2'd2 ? skid_entry[1] : fifo_entry[read_pointer];
+      skid_entry[0] <= skid_count == 2'd2 ? skid_entry[1] : fifo_head;
     end else if (skid_count == 2'd0) begin
-      skid_entry[0] <= fifo_entry[read_pointer];
+      skid_entry[0] <= fifo_head;
     end
     if (skid_kept == 2'd1) begin
-      skid_entry[1] <= fifo_entry[read_pointer];
+      skid_entry[1] <= fifo_head;
     end
   end
 
