@@ -608,3 +608,17 @@ A pass still waits for the previous pass to drain, because a single-port bank
 can't be read and written in one cycle, so a tile takes 2,304 cycles plus nine
 pipeline drains. In SORT the block grants the next tile's first bursts before
 its bank is free, so the sender's round trip does not add to the tile time.
+
+An external MERGE pass sends one eight-value beat every two cycles from the
+second pair of runs on, and each pair follows the last without a gap, so the
+pass sustains 4.0 values a cycle. The first pair of a pass starts slower. Both
+of its runs fill their prefetch FIFOs through the one input port, and a
+prefetch SRAM takes one write every two cycles, so two beats of one run in a
+row stall the port until the FIFOs hold 64 beats. With the sender's round trip
+at 64 cycles, the first pair takes 10 cycles more than 1,023 for random runs
+and 62 more when run 0 lies wholly below run 1, because the merger then drains
+run 0 alone while it is still filling. The bench run ``merge_level`` measures
+a level of eight pairs of 2,048-value runs: the pass gives 3.9956 values a
+cycle for random runs and 3.9704 for disjoint runs, and 4.0 from the second
+pair on in both. The start-up loss is a fixed cost of each pass, which a
+longer level spreads thinner.
