@@ -1,10 +1,10 @@
 # Project checks of the placed or routed layout
 
 CHECKS_DIR ?= $(BUILD)/checks
-CHECKS_DEF ?= $(BUILD)/3_place.def
+CHECKS_DEF ?= $(BUILD)/6_final.def
 CHECKS_ODB ?=
 CHECKS_SDC ?= constraints/$(DESIGN)_func.sdc
-CHECKS_SPEF ?=
+CHECKS_SPEF ?= $(BUILD)/6_final.spef
 CHECKS_JOBS ?= 4
 NETWORK_UNITS ?= u_sort* u_merge*
 SLVT_LIMIT ?= 28
@@ -60,9 +60,22 @@ network-report:
 NETWORK_NO_UNIT = NETWORK_UNITS="$(NETWORK_UNITS) u_no_such_unit*" OUT_DIR=$(CHECKS_DIR)/selftest
 NETWORK_NO_UNIT_FAIL = ^network-report: FAIL .u_no_such_unit.. matches no register
 
+# Name a SPEF that is not there
+NETWORK_NO_SPEF = SPEF=$(CHECKS_DIR)/selftest/missing.spef OUT_DIR=$(CHECKS_DIR)/selftest
+
+# Give a SPEF that holds one net the layout lacks, so that every wire would count as free
+NETWORK_EMPTY_SPEF = $(CHECKS_DIR)/selftest/no_nets.spef
+NETWORK_NO_NETS = SPEF=$(NETWORK_EMPTY_SPEF) OUT_DIR=$(CHECKS_DIR)/selftest
+NETWORK_NO_NETS_FAIL = ^network-report: FAIL the path to .* can.t be retimed: net .* lacks parasitics from
+
 network-report-selftest:
 	$(call must_fail,network_no_unit,$(NETWORK_ENV) $(NETWORK_NO_UNIT) $(NETWORK_REPORT),$(NETWORK_NO_UNIT_FAIL))
 	$(call must_fail,network_no_layout,$(NETWORK_ENV) $(MISSING) $(NETWORK_REPORT),^network-report: FAIL no layout)
+	$(call must_fail,network_no_spef,$(NETWORK_ENV) $(NETWORK_NO_SPEF) $(NETWORK_REPORT),^network-report: FAIL no parasitics at)
+	@printf '%s\n' '*SPEF "ieee 1481-1999"' '*DESIGN "$(DESIGN)"' '*DATE ""' '*VENDOR ""' '*PROGRAM ""' '*VERSION ""' \
+	  '*DESIGN_FLOW "NAME_SCOPE LOCAL" "PIN_CAP NONE"' '*DIVIDER /' '*DELIMITER :' '*BUS_DELIMITER []' '*T_UNIT 1 NS' \
+	  '*C_UNIT 1 PF' '*R_UNIT 1 OHM' '*L_UNIT 1 HENRY' '*D_NET no_such_net 0.001' '*END' > $(NETWORK_EMPTY_SPEF)
+	$(call must_fail,network_no_nets,$(NETWORK_ENV) $(NETWORK_NO_NETS) $(NETWORK_REPORT),$(NETWORK_NO_NETS_FAIL))
 
 # SLVT share of standard cells
 SLVT_SHARE = openroad -exit scripts/slvt_share.tcl
