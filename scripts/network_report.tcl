@@ -88,6 +88,35 @@ if {[catch {read_spef -corner routed $spef} message]} {
 }
 puts "network-report: $wires"
 
+# Check that every routed signal net has parasitics
+# A net left out of the SPEF would time as free and could drop its paths out of the worst 200 unseen.
+set routed_nets 0
+set missing {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} {
+    continue
+  }
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      break
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  incr routed_nets
+  if {![sta::parasitics_annotated $driver $routed_scene]} {
+    lappend missing [$net getName]
+  }
+}
+if {[llength $missing] > 0} {
+  puts "network-report: FAIL [llength $missing] of $routed_nets routed nets with a cell driver lack $wires, first [lrange $missing 0 2]"
+  exit 1
+}
+puts "network-report: all $routed_nets routed nets with a cell driver have parasitics"
+
 # Find the registers of the sort network and the merger
 set all_registers [dict create]
 foreach cell [all_registers -cells] {
