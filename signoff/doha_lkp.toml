@@ -119,7 +119,7 @@ reason = "the status bundle is held while the synchronized acknowledge toggle lo
 name = "rotated_macro"
 build = "python3 tests/faults/rotate_macro.py build/doha_lkp/3_place.def"
 command = "make -o build/doha_lkp/3_place.odb check-floorplan"
-says = "is N or FN"
+says = "is N or FN (R90)"
 needs = ["build/doha_lkp/3_place.def", "build/doha_lkp/3_place.odb"]
 
 [[fault]]
@@ -155,3 +155,36 @@ build = "python3 tests/faults/invert_tready.py build/doha_lkp/checks/scan_shift/
 command = "make sim-gates-build_edge"
 says = "s_axis_tready is not low in core reset"
 needs = ["build/doha_lkp/checks/scan_shift/netlist.v", "build/doha_lkp/checks/scan_shift/cells.v"]
+
+[[fault]]
+name = "stale_chain_table"
+patch = "tests/faults/stale_chain_table.patch"
+fails = "rebuilt"
+
+[[fault]]
+name = "sort_nets_without_parasitics"
+build = "python3 tests/faults/drop_sort_parasitics.py build/doha_lkp/6_final.spef"
+command = "make network-report"
+says = "lacks parasitics"
+needs = ["build/doha_lkp/6_final.def", "build/doha_lkp/6_final.spef"]
+
+# hand-off views, each compared with the one just built
+[[rebuilt]]
+committed = "handoff/doha_lkp.lef"
+built = "build/doha_lkp/handoff/doha_lkp.lef"
+
+[[rebuilt]]
+committed = "handoff/doha_lkp_*_*.lib"
+built = "build/doha_lkp/handoff/doha_lkp_*_*.lib"
+
+[[rebuilt]]
+committed = "handoff/doha_lkp_func.sdc"
+built = "build/doha_lkp/handoff/doha_lkp_func.sdc"
+
+[[rebuilt]]
+committed = "handoff/doha_lkp_shift.sdc"
+built = "build/doha_lkp/handoff/doha_lkp_shift.sdc"
+
+[[rebuilt]]
+committed = "handoff/doha_lkp_chains.csv"
+built = "build/doha_lkp/handoff/doha_lkp_chains.csv"
