@@ -37,6 +37,7 @@ module doha_lkp_tb;
   localparam int BEATS_PER_TILE = 256;
   localparam int BURST_BEATS = 8;
   localparam int GRANT_AHEAD_BEATS = 64;
+  localparam int TILE_CYCLES = 9 * (256 + 9);
   localparam int ERROR_LIMIT = 40;
 
   // The APB clock runs 0.3% slow, so its phase drifts across the core clock.
@@ -881,6 +882,18 @@ module doha_lkp_tb;
       return values;
     endfunction
 
+    // Sort each chunk of a narrow window on its own, so that a run is ascending only within its chunks
+    function value_queue_t chunk_sorted_values(int count);
+      value_queue_t values;
+      value_queue_t chunk;
+      values = window_values(count);
+      for (int first = 0; first < count; first += LANES) begin
+        chunk = sort_values(values[first : first + LANES - 1]);
+        foreach (chunk[lane]) values[first + lane] = chunk[lane];
+      end
+      return values;
+    endfunction
+
     function value_t random_canonical();
       return $urandom_range(FIELD_PRIME - 1, 0);
     endfunction
@@ -896,8 +909,8 @@ module doha_lkp_tb;
       return plan;
     endfunction
 
-    // Merge pairs of runs that lie one after another in the column
-    function pass_plan plan_merge(string name, value_queue_t column, int log2_run);
+    // Merge pairs of runs that lie one after another in the column, chunk by chunk where the runs are not ascending
+    function pass_plan plan_merge(string name, value_queue_t column, int log2_run, bit chunk_order = 1'b0);
       pass_plan plan;
       value_queue_t run0;
       value_queue_t run1;
@@ -912,7 +925,7 @@ module doha_lkp_tb;
         run1 = column[first + run_values : first + 2 * run_values - 1];
         tag0 = {tag0, run0};
         tag1 = {tag1, run1};
-        merged = {merged, merge_runs(run0, run1)};
+        merged = {merged, chunk_order ? merge_chunks(run0, run1) : merge_runs(run0, run1)};
       end
       plan.add_input(0, pack_values(tag0), run_values / LANES);
       plan.add_input(1, pack_values(tag1), run_values / LANES);
@@ -1032,6 +1045,13 @@ module doha_lkp_tb;
 
       tile_cycles = tile_interval();
       if (tiles != 8) fail($sformatf("%0d tile starts seen in a SORT of eight tiles", tiles));
+
+      // Hold each tile after the first to nine phases of 256 cycles (the load and eight passes) and their drains
+      for (int tile = 2; tile < tiles; tile++) begin
+        if (tile_first_cycle[tile] - tile_first_cycle[tile - 1] > longint'(TILE_CYCLES))
+          fail($sformatf("tile %0d started %0d cycles after tile %0d, more than %0d", tile,
+                         tile_first_cycle[tile] - tile_first_cycle[tile - 1], tile - 1, TILE_CYCLES));
+      end
       $display("FIGURE sort_values_per_cycle %0.4f", sort_rate());
       $display("FIGURE tile_sort_cycles %0.1f", tile_cycles);
       check_rate("sort_values_per_cycle", sort_rate(), 8.0, 1'b1);
@@ -1273,6 +1293,12 @@ module doha_lkp_tb;
       column = window_values(1 << 12);
       column = {sort_values(column[0 : 2047]), sort_values(column[2048 : 4095])};
       plan = plan_merge("MERGE of runs from one narrow window", column, 11);
+      run_pass(plan);
+
+      // Merge runs that are ascending only within each chunk. Such runs are outside the contract of MERGE, but they let
+      // a new chunk's first value fall below the held values, the one case in which the lower half's last
+      // compare-exchange puts a value of the new chunk ahead of a held one.
+      plan = plan_merge("MERGE of runs ascending only within each chunk", chunk_sorted_values(1 << 12), 11, 1'b1);
       run_pass(plan);
     endtask
 

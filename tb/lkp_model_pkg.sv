@@ -127,6 +127,43 @@ package lkp_model_pkg;
     return merged;
   endfunction
 
+  // Merge two runs a chunk at a time, as the merger steps: take the chunk whose first value is smaller (run 0 on a
+  // tie), send the lower eight of it and the held chunk, and hold the upper eight. Each chunk must be ascending, but
+  // the runs need not be, and for ascending runs the result equals merge_runs.
+  function automatic value_queue_t merge_chunks(value_queue_t run0, value_queue_t run1);
+    value_queue_t merged;
+    value_queue_t held;
+    value_queue_t both;
+    int next0;
+    int next1;
+    bit take1;
+    next0 = 0;
+    next1 = 0;
+    while (next0 < run0.size() || next1 < run1.size()) begin
+      take1 = (next0 >= run0.size()) || (next1 < run1.size() && run1[next1] < run0[next0]);
+
+      // Take the next chunk into the held values
+      if (take1) begin
+        both = {held, run1[next1 : next1 + LANES - 1]};
+        next1 += LANES;
+      end else begin
+        both = {held, run0[next0 : next0 + LANES - 1]};
+        next0 += LANES;
+      end
+      both.sort();
+
+      // Send the lower eight once a chunk is held
+      if (held.size() == 0) begin
+        held = both;
+      end else begin
+        merged = {merged, both[0 : LANES - 1]};
+        held = both[LANES : 2 * LANES - 1];
+      end
+    end
+    merged = {merged, held};
+    return merged;
+  endfunction
+
   // BUILD
 
   // Walk A' against the sorted table. A repeat of a value that the table
