@@ -165,7 +165,7 @@ fails = "rebuilt"
 name = "sort_nets_without_parasitics"
 build = "python3 tests/faults/drop_sort_parasitics.py build/doha_lkp/6_final.spef"
 command = "make network-report"
-says = "lacks parasitics"
+says = "with a cell driver lack parasitics"
 needs = ["build/doha_lkp/6_final.def", "build/doha_lkp/6_final.spef"]
 
 # hand-off views, each compared with the one just built
