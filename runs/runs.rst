@@ -90,6 +90,16 @@ this table.
      - 0
      - 10,999
      - ``r04_first_signoff.rst``
+   * - clean rebuild, RTL with no open value, hold margin in the ECO stage
+       (commit ba3a1aa), SIGNOFF PASS
+     - sign-off
+     - +62.9
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 11,029
+     - ``r05_clean_rebuild.rst``
 
 Area is the standard-cell area that sign-off measures, in the runs that
 reached sign-off. The synthesis rows give the netlist's whole area, SRAMs
