@@ -104,7 +104,7 @@ covers it. Bench runs are named by their plusargs.
    * - R12
      - The planned size of 50,000 cells does not follow the design. At
        LANES = 8, which the locked sort rate needs, synthesis gives about
-       63,000 cells, and the locked cell figure of 100,000 is a ceiling, not a
+       64,000 cells, and the locked cell figure of 100,000 is a ceiling, not a
        plan.
      - medium
      - The specification's planned size now follows the design, unit by unit,
@@ -112,7 +112,8 @@ covers it. Bench runs are named by their plusargs.
        estimate. No logic is added or left out to meet the estimate, and LANES
        stays 8.
      - the size tables of the specification, read from the synthesis report of
-       cells by unit of run r04 (commit b06b321), and sign-off ``size``
+       cells by unit of run r05, commit ba3a1aa (63,993 cells), and sign-off
+       ``size``
    * - R13
      - Bank 1 under the notch's inner corner kept the quotient unit from
        reaching both inner edges.

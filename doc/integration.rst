@@ -6,11 +6,11 @@ eight copies, one per lookup argument in flight. This note tells you how to
 place, power, clock, connect and test it. The pins and registers are specified
 in the interface document, and the plan behind them in the specification.
 
-Every figure here names the run it comes from. Run r04 is the first whole
-sign-off run, on the layout built from a clean checkout at commit b06b321.
-Sign-off judged that layout there and again at commit 50f7f2f, with the same
-figures. Figures that rest on the SRAM macros' single typical view (their
-timing, power and IR share) are estimates.
+Every figure here names the run it comes from. Run r05, commit ba3a1aa, is a
+clean rebuild, in which ``make signoff`` built the layout from a fresh clone
+into an empty build folder and judged it, and sign-off passed. Figures that
+rest on the SRAM macros' single typical view (their timing, power and IR
+share) are estimates.
 
 Views
 -----
@@ -176,6 +176,14 @@ APB, scan and test pins lie on the south edge on M5 and M7, with the clocks and
 resets near its centre, and the term port lies on the notch's inner edges on
 M5 (``term_num`` and the control pins) and M4 (``term_den``).
 
+The term pins stop 0.1 um inside the notch's edges, so that the block's own
+routing keeps clear of the notch's blockage. The abstract leaves that gap free
+of obstructions, except that the wires of five ``term_den`` pins (bits 4, 8,
+18, 23 and 29) end 3 to 21 nm past their pins, inside the gap, as obstructions
+of M4. These stubs belong to the pins' own nets, but a router that reads only
+the abstract sees them as blockages, so treat each stub as part of its pin
+when you connect those five pins.
+
 Power
 -----
 
@@ -205,7 +213,7 @@ The requirements bound the static IR drop at 3% per rail, and the drops of
 the block and the top add. The block's own drop was computed with ideal
 supplies at its M9 pins, at the workload's power with each SRAM at 4.04 mW, so
 the top's grid may lose at most the rest between its supply and those pins
-(figures at 0.7 V, r04).
+(figures at 0.7 V, r05).
 
 .. list-table::
    :header-rows: 1
@@ -214,14 +222,14 @@ the top's grid may lose at most the rest between its supply and those pins
      - Drop inside the block
      - Left to the top
    * - VDD
-     - 2.17% (15.2 mV)
-     - 0.83% (5.8 mV)
+     - 2.34% (16.4 mV)
+     - 0.66% (4.6 mV)
    * - VSS
-     - 1.68% (11.8 mV)
-     - 1.32% (9.2 mV)
+     - 2.41% (16.9 mV)
+     - 0.59% (4.1 mV)
 
 The power comes from the workload bench run in functional mode at the typical
-corner (r04). Each copy draws about 90 mA at 0.7 V, and eight copies about
+corner (r05). Each copy draws about 90 mA at 0.7 V, and eight copies about
 502 mW.
 
 .. list-table::
@@ -230,17 +238,17 @@ corner (r04). Each copy draws about 90 mA at 0.7 V, and eight copies about
    * - Part
      - Power (mW)
    * - clock tree
-     - 4.9
+     - 4.8
    * - registers
      - 10.9
    * - other logic
-     - 6.5
+     - 6.6
    * - standard cells
      - 22.3
    * - SRAMs, ten macros at 4.04 mW each (estimate)
      - 40.4
    * - total
-     - 62.7
+     - 62.8
 
 Clocks
 ------
@@ -263,35 +271,37 @@ tool to balance to.
      - Port registers from the mean, at most (ps)
    * - ``clk``
      - SS
-     - 234.1
-     - 221.0, 246.1
-     - 11.5
+     - 239.6
+     - 224.4, 251.5
+     - 11.8
    * - ``clk``
      - FF
-     - 139.0
-     - 130.3, 150.0
-     - 6.5
+     - 142.4
+     - 133.0, 151.6
+     - 9.3
    * - ``pclk``
      - SS
-     - 94.1
-     - 93.0, 95.0
-     - 0.9
+     - 99.2
+     - 97.8, 101.0
+     - 1.3
    * - ``pclk``
      - FF
-     - 55.0
-     - 53.6, 56.6
-     - 1.0
+     - 58.3
+     - 56.7, 60.4
+     - 1.5
 
-These are the functional mode's figures of r04. The block was closed with each
-clock pin driven by a ``BUFx4_ASAP7_75t_L``, as every input, which gives a
-rising slew of about 46 ps at SS and 22 ps at FF into the pin's 13.1 fF by the
-kit's tables. A slower edge lengthens the insertion delay as the Liberty views
-state, up to their limit of about 300 ps.
+These are the functional mode's figures of r05. The block was closed with each
+clock pin driven by a ``BUFx4_ASAP7_75t_L``, as every input, which by the
+kit's tables gives a rising slew of about 45 ps at SS and 23 ps at FF into the
+11.6 to 12.1 fF of the ``clk`` pin, and of about 51 ps and 26 ps into the 13.5
+to 14.0 fF of the ``pclk`` pin. A slower edge lengthens the insertion delay as
+the Liberty views state, up to their limit of about 300 ps.
 
-Hold at FF has 6.6 ps left on the worst path inside the block, from one scan
-flip-flop to the next (r04). Both ends of that path hang on the block's own
-tree, so the top does not change it. The hold margins at the ports are in the
-budget table below.
+Hold at FF has 9.0 ps left on the worst path inside the block, from one scan
+flip-flop to the next (r05). Both ends of that path hang on the block's own
+tree, so the top does not change it. The block's worst hold path at FF starts
+at a port, from ``apb_paddr[9]`` to an APB address register with 7.6 ps left,
+and the hold margins at the ports are in the budget table below.
 
 Port budgets
 ------------
@@ -303,7 +313,7 @@ period less the budget. The minimum delays assumed outside are 0 ps, so an
 input must not change before the edge at the block's registers, and a receiver
 must not need an output to hold past that edge. The margins are what sign-off
 left beyond those figures in functional mode, at SS for setup and at FF for
-hold (r04). Skew between the top's clock at a neighbor and the block's mean
+hold (r05). Skew between the top's clock at a neighbor and the block's mean
 arrival comes out of them.
 
 .. list-table::
@@ -317,28 +327,28 @@ arrival comes out of them.
    * - input stream
      - ``s_axis_*``
      - 500 ps
-     - 241.5, 123.2
-     - 18.4, 96.0
+     - 223.9, 179.6
+     - 10.3, 95.2
    * - output stream
      - ``m_axis_*``
      - 450 ps
-     - 127.2, 195.5
-     - 35.6, 46.7
+     - 150.4, 169.3
+     - 34.2, 48.9
    * - term port
      - ``term_*``
      - 350 ps
-     - 218.5, 219.0
-     - 28.9, 41.5
+     - 204.5, 245.0
+     - 26.2, 48.3
    * - APB
      - ``apb_*``
      - 4 ns of 10 ns
-     - 5,833, 5,798
-     - 9.0, 53.0
+     - 5,831, 5,769
+     - 7.6, 54.8
    * - scan pins in functional mode
      - ``scan_in``, ``scan_out``
      - 500 ps on chains 0 to 14, 4 ns on chain 15
-     - 199.3, 214.8
-     - 13.4, 45.3
+     - 259.2, 245.3
+     - 18.3, 55.7
 
 In shift mode every pin has 4 ns of its 10 ns period, and the resets are timed
 like data pins against both clocks. In functional mode ``test_mode`` and
@@ -437,7 +447,7 @@ eight copies end to end. Each scan flip-flop feeds the next from its inverting
 output, the only one the kit's scan flip-flop has, so a chain can deliver
 its data inverted. The chain table (``doha_lkp_chains.csv``) gives each
 chain's ports, clock, length, first and last flip-flop, the buffers and
-inverters in its links, and whether its output is inverted. In r04 every chain
+inverters in its links, and whether its output is inverted. In r05 every chain
 but chain 14 inverts. The shift-mode Liberty views time the scan pins for the
 top's own chains.
 

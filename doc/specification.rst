@@ -13,7 +13,7 @@ integers.
 
 The block is one flat ASAP7 hard macro, ``doha_lkp``, closed at 1.0 GHz at the
 slow corner (SS, 0.63 V, 100 C) with hold also checked at the fast corner. It
-holds about 63,000 standard cells, counted by unit under Size, and eight
+holds about 64,000 standard cells, counted by unit under Size, and eight
 ``fakeram_256x64`` and two ``fakeram7_64x256`` macros. What is seen at the
 pins, the register map and the reset behavior are given in the interface
 document. This document gives the plan that the RTL, the constraints and the
@@ -112,12 +112,12 @@ interface and the merger. No logic was added or left out to meet an estimate.
 LANES = 4 would bring the block near 50,000 cells, but it would halve the sort
 rate, which the locked goal holds at eight values a cycle, so LANES stays 8.
 
-The figures below come from synthesis at commit b06b321, the netlist of run r04
-(the first whole sign-off run), and are refreshed from each new synthesis. The
-cells and Liberty area of each unit are read from the report of cells by unit
-(``build/doha_lkp/synth/units.rpt``), summing the instances of a row. The two
-SRAM-interface instances also hold the ten macros, whose Liberty area
-(687.971 um2 for each ``fakeram_256x64``, 1,517.411 um2 for each
+The figures below come from the synthesis of run r05, commit ba3a1aa (a clean
+rebuild from an empty build folder), and are refreshed from each new
+synthesis. The cells and Liberty area of each unit are read from the report of
+cells by unit (``build/doha_lkp/synth/units.rpt``), summing the instances of a
+row. The two SRAM-interface instances also hold the ten macros, whose Liberty
+area (687.971 um2 for each ``fakeram_256x64``, 1,517.411 um2 for each
 ``fakeram7_64x256``) is taken out of that row. Area is before scan insertion
 and placement.
 
@@ -132,69 +132,69 @@ and placement.
    * - Sort network
      - ``u_sort``
      - 6,000
-     - 4,875
-     - 683.4
+     - 4,937
+     - 688.8
    * - Run merger
      - ``u_merge``
      - 10,000
-     - 13,493
-     - 1,879.9
+     - 13,640
+     - 1,892.2
    * - Quotient terms
      - ``u_quotient``
      - 20,000
-     - 12,515
-     - 1,872.9
+     - 12,304
+     - 1,864.2
    * - Build
      - ``u_build``
      - 5,000 with fill
-     - 12,575
-     - 1,825.3
+     - 12,566
+     - 1,824.5
    * - Fill
      - ``u_fill``
      - with build
-     - 4,353
-     - 694.2
+     - 4,317
+     - 691.7
    * - Control
      - ``u_ctrl``, the four ``u_reset_*``, ``u_gate_sort``, ``u_gate_terms``
        and the top level
      - 3,000
-     - 4,858
-     - 454.1
+     - 4,946
+     - 456.0
    * - Stream ports
      - ``u_stream_in``, ``u_stream_out``
      - 3,500
-     - 5,341
-     - 911.0
+     - 6,088
+     - 924.9
    * - APB and crossings
      - ``u_apb_regs``
      - 1,500
-     - 1,334
-     - 206.4
+     - 1,331
+     - 207.0
    * - SRAM interface
      - ``u_run_banks``, ``u_prefetch``, macros apart
      - 1,000
-     - 4,025
-     - 542.5
+     - 3,864
+     - 536.0
    * - Total
      -
      - 50,000
-     - 63,369
-     - 9,069.5
+     - 63,993
+     - 9,085.0
    * - of which inverters right behind a flip-flop
      - all units
      -
-     - 8,417
+     - 9,281
      -
    * - SRAM macros
      - in ``u_run_banks`` (8) and ``u_prefetch`` (2)
      - 10
      - 10
      - 8,538.6
-   * - Final layout, with taps, buffers and the scan-enable tree (r04)
+   * - Final layout, with taps, buffers and the scan-enable tree (r05)
      -
      -
-     - 73,693
-     - 10,999.2
+     - 74,437
+     - 11,028.8
 
 The total's area is the report's total less the macros. The last row is the
 standard-cell count and area that sign-off measures on the final layout.
@@ -209,19 +209,19 @@ standard-cell count and area that sign-off measures on the final layout.
    * - Sort and merge network
      - sort network, run merger
      - 16,000
-     - 18,368
+     - 18,577
    * - Quotient terms
      - quotient terms
      - 20,000
-     - 12,515
+     - 12,304
    * - Build unit and control
      - build, fill, control
      - 8,000
-     - 21,786
+     - 21,829
    * - Ports, APB and SRAM interface
      - stream ports, APB, SRAM interface
      - 6,000
-     - 10,700
+     - 11,283
 
 Two rules of the flow add cells to every unit, and no estimate counted them.
 The kit's flip-flops have only an inverted output, and synthesis keeps every
