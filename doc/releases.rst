@@ -15,6 +15,11 @@ and ``levels`` had nothing to judge (run r05, ``runs/r05_clean_rebuild.rst``).
 The project's own checks and the equivalence proofs of the synthesized,
 placed and final netlists passed in the same run.
 
+A second ``make signoff`` from a fresh clone of the release commit c3ebf40,
+without recording, ended in SIGNOFF PASS with 31 checks passed. Its ``record``
+check found all 24 recorded figures within 2% of ``runs/signoff.csv``, and the
+project's own checks passed again.
+
 Contents
 ~~~~~~~~
 
