@@ -25,15 +25,15 @@ SIGNOFF PASS.
    N/A   record       22 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS doha_lkp: 30 passed; not applicable: frozen, antenna, levels, record
 
-A second run, ``make signoff`` from a fresh clone of commit c3ebf40 without
-``--record``, rebuilt everything again and ended in SIGNOFF PASS with 31
-checks passed, ``record`` among them (24 of 24 figures within 2%), and the own
-checks passing.
-
 The lines above are a selection. The other eighteen checks passed as well, and
 ``frozen``, ``antenna`` and ``levels`` had nothing to judge: nothing is frozen
 by an ECO configuration, the kit has no antenna rules, and the block has no
 hardened level below it.
+
+A second run, ``make signoff`` from a fresh clone of commit c3ebf40 without
+``--record``, rebuilt everything again and ended in SIGNOFF PASS with 31
+checks passed, ``record`` among them (24 of 24 figures within 2%), and the own
+checks passing.
 
 What changed since r04
 ----------------------
