@@ -17,7 +17,7 @@ placed and final netlists passed in the same run.
 
 A second ``make signoff`` from a fresh clone of the release commit c3ebf40,
 without recording, ended in SIGNOFF PASS with 31 checks passed. Its ``record``
-check found all 24 recorded figures within 2% of ``runs/signoff.csv``, and the
+check passed all 24 items, with every figure of ``runs/signoff.csv`` within 2%, and the
 project's own checks passed again.
 
 Contents

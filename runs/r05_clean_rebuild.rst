@@ -32,7 +32,7 @@ hardened level below it.
 
 A second run, ``make signoff`` from a fresh clone of commit c3ebf40 without
 ``--record``, rebuilt everything again and ended in SIGNOFF PASS with 31
-checks passed, ``record`` among them (24 of 24 figures within 2%), and the own
+checks passed, ``record`` among them (24 of 24 items, every recorded figure within 2%), and the own
 checks passing.
 
 What changed since r04
