@@ -14,10 +14,14 @@ export DESIGN PLATFORM_DIR NETLIST SDC
 export BUILD_DIR := $(BUILD)
 export FLOW_DIR := flow
 
+# The signed-off layout: the term pins' ECO on the final layout
+FINAL_STAGE := 7_pin_eco
+export FINAL_STAGE
+
 # Leave scan_en and test_mode free in layout, so that repair also sees the shift paths
 export SCAN_PINS_FREE := 1
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-selftest picture doc-picture FORCE
+.PHONY: all synth floorplan place check-floorplan check-floorplan-selftest picture doc-picture notch-pictures FORCE
 
 all: place check-floorplan picture
 
@@ -48,10 +52,27 @@ $(BUILD)/place.png: $(STAMPS)/picture.sha | $(BUILD)/3_place.odb
 
 # Draw the routed layout for the README
 # The picture is committed, so it is redrawn only on request.
-doc-picture: $(BUILD)/6_final.odb
-	DEF=$(BUILD)/6_final.def PICTURE=doc/layout.png ROUTING=1 RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
+doc-picture: $(BUILD)/$(FINAL_STAGE).odb
+	DEF=$(BUILD)/$(FINAL_STAGE).def PICTURE=doc/layout.png ROUTING=1 RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(BUILD)/logs/doc_picture.log 2>&1 || { tail -20 $(BUILD)/logs/doc_picture.log; exit 1; }
 	@echo "picture: doc/layout.png"
+
+# Draw the notch's inner corner and one term_den pin before and after the pin ECO
+# M4 carries term_den and M5 the other term pins. The pictures are committed with the run's record.
+NOTCH_CORNER := 173.6 106.2 180.2 112.8
+NOTCH_PIN := 173.9 117.5 176.1 119.5
+
+notch-pictures: $(BUILD)/$(FINAL_STAGE).odb
+	@mkdir -p $(BUILD)/logs $(BUILD)/pictures
+	@for stage in 6_final $(FINAL_STAGE); do \
+	  for view in corner:"$(NOTCH_CORNER)" pin:"$(NOTCH_PIN)"; do \
+	    name=$${view%%:*}; area=$${view#*:}; \
+	    DEF=$(BUILD)/$$stage.def PICTURE=$(BUILD)/pictures/notch_$${name}_$$stage.png LAYERS="M4 M5" AREA="$$area" \
+	      RESOLUTION=0.004 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
+	      > $(BUILD)/logs/notch_$${name}_$$stage.log 2>&1 || { tail -20 $(BUILD)/logs/notch_$${name}_$$stage.log; exit 1; }; \
+	    echo "picture: $(BUILD)/pictures/notch_$${name}_$$stage.png"; \
+	  done; \
+	done
 
 # Floorplan and scan check
 check-floorplan: $(BUILD)/3_place.odb
@@ -82,12 +103,17 @@ check-floorplan-selftest: $(BUILD)/3_place.odb
 HANDOFF_VIEWS := $(DESIGN).lef $(foreach mode,func shift,$(foreach corner,slow fast,$(DESIGN)_$(mode)_$(corner).lib)) \
   $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_chains.csv
 
-.PHONY: handoff-commit doc-pins
+.PHONY: handoff-commit doc-pins check-notch-pins
 
 handoff-commit: $(BUILD)/handoff/manifest.txt
 	@mkdir -p handoff
 	cp $(addprefix $(BUILD)/handoff/,$(HANDOFF_VIEWS)) handoff/
 	@echo "handoff-commit: $(words $(HANDOFF_VIEWS)) views copied to handoff/"
+
+# Check the pins on the notch's edges in the built abstract
+# The check reads the file as it is, so that a planted abstract is not rebuilt first.
+check-notch-pins:
+	python3 scripts/notch_pins.py $(BUILD)/handoff/$(DESIGN).lef
 
 # Tabulate the pins of the committed abstract
 doc-pins: handoff/$(DESIGN).lef
@@ -96,6 +122,7 @@ doc-pins: handoff/$(DESIGN).lef
 -include tools/synth.mk
 -include tools/pnr.mk
 -include tools/route.mk
+-include tools/cases.mk
 -include tb/bench.mk
 -include scripts/checks.mk
 -include tools/sim.mk

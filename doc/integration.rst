@@ -176,13 +176,24 @@ APB, scan and test pins lie on the south edge on M5 and M7, with the clocks and
 resets near its centre, and the term port lies on the notch's inner edges on
 M5 (``term_num`` and the control pins) and M4 (``term_den``).
 
-The term pins stop 0.1 um inside the notch's edges, so that the block's own
-routing keeps clear of the notch's blockage. The abstract leaves that gap free
-of obstructions, except that the wires of five ``term_den`` pins (bits 4, 8,
-18, 23 and 29) end 3 to 21 nm past their pins, inside the gap, as obstructions
-of M4. These stubs belong to the pins' own nets, but a router that reads only
-the abstract sees them as blockages, so treat each stub as part of its pin
-when you connect those five pins.
+The term pins reach the notch's edges. Each is 0.7 um long on its track and
+ends on its edge: ``term_den`` on M4 at the notch's west edge, the other term
+pins on M5 at its south edge. The block's own wires that join a pin end inside
+it, so in the abstract the obstructions on a pin's layer stop 0.079 um or more
+short of the edge (0.079 um at ``term_den`` bits 18 and 29, 0.097 um at bits
+4, 8 and 23, 0.1 um elsewhere), and nothing of the block lies between a pin
+and its edge or inside the notch. Abut the neighbour's pin of the same net at
+the edge, on the same layer and track. ``scripts/notch_pins.py`` checks this
+on every abstract that ``make handoff`` writes, and ``make check-notch-pins``
+runs it alone.
+
+The block's layout keeps a routing blockage over the whole notch on every
+layer. A router that reads that layout itself, rather than the abstract, sees
+each term pin's end touch the blockage and reports a short and an
+end-of-line spacing violation there, two for each pin, because it counts the
+blockage as metal of another net. At the abutment that place holds the
+neighbour's pin of the same net. Release 1.0 set the pins 0.1 um back from the
+edges for that reason, and release 1.1 extends them (``doc/releases.rst``).
 
 Power
 -----

@@ -1,7 +1,8 @@
 # Scan chain table
 
 source $::env(FLOW_DIR)/setup.tcl
-read_db $build/6_final.odb
+# The hand-off is written from the signed-off layout that FINAL_STAGE names
+read_db $build/$::env(FINAL_STAGE).odb
 set block [ord::get_db_block]
 set table $build/handoff/${design}_chains.csv
 

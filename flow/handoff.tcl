@@ -16,9 +16,11 @@ if {$corner eq "slow"} {
 } else {
   error "HANDOFF_CORNER is '$corner', neither slow nor fast"
 }
+# The views are written from the signed-off layout that FINAL_STAGE names
+set final $::env(FINAL_STAGE)
 set handoff $build/handoff
 file mkdir $handoff
-read_db $build/6_final.odb
+read_db $build/$final.odb
 define_scene $corner -liberty $libraries
 
 # Give a text view the flow's own first line
@@ -187,7 +189,7 @@ if {$mode eq "func" && $corner eq "slow"} {
   # Copy the netlist and constraints
   write_sdc $handoff/${design}_func_routed.sdc
   mark_view $handoff/${design}_func_routed.sdc "#" "" "$constraints on the routed layout"
-  file copy -force $build/6_final.v $handoff/$design.v
+  file copy -force $build/$final.v $handoff/$design.v
   foreach copied {func shift} {
     set source [file join [file dirname $::env(SDC)] ${design}_$copied.sdc]
     file copy -force $source $handoff/${design}_$copied.sdc

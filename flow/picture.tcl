@@ -18,6 +18,9 @@ set shown_layers {}
 if {[info exists ::env(ROUTING)] && $::env(ROUTING)} {
   set shown_layers {M3 M4}
 }
+if {[info exists ::env(LAYERS)]} {
+  set shown_layers $::env(LAYERS)
+}
 set hidden [list -display_option {Misc/Regions false}]
 foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
   if {$layer ni $shown_layers} {
@@ -28,4 +31,9 @@ set resolution 0.15
 if {[info exists ::env(RESOLUTION)]} {
   set resolution $::env(RESOLUTION)
 }
-save_image -resolution $resolution {*}$hidden $::env(PICTURE)
+# A close-up names its area in um
+set area {}
+if {[info exists ::env(AREA)]} {
+  set area [list -area $::env(AREA)]
+}
+save_image -resolution $resolution {*}$area {*}$hidden $::env(PICTURE)

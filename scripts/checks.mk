@@ -1,10 +1,10 @@
 # Project checks of the placed or routed layout
 
 CHECKS_DIR ?= $(BUILD)/checks
-CHECKS_DEF ?= $(BUILD)/6_final.def
+CHECKS_DEF ?= $(BUILD)/$(FINAL_STAGE).def
 CHECKS_ODB ?=
 CHECKS_SDC ?= constraints/$(DESIGN)_func.sdc
-CHECKS_SPEF ?= $(BUILD)/6_final.spef
+CHECKS_SPEF ?= $(BUILD)/$(FINAL_STAGE).spef
 CHECKS_JOBS ?= 4
 NETWORK_UNITS ?= u_sort* u_merge*
 SLVT_LIMIT ?= 28
@@ -12,7 +12,7 @@ SLVT_LIMIT ?= 28
 CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS_DEF) ODB=$(CHECKS_ODB) JOBS=$(CHECKS_JOBS)
 MISSING = DEF=$(CHECKS_DIR)/selftest/missing.def ODB=
 
-.PHONY: checks checks-selftest scan-shift scan-shift-selftest network-report network-report-selftest \
+.PHONY: checks term-timing checks-selftest scan-shift scan-shift-selftest network-report network-report-selftest \
   slvt-share slvt-share-selftest
 
 checks: scan-shift network-report slvt-share
@@ -89,3 +89,27 @@ slvt-share:
 slvt-share-selftest:
 	$(call must_fail,slvt_low_limit,$(CHECKS_ENV) SLVT_LIMIT=1 $(SLVT_SHARE),^slvt-share: FAIL SLVT share .* above 1.0 %)
 	$(call must_fail,slvt_no_layout,$(CHECKS_ENV) $(MISSING) $(SLVT_SHARE),^slvt-share: FAIL no layout)
+
+# Timing of the term port before and after the pin ECO
+# One session for each layout, mode and corner; four run at a time.
+TERM_STAGES ?= 6_final $(FINAL_STAGE)
+TERM_DIR = $(CHECKS_DIR)/term_timing
+
+term-timing:
+	@mkdir -p $(TERM_DIR)
+	@rm -f $(TERM_DIR)/*.txt $(TERM_DIR)/*.log
+	@status=0; running=0; \
+	for stage in $(TERM_STAGES); do for mode in func shift; do for corner in slow fast; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$$stage.def SPEF=$(BUILD)/$$stage.spef MODE=$$mode CORNER=$$corner JOBS=2 \
+	    OUT=$(TERM_DIR)/$${stage}_$${mode}_$${corner}.txt openroad -exit scripts/term_timing.tcl \
+	    > $(TERM_DIR)/$${stage}_$${mode}_$${corner}.log 2>&1 & \
+	  running=$$((running + 1)); if [ $$running -ge 4 ]; then wait -n || status=1; running=$$((running - 1)); fi; \
+	done; done; done; \
+	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
+	for stage in $(TERM_STAGES); do echo "term-timing: layout $$stage"; \
+	  for mode in func shift; do for corner in slow fast; do \
+	    log=$(TERM_DIR)/$${stage}_$${mode}_$${corner}.log; \
+	    grep '^term-timing:' $$log || { echo "term-timing: FAIL $$log holds no result"; status=1; }; \
+	    [ $$(grep -c '^term-timing: .* the port: \(worst\|no timed path\)' $$log) -eq 4 ] || { echo "term-timing: FAIL $$log holds no four results"; status=1; }; \
+	  done; done; done; \
+	exit $$status

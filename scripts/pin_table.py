@@ -11,8 +11,9 @@ import sys
 SITE_WIDTH = 0.054
 ROW_HEIGHT = 0.27
 
-# The floorplan keeps the notch's pins 0.1 um inside the L, clear of the notch's routing blockage.
-NOTCH_GAP = 0.1
+# The pins on the notch's edges reach them: the pin ECO extends them from 0.1 um inside the L, where the floorplan
+# puts them, to the edge (scripts/notch_pins.py checks that in full).
+NOTCH_GAP = 0.0
 
 EPSILON = 0.0005
 

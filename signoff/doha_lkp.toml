@@ -5,8 +5,15 @@ design = "design.json"
 
 [files]
 synth = "build/doha_lkp/synth/doha_lkp.v"
-def = "build/doha_lkp/6_final.def"
-gds = "build/doha_lkp/6_final.gds"
+def = "build/doha_lkp/7_pin_eco.def"
+gds = "build/doha_lkp/7_pin_eco.gds"
+
+# release 1.1 is a metal-only ECO on release 1.0's final layout: the term pins are extended to the notch's edges
+[frozen]
+start = "build/doha_lkp/6_final.def"
+keep = ["ports", "logic", "netlist", "placement", "base_layers", "clock_tree", "outline", "pin_order"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "the ECO changes only the term pins' shapes, so every cell, wire, via and fill of release 1.0 stays"
 
 # own behavioral models: a write replaces the word
 [[macro]]
@@ -131,17 +138,17 @@ needs = ["build/doha_lkp/synth/doha_lkp.v"]
 
 [[fault]]
 name = "cut_scan_link"
-build = "python3 tests/faults/cut_scan_link.py build/doha_lkp/6_final.def"
-command = "make scan-shift CHECKS_DEF=build/doha_lkp/6_final.def"
+build = "python3 tests/faults/cut_scan_link.py build/doha_lkp/7_pin_eco.def"
+command = "make scan-shift CHECKS_DEF=build/doha_lkp/7_pin_eco.def"
 says = "scan-shift: FAIL"
-needs = ["build/doha_lkp/6_final.def"]
+needs = ["build/doha_lkp/7_pin_eco.def"]
 
 [[fault]]
 name = "all_slvt"
-build = "tests/faults/to_slvt.sh build/doha_lkp/6_final.def"
-command = "make slvt-share CHECKS_DEF=build/doha_lkp/6_final.def"
+build = "tests/faults/to_slvt.sh build/doha_lkp/7_pin_eco.def"
+command = "make slvt-share CHECKS_DEF=build/doha_lkp/7_pin_eco.def"
 says = "slvt-share: FAIL SLVT share"
-needs = ["build/doha_lkp/6_final.def"]
+needs = ["build/doha_lkp/7_pin_eco.def"]
 
 [[fault]]
 name = "unreset_tvalid"
@@ -163,10 +170,24 @@ fails = "rebuilt"
 
 [[fault]]
 name = "sort_nets_without_parasitics"
-build = "python3 tests/faults/drop_sort_parasitics.py build/doha_lkp/6_final.spef"
+build = "python3 tests/faults/drop_sort_parasitics.py build/doha_lkp/7_pin_eco.spef"
 command = "make network-report"
 says = "with a cell driver lack parasitics"
-needs = ["build/doha_lkp/6_final.def", "build/doha_lkp/6_final.spef"]
+needs = ["build/doha_lkp/7_pin_eco.def", "build/doha_lkp/7_pin_eco.spef"]
+
+[[fault]]
+name = "notch_pins_set_back"
+build = "cp tests/faults/notch_pins_1_0.lef build/doha_lkp/handoff/doha_lkp.lef"
+command = "make check-notch-pins"
+says = "stops 0.100 um short of the notch's west edge"
+needs = ["build/doha_lkp/handoff/doha_lkp.lef"]
+
+[[fault]]
+name = "pins_into_notch"
+patch = "tests/faults/pins_into_notch.patch"
+command = "make pin-eco-check"
+says = "violations other than the pins' ends"
+needs = ["build/doha_lkp/6_final.odb"]
 
 # hand-off views, each compared with the one just built
 [[rebuilt]]
