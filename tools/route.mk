@@ -12,7 +12,7 @@ export CTS_ARGS
 ECO_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 export ECO_SPEF_DIR
 
-.PHONY: cts route finish gds eco handoff signoff equiv-final
+.PHONY: cts route finish gds eco pin-eco pin-eco-check handoff signoff equiv-final
 
 cts: $(BUILD)/4_cts.odb
 
@@ -21,6 +21,8 @@ route: $(BUILD)/5_route.odb
 finish: $(BUILD)/6_final.odb $(BUILD)/final.png
 
 gds: $(BUILD)/6_final.gds
+
+pin-eco: $(BUILD)/7_pin_eco.gds
 
 handoff: $(BUILD)/handoff/manifest.txt
 
@@ -40,9 +42,11 @@ INPUTS_5_route = $(ROUTE_COMMON) flow/route.tcl $(STAMPS)/4_cts.sha
 INPUTS_5_eco = $(ROUTE_COMMON) flow/eco.tcl $(STAMPS)/5_route.sha
 INPUTS_6_final = $(ROUTE_COMMON) flow/finish.tcl $(STAMPS)/5_eco.sha
 INPUTS_6_gds = flow/gds.py $(STAMPS)/6_final.sha
+INPUTS_7_pin_eco = $(ROUTE_COMMON) flow/pin_eco.tcl $(STAMPS)/6_final.sha
+INPUTS_7_gds = flow/gds.py $(STAMPS)/7_pin_eco.sha
 INPUTS_final_picture = flow/picture.tcl $(STAMPS)/6_final.sha
 INPUTS_handoff = $(ROUTE_COMMON) flow/handoff.tcl flow/chain_table.tcl scripts/pin_table.py scripts/liberty_arcs.py \
-  $(STAMPS)/6_gds.sha
+  scripts/notch_pins.py $(STAMPS)/7_gds.sha
 
 # Stages
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha | $(BUILD)/3_place.odb
@@ -57,11 +61,30 @@ $(BUILD)/5_eco.odb: $(STAMPS)/5_eco.sha | $(BUILD)/5_route.odb
 $(BUILD)/6_final.odb: $(STAMPS)/6_final.sha | $(BUILD)/5_eco.odb
 	$(call route_stage,finish)
 
-# Stream the layout with the kit's layer map and cells
-$(BUILD)/6_final.gds: $(STAMPS)/6_gds.sha | $(BUILD)/6_final.odb
+# Stream a layout with the kit's layer map and cells
+# $(1) is the layout's stage.
+define stream_gds
 	@mkdir -p $(BUILD)/logs
-	@set -o pipefail; taskset -c $(CPUS) klayout -zz -rd design=$(DESIGN) -rd def_file=$(BUILD)/6_final.def \
-	  -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -r flow/gds.py 2>&1 | tee $(BUILD)/logs/gds.log | grep '^gds:'
+	@set -o pipefail; taskset -c $(CPUS) klayout -zz -rd design=$(DESIGN) -rd def_file=$(BUILD)/$(1).def \
+	  -rd gds_file=$@ -rd platform=$(PLATFORM_DIR) -r flow/gds.py 2>&1 | tee $(BUILD)/logs/gds_$(1).log | grep '^gds:'
+endef
+
+$(BUILD)/6_final.gds: $(STAMPS)/6_gds.sha | $(BUILD)/6_final.odb
+	$(call stream_gds,6_final)
+
+# Extend the term pins to the notch's edges on the final layout
+# A metal-only ECO: the stage fails unless its netlist equals the final layout's, byte for byte.
+$(BUILD)/7_pin_eco.odb: $(STAMPS)/7_pin_eco.sha | $(BUILD)/6_final.odb
+	$(call route_stage,pin_eco,ECO_START=6_final ECO_STAGE=7_pin_eco)
+	@cmp $(BUILD)/6_final.v $(BUILD)/7_pin_eco.v && echo "pin ECO: the netlist equals the final layout's"
+
+$(BUILD)/7_pin_eco.gds: $(STAMPS)/7_gds.sha | $(BUILD)/7_pin_eco.odb
+	$(call stream_gds,7_pin_eco)
+
+# Run the pin ECO again into a scratch stage, past no stamp, so that a planted fault in it shows
+pin-eco-check:
+	$(call route_stage,pin_eco,ECO_START=6_final ECO_STAGE=check_pin_eco,_check)
+	@rm -f $(BUILD)/check_pin_eco.*
 
 # Draw the final layout
 $(BUILD)/final.png: $(STAMPS)/final_picture.sha | $(BUILD)/6_final.odb
@@ -82,7 +105,7 @@ eco:
 # writes the LEF, and the views start from an empty folder, so that none is left from an earlier run.
 HANDOFF_DIR := $(BUILD)/handoff
 
-$(HANDOFF_DIR)/manifest.txt: $(STAMPS)/handoff.sha | $(BUILD)/6_final.gds
+$(HANDOFF_DIR)/manifest.txt: $(STAMPS)/handoff.sha | $(BUILD)/$(FINAL_STAGE).gds
 	rm -rf $(HANDOFF_DIR)
 	$(call route_stage,handoff,HANDOFF_MODE=func HANDOFF_CORNER=slow SCAN_PINS_FREE=0,_func_slow)
 	$(call route_stage,handoff,HANDOFF_MODE=func HANDOFF_CORNER=fast SCAN_PINS_FREE=0,_func_fast)
@@ -90,10 +113,11 @@ $(HANDOFF_DIR)/manifest.txt: $(STAMPS)/handoff.sha | $(BUILD)/6_final.gds
 	$(call route_stage,handoff,HANDOFF_MODE=shift HANDOFF_CORNER=fast SCAN_PINS_FREE=0,_shift_fast)
 	$(call route_stage,chain_table)
 	python3 scripts/pin_table.py --check $(HANDOFF_DIR)/$(DESIGN).lef
+	python3 scripts/notch_pins.py $(HANDOFF_DIR)/$(DESIGN).lef
 	for mode in func shift; do \
 	  python3 scripts/liberty_arcs.py $(HANDOFF_DIR)/$(DESIGN)_$${mode}_slow.lib $(HANDOFF_DIR)/$(DESIGN)_$${mode}_fast.lib || exit 1; \
 	done
-	cp $(BUILD)/6_final.gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(BUILD)/$(FINAL_STAGE).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	@cd $(HANDOFF_DIR) && { \
 	  echo "# written by make handoff: file, bytes, SHA-256"; \
 	  for view in $(DESIGN).gds $(DESIGN).v $(DESIGN)_slow_max.spef $(DESIGN)_fast_min.spef; do \
@@ -103,16 +127,17 @@ $(HANDOFF_DIR)/manifest.txt: $(STAMPS)/handoff.sha | $(BUILD)/6_final.gds
 
 # Prove the final, routed netlist equal to the RTL
 # Taps have no logic, so the check leaves them out.
-equiv-final: $(BUILD)/6_final.odb
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/6_final.v EQUIV_IGNORED_CELLS=TAPCELL_ASAP7_75t_L EQUIV_DIR=$(BUILD)/equiv_final
+equiv-final: $(BUILD)/$(FINAL_STAGE).odb
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/$(FINAL_STAGE).v EQUIV_IGNORED_CELLS=TAPCELL_ASAP7_75t_L EQUIV_DIR=$(BUILD)/equiv_final
 
 # Run the project's own checks on the final layout, then sign it off
 # The own checks run first, because sign-off's planted faults copy the build and rerun them there. Both parts run,
 # so that one failing still shows the other's findings. Sign-off runs without the flow's SCAN_PINS_FREE, so that it
 # reads the functional constraints as committed, with the test pins held off.
-signoff: $(BUILD)/6_final.gds $(BUILD)/handoff/manifest.txt
+signoff: $(BUILD)/$(FINAL_STAGE).gds $(BUILD)/handoff/manifest.txt
 	@status=0; \
-	  $(MAKE) checks CHECKS_DEF=$(BUILD)/6_final.def CHECKS_SPEF=$(BUILD)/6_final.spef || status=1; \
+	  $(MAKE) checks CHECKS_DEF=$(BUILD)/$(FINAL_STAGE).def CHECKS_SPEF=$(BUILD)/$(FINAL_STAGE).spef || status=1; \
+	  $(MAKE) check-notch-pins term-timing || status=1; \
 	  $(MAKE) check-floorplan sim-xcheck sim-gates || status=1; \
 	  $(MAKE) equiv equiv-place equiv-final || status=1; \
 	  env -u SCAN_PINS_FREE signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
