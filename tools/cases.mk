@@ -17,6 +17,7 @@ case-notch-edge: $(BUILD)/6_final.odb
 	@python3 tests/cases/notch_edge/wire_ends.py $(NOTCH_EDGE_DIR)/edge_pins.def > $(NOTCH_EDGE_DIR)/wire_ends_edge.txt
 	@echo "case notch_edge: final layout, pins 0.1 um inside: $$(tail -n 1 $(NOTCH_EDGE_DIR)/wire_ends_final.txt)"
 	@echo "case notch_edge: pins on the edges, nets rerouted: $$(tail -n 1 $(NOTCH_EDGE_DIR)/wire_ends_edge.txt)"
+	@echo "case notch_edge: $$(python3 tests/cases/notch_edge/changed_nets.py $(BUILD)/6_final.def $(NOTCH_EDGE_DIR)/edge_pins.def)"
 	@grep -h 'violation type' $(NOTCH_EDGE_DIR)/check_drc.rpt | sort | uniq -c | sed 's/^/case notch_edge: /'
 	@grep -q '^case notch_edge: the router.s check finds [0-9]* violations' $(NOTCH_EDGE_DIR)/route.log || \
 	  { echo "case notch_edge: FAIL, no verdict from the router's check"; exit 1; }
