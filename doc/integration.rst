@@ -7,8 +7,11 @@ place, power, clock, connect and test it. The pins and registers are specified
 in the interface document, and the plan behind them in the specification.
 
 Every figure here names the run it comes from. Run r05, commit ba3a1aa, is a
-clean rebuild, in which ``make signoff`` built the layout from a fresh clone
-into an empty build folder and judged it, and sign-off passed. Figures that
+clean rebuild of release 1.0, in which ``make signoff`` built the layout from a
+fresh clone into an empty build folder and judged it, and sign-off passed. Run
+r06, commit 2205a8a, is the same for release 1.1, whose metal-only ECO extends
+the term pins to the notch's edges; every figure of r05 came out the same in
+r06, and the pin section below describes release 1.1's abstract. Figures that
 rest on the SRAM macros' single typical view (their timing, power and IR
 share) are estimates.
 

@@ -1,6 +1,128 @@
 Releases
 ========
 
+Release 1.1
+-----------
+
+Release 1.1 is a metal-only ECO on release 1.0's routed layout. It changes the
+abstract at the interface that matters most, the term port, which abuts the
+batch-inversion block in the notch: every term pin now reaches its notch edge.
+The RTL, the netlist, the cells and their places, the clock tree, every wire,
+via and fill cell, the outline and the pins' order are those of release 1.0.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 each term pin stopped 0.1 um inside the notch's edges, and the
+wires of five ``term_den`` pins reached 3 to 21 nm past their pins into that
+gap. A neighbour abutting the notch had to route into this block's outline to
+reach each pin, and met an obstruction on the way at five of them.
+
+The cause, from the router (``make case-notch-edge``,
+``tests/cases/notch_edge/README.rst``): the layout blocks the notch on every
+layer, and the router reads that blockage as metal of another net. A pin whose
+end touches it is a short, and its end faces the blockage closer than the
+end-of-line spacing of M4 and M5 (0.024 um in front of a line end narrower
+than 0.025 um). With the pins moved onto the edges
+and their nets rerouted, the router kept 134 violations, two a pin, and could
+repair none. That is why the floorplan sets the pins back. The five stubs came
+from the router's access points: it met most pins at their outer ends, and
+where it landed a via there, the via's M4 enclosure overhung the pin's end by
+3 nm (VIA34, bits 4, 8 and 23) or 21 nm (VIA45, bits 18 and 29).
+
+The ECO (``flow/pin_eco.tcl``, ``make pin-eco``, stage ``7_pin_eco``) starts
+from the final database that the flow rebuilds from committed files and
+extends each of the 67 term pins from its inner end to its edge, on the same
+layer and track: 0.7 um long in place of 0.6. The stubs then lie inside the
+pins, and every wire ends at least 0.079 um short of the edge. No net is
+rerouted, because each wire still ends inside its pin. The notch's blockage
+stays whole, on every layer and at the full rules, so the router's check still
+shows any wire of the block at the notch: on the ECO's layout it finds exactly
+the two violations a pin where each pin's end meets the blockage, and nothing
+else, and the stage stops on any other finding. Release 1.0 remains buildable
+from its commit.
+
+Checks
+~~~~~~
+
+``make signoff`` from a fresh clone of commit 2205a8a, with an empty build
+folder, rebuilt release 1.0's layout byte for byte (its final DEF, netlist and
+SPEF equal those of run r05), ran the ECO on it and ended in SIGNOFF PASS: 31
+checks passed, ``antenna`` and ``levels`` had nothing to judge, and ``record``
+wrote ``runs/signoff.csv``, which came out unchanged (run r06,
+``runs/r06_pin_eco.rst``). Among them:
+
+- ``frozen`` held the ports, logic, netlist, placement, base layers, clock
+  tree, outline, pin order and every layer from M1 to M9 and V1 to V8 against
+  release 1.0's final layout: 25 of 25 items unchanged, 0 nets rerouted.
+- ``rebuilt`` found the committed abstract, Liberty views, constraints and
+  chain table equal to the ones this build wrote.
+- ``faults`` saw each planted fault caught, among them release 1.0's notch
+  pins in place of the built abstract (``make check-notch-pins``) and pins
+  pushed 48 nm into the notch (the ECO stage's own check of the router's
+  findings).
+- ``equiv`` and ``make equiv equiv-place equiv-final`` proved the synthesized,
+  placed and final netlists equal to the RTL, and ``gatesim`` and ``make
+  sim-gates`` passed on the final netlist. The ECO stage's rule found its
+  netlist equal to release 1.0's, byte for byte.
+
+``make term-timing`` timed the term port on both layouts in both modes at
+both corners; the figures agree within 0.1 ps (the record lists them).
+
+Contents
+~~~~~~~~
+
+The views of release 1.0, written again from the ECO's layout by ``make
+handoff``. The abstract and the four Liberty views changed, and only in the
+67 term pins; the constraint files and the chain table did not. The pin table
+``doc/pins.rst`` is regenerated from the new abstract. The large views stay in
+the build folder; these are their sizes and SHA-256 in run r06:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``doha_lkp.gds``
+     - 149,400,404
+     - ``720b5c58619f9927c1c6ba7c317d5ca9d8341aee30016370e5998d518054b0e2``
+   * - ``doha_lkp.v``
+     - 13,250,873
+     - ``45e26ce1c2fc16afd07a2276ba52d607ec27b6a113eee57e9912d812c8b1241c``
+   * - ``doha_lkp_slow_max.spef``
+     - 106,170,814
+     - ``b7f9f52984d609305f01c0299aa0437df60a480b3ae18d297bb0b0144d42c542``
+   * - ``doha_lkp_fast_min.spef``
+     - 106,170,814
+     - ``b7f9f52984d609305f01c0299aa0437df60a480b3ae18d297bb0b0144d42c542``
+
+The netlist is release 1.0's. The GDS has release 1.0's size and differs in
+the 67 pin shapes. The two SPEF files are again one extraction, 19 bytes
+longer than release 1.0's with the pins' metal.
+
+Main figures
+~~~~~~~~~~~~
+
+Every figure of release 1.0 stands, from run r06: setup slack +62.9 ps at SS
+(shift +744 ps), hold slack +7.6 ps at FF, static IR drop 2.34% on VDD and
+2.41% on VSS, 62.76 mW on the workload at TT, die area 48,643.7 um2. The term
+port's timing moved by 0.1 ps at most.
+
+Open items
+~~~~~~~~~~
+
+- The router's own check of the layout, which keeps the routing blockage over
+  the notch, reports a short and an end-of-line spacing violation where each
+  term pin meets the blockage (134 in all). The pins reach the edge by
+  design; the abstract has no blockage there, and sign-off's ``routing``
+  check passes.
+- The term port's own timing report runs shift mode with ``test_mode`` free,
+  because OpenSTA passes no clock through a clock gate whose test enable is
+  held at 1. Sign-off times shift mode with it held.
+- The open items of release 1.0 below stand, except the term pins' gap and
+  stubs, which this release removes.
+
 Release 1.0
 -----------
 

@@ -2,9 +2,10 @@
 #
 # The floorplan set each term pin 0.1 um back from the notch's edges. The router reads the notch's blockage as metal of
 # another net, so a pin end on an edge touches it (a short) and faces it closer than the end-of-line spacing of M4 and
-# M5 (0.025 um): with the pins on the edges and their nets rerouted, its check kept 134 violations, two a pin. With the
-# pins set back, the router took each pin at its end nearest the notch, and the via's enclosure and line-end patch of
-# five term_den wires reached 3 to 21 nm past the pin, into the gap.
+# M5 (0.024 um in front of a line end narrower than 0.025 um): with the pins on the edges and their nets rerouted, its
+# check kept 134 violations, two a pin. With the pins set back, the router took most pins at their ends nearest the
+# notch, and where it landed a via there, the via's M4 enclosure overhung the pin's end by 3 to 21 nm, into the gap:
+# the five stubs of release 1.0's abstract.
 #
 # This stage starts from the final layout and changes no cell, wire, via, fill or blockage. It extends each term pin
 # from its inner end to the edge, on the same layer and track, so that the pin covers those wire ends and nothing of

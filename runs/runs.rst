@@ -100,6 +100,16 @@ this table.
      - 0
      - 11,029
      - ``r05_clean_rebuild.rst``
+   * - clean rebuild of release 1.1: release 1.0's layout and the metal-only
+       pin ECO on it (commit 2205a8a), SIGNOFF PASS
+     - sign-off
+     - +62.9
+     - 0
+     - +7.6
+     - 0
+     - 0
+     - 11,029
+     - ``r06_pin_eco.rst``
 
 Area is the standard-cell area that sign-off measures, in the runs that
 reached sign-off. The synthesis rows give the netlist's whole area, SRAMs
