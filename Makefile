@@ -5,6 +5,7 @@ DESIGN := doha_lkp
 BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 SDC ?= constraints/$(DESIGN)_func.sdc
