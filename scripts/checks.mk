@@ -99,7 +99,7 @@ term-timing:
 	@mkdir -p $(TERM_DIR)
 	@rm -f $(TERM_DIR)/*.txt $(TERM_DIR)/*.log
 	@status=0; running=0; \
-	for stage in $(TERM_STAGES); do for mode in func shift; do for corner in slow fast; do \
+	for stage in $(TERM_STAGES); do for mode in func shift; do for corner in slow typical fast; do \
 	  PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$$stage.def SPEF=$(BUILD)/$$stage.spef MODE=$$mode CORNER=$$corner JOBS=2 \
 	    OUT=$(TERM_DIR)/$${stage}_$${mode}_$${corner}.txt openroad -exit scripts/term_timing.tcl \
 	    > $(TERM_DIR)/$${stage}_$${mode}_$${corner}.log 2>&1 & \
@@ -107,7 +107,7 @@ term-timing:
 	done; done; done; \
 	while [ $$running -gt 0 ]; do wait -n || status=1; running=$$((running - 1)); done; \
 	for stage in $(TERM_STAGES); do echo "term-timing: layout $$stage"; \
-	  for mode in func shift; do for corner in slow fast; do \
+	  for mode in func shift; do for corner in slow typical fast; do \
 	    log=$(TERM_DIR)/$${stage}_$${mode}_$${corner}.log; \
 	    grep '^term-timing:' $$log || { echo "term-timing: FAIL $$log holds no result"; status=1; }; \
 	    [ $$(grep -c '^term-timing: .* the port: \(worst\|no timed path\)' $$log) -eq 4 ] || { echo "term-timing: FAIL $$log holds no four results"; status=1; }; \

@@ -1,7 +1,7 @@
 # Timing of the term port in one mode at one corner
 #
-# One session a mode and corner, as sign-off times them: slow Liberty (SS) for setup, fast (FF) for hold, each with
-# the layout's one extraction. Reports the worst setup and hold slack into the term outputs and out of term_ready,
+# One session a mode and corner, at each of sign-off's corners, slow (SS), typical (TT) and fast (FF), each with the
+# layout's one extraction. Reports the worst setup and hold slack into the term outputs and out of term_ready,
 # both at each corner, and writes the worst paths of each.
 
 set platform $::env(PLATFORM_DIR)
@@ -18,8 +18,8 @@ proc fail {message} {
 if {$mode ni {func shift}} {
   fail "MODE is '$mode', neither func nor shift"
 }
-if {$corner ni {slow fast}} {
-  fail "CORNER is '$corner', neither slow nor fast"
+if {$corner ni {slow typical fast}} {
+  fail "CORNER is '$corner', not slow, typical or fast"
 }
 foreach name {DEF SPEF} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} {
@@ -39,7 +39,7 @@ read_def $::env(DEF)
 
 # Read the corner's Liberty
 # The kit ships two releases of some FF groups; the older one matches the release of the slow views.
-set process [expr {$corner eq "slow" ? "SS" : "FF"}]
+set process [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {LVT RVT SLVT} {
   foreach group {AO INVBUF OA SIMPLE} {
     read_liberty [lindex [lsort [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_*.lib*]] 0]
