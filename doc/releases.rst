@@ -42,6 +42,11 @@ the two violations a pin where each pin's end meets the blockage, and nothing
 else, and the stage stops on any other finding. Release 1.0 remains buildable
 from its commit.
 
+Its design, flow and checks are those of commit 98ac01a: run r06's commit
+2205a8a, the typical corner added to the term port's timing report, and
+``FLOW_HOME`` exported by the Makefile. The release commit that follows adds
+only documents. The release is tagged ``release-1.1``.
+
 Checks
 ~~~~~~
 
@@ -50,7 +55,10 @@ folder, rebuilt release 1.0's layout byte for byte (its final DEF, netlist and
 SPEF equal those of run r05), ran the ECO on it and ended in SIGNOFF PASS: 31
 checks passed, ``antenna`` and ``levels`` had nothing to judge, and ``record``
 wrote ``runs/signoff.csv``, which came out unchanged (run r06,
-``runs/r06_pin_eco.rst``). Among them:
+``runs/r06_pin_eco.rst``). A second run from a fresh clone of commit 98ac01a,
+without recording, ended in SIGNOFF PASS with 32 checks passed, ``record``
+among them (24 of 24 items within 2%), and wrote the same hand-off files.
+Among the checks of r06:
 
 - ``frozen`` held the ports, logic, netlist, placement, base layers, clock
   tree, outline, pin order and every layer from M1 to M9 and V1 to V8 against
@@ -66,8 +74,8 @@ wrote ``runs/signoff.csv``, which came out unchanged (run r06,
   sim-gates`` passed on the final netlist. The ECO stage's rule found its
   netlist equal to release 1.0's, byte for byte.
 
-``make term-timing`` timed the term port on both layouts in both modes at
-both corners; the figures agree within 0.1 ps (the record lists them).
+``make term-timing`` timed the term port on both layouts in both modes at SS,
+TT and FF; the figures agree within 0.1 ps (the record lists them).
 
 Contents
 ~~~~~~~~

@@ -429,14 +429,16 @@ so.
        byte
      - r06
    * - The term port's timing before and after the ECO, every mode and corner
-     - ``make term-timing``
+     - ``make term-timing`` (SS and FF in r06; SS, TT and FF in the second
+       run, commit 98ac01a)
      - within 0.1 ps on every side; worst functional figure +26.8 ps (hold
        at FF out of ``term_ready``)
      - r06, own checks
    * - A clean rebuild passes sign-off with every target met
      - ``make signoff``
      - SIGNOFF PASS, with 31 checks passed and ``antenna``, ``levels`` and
-       ``record`` (written, not compared) not applicable
+       ``record`` (written, not compared) not applicable; a second run from
+       commit 98ac01a: SIGNOFF PASS, 32 passed, ``record`` 24 of 24
      - r06, commit 2205a8a
    * - CI on every landing
      - ``.ci/run``

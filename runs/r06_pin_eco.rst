@@ -32,6 +32,13 @@ and ``levels`` had nothing to judge: the kit has no antenna rules, and the
 block has no hardened level below it. ``frozen`` judged the ECO for the first
 time.
 
+A second run, ``make signoff`` from a fresh clone of commit 98ac01a without
+``--record`` (the release record, a typical corner added to the term port's
+timing report, and ``FLOW_HOME`` exported by the Makefile), took 47 minutes
+and ended in SIGNOFF PASS with 32 checks passed, ``record`` among them (24 of
+24 items, every recorded figure within 2%); the own checks and the proofs
+passed again, and the hand-off manifest came out the same, byte for byte.
+
 Why the pins were set back
 --------------------------
 
@@ -240,12 +247,16 @@ The term port's timing
 ----------------------
 
 ``make term-timing`` times the term port on release 1.0's final layout and on
-the ECO's, one session for each layout, mode and corner, with the flow's
-extraction of each. It reports the worst slack into the term outputs and out of
-``term_ready``, setup and hold at each corner. In shift mode it leaves
-``test_mode`` free, because OpenSTA passes no clock edge through a clock gate
-whose test enable is held at 1 and would leave the registers behind the gates
-untimed; the reset bypass is then timed both ways, which can only add paths.
+the ECO's, one session for each layout, mode and corner (SS, TT and FF), with
+the flow's extraction of each. It reports the worst slack into the term outputs
+and out of ``term_ready``, setup and hold at each corner. In shift mode it
+leaves ``test_mode`` free, because OpenSTA passes no clock edge through a clock
+gate whose test enable is held at 1 and would leave the registers behind the
+gates untimed; the reset bypass is then timed both ways, which can only add
+paths.
+
+The table comes from the second clean run below (commit 98ac01a), whose report
+added the TT corner; its SS and FF figures equal run r06's, line for line.
 
 .. list-table::
    :header-rows: 1
@@ -280,6 +291,30 @@ untimed; the reset bypass is then timed both ways, which can only add paths.
      - out of term_ready
      - +60.0
      - +60.0
+   * - functional
+     - TT
+     - setup
+     - into the outputs
+     - +358.8
+     - +358.8
+   * - functional
+     - TT
+     - setup
+     - out of term_ready
+     - +321.4
+     - +321.4
+   * - functional
+     - TT
+     - hold
+     - into the outputs
+     - +66.0
+     - +66.0
+   * - functional
+     - TT
+     - hold
+     - out of term_ready
+     - +40.7
+     - +40.7
    * - functional
      - FF
      - setup
@@ -329,6 +364,30 @@ untimed; the reset bypass is then timed both ways, which can only add paths.
      - +70.7
      - +70.7
    * - shift
+     - TT
+     - setup
+     - into the outputs
+     - +1667.5
+     - +1667.5
+   * - shift
+     - TT
+     - setup
+     - out of term_ready
+     - +5671.8
+     - +5671.8
+   * - shift
+     - TT
+     - hold
+     - into the outputs
+     - +71.3
+     - +71.3
+   * - shift
+     - TT
+     - hold
+     - out of term_ready
+     - +44.0
+     - +44.0
+   * - shift
      - FF
      - setup
      - into the outputs
@@ -354,14 +413,73 @@ untimed; the reset bypass is then timed both ways, which can only add paths.
      - +28.2
 
 The two layouts differ by at most 0.1 ps on any side: the extended pins add
-0.1 um of M4 or M5 to each term net. The worst functional figure at either
-corner is hold out of ``term_ready`` at FF, +26.8 ps, to
-``u_quotient.term_ready_q``. The worst paths of each side are in
-``build/doha_lkp/checks/term_timing/``.
+0.1 um of M4 or M5 to each term net. The worst functional figure is hold out of
+``term_ready`` at FF, +26.8 ps, and the worst functional setup is into
+``term_valid`` at SS, +240.0 ps, both on the ECO's layout:
 
-Sign-off's own figures for the port in this run agree: its worst output hold at
-FF in functional mode is ``term_num[30]`` at +48.3 ps, and its worst output
-setup in shift mode is ``rst_n`` to ``term_valid``.
+.. code-block:: text
+
+   Startpoint: u_reset_core.stage_q[1]$_DFF_P_
+               (rising edge-triggered flip-flop clocked by clk)
+   Endpoint: term_valid (output port clocked by clk)
+   Path Group: clk
+   Path Type: max
+      Cap   Slew  Delay   Time   Description
+                    0.0    0.0   clock clk (rise edge)
+                  256.9  256.9   clock network delay (propagated)
+            21.1    0.0  256.9 ^ u_reset_core.stage_q[1]$_DFF_P_/CLK (DFFHQNx2_ASAP7_75t_L)
+      4.1   46.0   81.5  338.5 v u_reset_core.stage_q[1]$_DFF_P_/QN (DFFHQNx2_ASAP7_75t_L)
+      0.6   11.2   24.1  362.6 v _10431_/Y (AND3x1_ASAP7_75t_SL)
+     10.4   47.6   40.5  403.1 v _10433_/Y (OR2x2_ASAP7_75t_SL)
+     14.9   87.5   46.3  449.4 ^ rebuffer1466/Y (INVx2_ASAP7_75t_SL)
+     38.2   48.6   30.8  480.2 v rebuffer1465/Y (CKINVDCx20_ASAP7_75t_L)
+     22.5  102.5   55.3  535.4 ^ rebuffer1461/Y (INVx3_ASAP7_75t_L)
+      0.6   29.4   42.9  578.4 v _10441_/Y (NOR2x1_ASAP7_75t_R)
+     13.3   42.6   49.6  628.0 v port_buffer_5038077/Y (BUFx4_ASAP7_75t_L)
+            48.5    8.7  636.6 v term_valid (out)
+                         636.6   data arrival time
+                 1000.0 1000.0   clock clk (rise edge)
+                  256.6 1256.6   clock network delay (propagated)
+                  -30.0 1226.6   clock uncertainty
+                    0.0 1226.6   clock reconvergence pessimism
+                        1226.6 ^ u_quotient.u_mul_den.full_product_q[10]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+                 -350.0  876.6   output external delay
+                         876.6   data required time
+                         876.6   data required time
+                        -636.6   data arrival time
+                         240.0   slack (MET)
+
+.. code-block:: text
+
+   Startpoint: term_ready (input port clocked by clk)
+   Endpoint: u_quotient.term_ready_q$_DFF_P_
+             (rising edge-triggered flip-flop clocked by clk)
+   Path Group: clk
+   Path Type: min
+    Delay   Time   Description
+      0.0    0.0   clock clk (rise edge)
+    131.5  131.5   clock network delay (propagated)
+      0.0  131.5 v input external delay
+      1.0  132.5 v term_ready (in)
+     17.9  150.5 v port_buffer_5028076/Y (BUFx4_ASAP7_75t_L)
+     24.2  174.7 v hold9976/Y (BUFx4_ASAP7_75t_R)
+     12.0  186.7 v hold14056/Y (BUFx2_ASAP7_75t_R)
+      0.0  186.8 v u_quotient.term_ready_q$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+           186.8   data arrival time
+      0.0    0.0   clock clk (rise edge)
+    145.1  145.1   clock network delay (propagated)
+      8.0  153.1   clock uncertainty
+      0.0  153.1   clock reconvergence pessimism
+           153.1 ^ u_quotient.term_ready_q$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+      6.9  160.0   library hold time
+           160.0   data required time
+           160.0   data required time
+          -186.8   data arrival time
+            26.8   slack (MET)
+
+Sign-off's own figures for the port in r06 agree: its worst output hold at FF
+in functional mode is ``term_num[30]`` at +48.3 ps, and its worst output setup
+in shift mode is ``rst_n`` to ``term_valid``, +1,548 ps at SS.
 
 Timing, power, drop and area
 ----------------------------
