@@ -45,8 +45,6 @@ module doha_lkp (
   logic         apb_rst_c;
   logic         rst_p;
   logic         core_in_reset_p;
-  logic         sort_clk;
-  logic         terms_clk;
 
   // Setup and status
   logic [1:0]   cfg_kind;
@@ -74,8 +72,7 @@ module doha_lkp (
 
   // Pass control
   logic         phase;
-  logic         sort_clock_enable;
-  logic         terms_clock_enable;
+  logic [3:0]   pass_clock_enable;
   logic         pass_start;
   logic         pass_active;
   logic         build_start;
@@ -221,21 +218,6 @@ module doha_lkp (
     .rst_out   (core_in_reset_p)
   );
 
-  // Gate the idle half of the data path
-  lkp_clock_gate u_gate_sort (
-    .clk       (clk),
-    .enable    (sort_clock_enable),
-    .test_mode (test_mode),
-    .gclk      (sort_clk)
-  );
-
-  lkp_clock_gate u_gate_terms (
-    .clk       (clk),
-    .enable    (terms_clock_enable),
-    .test_mode (test_mode),
-    .gclk      (terms_clk)
-  );
-
   // Registers
   lkp_apb_regs u_apb_regs (
     .pclk                (pclk),
@@ -256,6 +238,7 @@ module doha_lkp (
     .cfg_gamma           (cfg_gamma),
     .start_toggle        (start_toggle),
     .clk                 (clk),
+    .test_enable         (scan_en),
     .core_start_copy     (start_copy),
     .core_busy           (busy),
     .core_done           (done),
@@ -272,6 +255,7 @@ module doha_lkp (
   // Pass control
   lkp_ctrl u_ctrl (
     .clk                   (clk),
+    .test_enable           (scan_en),
     .rst                   (rst_c),
     .apb_rst               (apb_rst_c),
     .start_toggle          (start_toggle),
@@ -287,8 +271,7 @@ module doha_lkp (
     .beta                  (beta),
     .gamma                 (gamma),
     .phase                 (phase),
-    .sort_clock_enable     (sort_clock_enable),
-    .terms_clock_enable    (terms_clock_enable),
+    .pass_clock_enable     (pass_clock_enable),
     .pass_start            (pass_start),
     .pass_active           (pass_active),
     .build_start           (build_start),
@@ -337,6 +320,8 @@ module doha_lkp (
   // Input stream
   lkp_stream_in u_stream_in (
     .clk           (clk),
+    .test_enable   (scan_en),
+    .pass_clock_enable (pass_clock_enable),
     .rst           (rst_c),
     .rst_gate      (rst_c),
     .s_axis_tdata  (s_axis_tdata),
@@ -390,7 +375,9 @@ module doha_lkp (
   lkp_sort #(
     .LANES (LANES)
   ) u_sort (
-    .clk       (sort_clk),
+    .clk       (clk),
+    .test_enable(scan_en),
+    .pass_clock_enable (pass_clock_enable),
     .rst       (rst_c),
     .in_valid  (sort_enter),
     .in_data   (in_data),
@@ -402,7 +389,9 @@ module doha_lkp (
   lkp_merge #(
     .LANES (LANES)
   ) u_merge (
-    .clk                (sort_clk),
+    .clk                (clk),
+    .test_enable        (scan_en),
+    .pass_clock_enable  (pass_clock_enable),
     .rst                (rst_c),
     .phase              (phase),
     .start              (merge_start),
@@ -434,6 +423,8 @@ module doha_lkp (
   // Run banks
   lkp_run_banks u_run_banks (
     .clk                 (clk),
+    .test_enable         (scan_en),
+    .pass_clock_enable   (pass_clock_enable),
     .rst                 (rst_c),
     .phase               (phase),
     .start               (pass_start),
@@ -470,6 +461,8 @@ module doha_lkp (
   // Prefetch SRAMs
   lkp_prefetch u_prefetch (
     .clk         (clk),
+    .test_enable (scan_en),
+    .pass_clock_enable (pass_clock_enable),
     .rst         (rst_c),
     .phase       (phase),
     .start       (pass_start),
@@ -497,7 +490,9 @@ module doha_lkp (
 
   // Build walk
   lkp_build u_build (
-    .clk         (terms_clk),
+    .clk         (clk),
+    .test_enable (scan_en),
+    .pass_clock_enable (pass_clock_enable),
     .rst         (rst_c),
     .start       (build_start),
     .log2_length (log2_length),
@@ -523,7 +518,9 @@ module doha_lkp (
 
   // Hole fill
   lkp_fill u_fill (
-    .clk          (terms_clk),
+    .clk          (clk),
+    .test_enable  (scan_en),
+    .pass_clock_enable (pass_clock_enable),
     .rst          (rst_c),
     .start        (fill_start),
     .log2_length  (log2_length),
@@ -552,7 +549,9 @@ module doha_lkp (
 
   // Quotient terms and the term port
   lkp_quotient u_quotient (
-    .clk         (terms_clk),
+    .clk         (clk),
+    .test_enable (scan_en),
+    .pass_clock_enable (pass_clock_enable),
     .rst         (rst_c),
     .rst_gate    (rst_c),
     .beta        (beta),
@@ -609,6 +608,8 @@ module doha_lkp (
   // Output stream
   lkp_stream_out u_stream_out (
     .clk           (clk),
+    .test_enable   (scan_en),
+    .pass_clock_enable (pass_clock_enable),
     .rst           (rst_c),
     .rst_gate      (rst_c),
     .t0_valid      (out0_valid),

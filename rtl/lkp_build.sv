@@ -2,6 +2,8 @@
 
 module lkp_build (
   input  logic         clk,
+  input  logic         test_enable,
+  input  logic    [3:0] pass_clock_enable,
   input  logic         rst,
   input  logic         start,
   input  logic [4:0]   log2_length,

@@ -2,14 +2,14 @@
 module lkp_clock_gate (
   input  logic clk,
   input  logic enable,
-  input  logic test_mode,
+  input  logic test_enable,
   output logic gclk
 );
 
   ICGx2_ASAP7_75t_L u_icg (
     .CLK  (clk),
     .ENA  (enable),
-    .SE   (test_mode),
+    .SE   (test_enable),
     .GCLK (gclk)
   );
 

@@ -1,6 +1,7 @@
 // Pass control
 module lkp_ctrl (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         rst,
   input  logic         apb_rst,
   input  logic         start_toggle,
@@ -16,8 +17,7 @@ module lkp_ctrl (
   output logic [31:0]  beta,
   output logic [31:0]  gamma,
   output logic         phase,
-  output logic         sort_clock_enable,
-  output logic         terms_clock_enable,
+  output logic [3:0]   pass_clock_enable,
   output logic         pass_start,
   output logic         pass_active,
   output logic         build_start,
@@ -196,14 +196,12 @@ module lkp_ctrl (
       fill_start <= 1'b0;
       unit_done_q <= 1'b0;
       wait_q <= '0;
-      sort_clock_enable <= 1'b1;
-      terms_clock_enable <= 1'b1;
+      pass_clock_enable <= '1;
     end else begin
       pass_start <= 1'b0;
       build_start <= 1'b0;
       fill_start <= 1'b0;
-      sort_clock_enable <= 1'b0;
-      terms_clock_enable <= 1'b0;
+      pass_clock_enable <= '0;
       if (build_done || fill_done) begin
         unit_done_q <= 1'b1;
       end
@@ -254,8 +252,7 @@ module lkp_ctrl (
         end
       endcase
       if (pass_state_q != PASS_IDLE) begin
-        sort_clock_enable <= (kind == KIND_SORT) || (kind == KIND_MERGE);
-        terms_clock_enable <= (kind == KIND_BUILD) || (kind == KIND_FILL);
+        pass_clock_enable[kind] <= 1'b1;
       end
     end
   end

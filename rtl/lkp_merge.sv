@@ -3,6 +3,8 @@ module lkp_merge #(
   parameter int LANES = 8
 ) (
   input  logic                clk,
+  input  logic                test_enable,
+  input  logic           [3:0] pass_clock_enable,
   input  logic                rst,
   input  logic                phase,
   input  logic                start,

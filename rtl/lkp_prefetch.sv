@@ -1,6 +1,8 @@
 // Prefetch SRAMs and their FIFOs
 module lkp_prefetch (
   input  logic         clk,
+  input  logic         test_enable,
+  input  logic    [3:0] pass_clock_enable,
   input  logic         rst,
   input  logic         phase,
   input  logic         start,

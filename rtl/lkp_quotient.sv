@@ -2,6 +2,8 @@
 
 module lkp_quotient (
   input  logic        clk,
+  input  logic        test_enable,
+  input  logic   [3:0] pass_clock_enable,
   input  logic        rst,
   input  logic        rst_gate,
   input  logic [31:0] beta,

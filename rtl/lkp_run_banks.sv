@@ -1,6 +1,8 @@
 // Run banks and their port muxing
 module lkp_run_banks (
   input  logic         clk,
+  input  logic         test_enable,
+  input  logic    [3:0] pass_clock_enable,
   input  logic         rst,
   input  logic         phase,
   input  logic         start,

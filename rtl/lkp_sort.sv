@@ -3,6 +3,8 @@ module lkp_sort #(
   parameter int LANES = 8
 ) (
   input  logic                clk,
+  input  logic                test_enable,
+  input  logic           [3:0] pass_clock_enable,
   input  logic                rst,
   input  logic                in_valid,
   input  logic [32*LANES-1:0] in_data,

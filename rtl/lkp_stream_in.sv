@@ -1,6 +1,8 @@
 // Input stream port
 module lkp_stream_in (
   input  logic         clk,
+  input  logic         test_enable,
+  input  logic    [3:0] pass_clock_enable,
   input  logic         rst,
   input  logic         rst_gate,
   input  logic [255:0] s_axis_tdata,

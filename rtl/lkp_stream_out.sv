@@ -1,6 +1,8 @@
 // Output stream port
 module lkp_stream_out (
   input  logic         clk,
+  input  logic         test_enable,
+  input  logic    [3:0] pass_clock_enable,
   input  logic         rst,
   input  logic         rst_gate,
   input  logic         t0_valid,
