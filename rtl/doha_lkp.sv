@@ -238,7 +238,6 @@ module doha_lkp (
     .cfg_gamma           (cfg_gamma),
     .start_toggle        (start_toggle),
     .clk                 (clk),
-    .test_enable         (scan_en),
     .core_start_copy     (start_copy),
     .core_busy           (busy),
     .core_done           (done),

@@ -18,7 +18,6 @@ module lkp_apb_regs (
   output logic [31:0] cfg_gamma,
   output logic        start_toggle,
   input  logic        clk,
-  input  logic        test_enable,
   input  logic        core_start_copy,
   input  logic        core_busy,
   input  logic        core_done,
