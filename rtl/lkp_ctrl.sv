@@ -135,6 +135,15 @@ module lkp_ctrl (
   logic [1:0]    write_add;
   logic          sort_pass;
 
+  // Gated clocks
+  logic          setup_clk;
+  logic          sort_count_enable;
+  logic          sort_count_clk;
+  logic          nomatch_count_enable;
+  logic          nomatch_count_clk;
+  logic          noncanon_count_enable;
+  logic          noncanon_count_clk;
+
   // Follow the start toggle
   lkp_sync #(
     .WIDTH  (1),
@@ -165,8 +174,16 @@ module lkp_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst && !apb_rst && start_request) begin
+  // Gate the setup registers, which load only as a pass opens and have no reset
+  lkp_clock_gate u_gate_setup (
+    .clk         (clk),
+    .enable      (pass_opening),
+    .test_enable (test_enable),
+    .gclk        (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    if (!rst) begin
       log2_length <= cfg_log2_length;
       log2_run <= cfg_log2_run;
       beta <= cfg_beta;
@@ -464,8 +481,18 @@ module lkp_ctrl (
     end
   end
 
+  // Gate the SORT counts, which change only in a SORT pass and as a pass starts
+  assign sort_count_enable = rst || pass_opening || pass_start || sort_pass;
+
+  lkp_clock_gate u_gate_sort_count (
+    .clk         (clk),
+    .enable      (sort_count_enable),
+    .test_enable (test_enable),
+    .gclk        (sort_count_clk)
+  );
+
   // Count bank writes and the cycles that each load and in-tile pass spans
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sort_count_clk) begin
     if (rst || pass_start) begin
       load_counting_q <= 1'b0;
       load_writes_q <= '0;
@@ -487,33 +514,65 @@ module lkp_ctrl (
                    + {1'b0, sort_pass && (merge_write || merge_counting_q)};
   assign write_add = {1'b0, sort_pass && load_write} + {1'b0, sort_pass && merge_write};
 
+  // Gate the error counts, which change only on their events and as a pass opens
+  assign nomatch_count_enable = rst || pass_opening || nomatch_inc;
+  assign noncanon_count_enable = rst || pass_opening || (noncanon_add != 4'd0);
+
+  lkp_clock_gate u_gate_nomatch_count (
+    .clk         (clk),
+    .enable      (nomatch_count_enable),
+    .test_enable (test_enable),
+    .gclk        (nomatch_count_clk)
+  );
+
+  lkp_clock_gate u_gate_noncanon_count (
+    .clk         (clk),
+    .enable      (noncanon_count_enable),
+    .test_enable (test_enable),
+    .gclk        (noncanon_count_clk)
+  );
+
   // Keep the flags and saturating counts of the pass
-  always_ff @(posedge clk) begin
+  always_ff @(posedge nomatch_count_clk) begin
     if (rst || pass_opening) begin
       nomatch <= 1'b0;
+      nomatch_count <= '0;
+    end else begin
+      nomatch <= 1'b1;
+      nomatch_count <= (nomatch_count == '1) ? nomatch_count : nomatch_count + 1'b1;
+    end
+  end
+
+  always_ff @(posedge noncanon_count_clk) begin
+    if (rst || pass_opening) begin
       noncanon <= 1'b0;
+      noncanon_count <= '0;
+    end else begin
+      noncanon <= 1'b1;
+      noncanon_count <= ({1'b0, noncanon_count} + {29'd0, noncanon_add} > 33'hFFFF_FFFF)
+                      ? '1 : noncanon_count + {28'd0, noncanon_add};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || pass_opening) begin
       framing_seen <= 1'b0;
       underflow_seen <= 1'b0;
-      nomatch_count <= '0;
-      noncanon_count <= '0;
-      sort_values <= '0;
-      sort_cycles <= '0;
     end else begin
-      if (nomatch_inc) begin
-        nomatch <= 1'b1;
-        nomatch_count <= (nomatch_count == '1) ? nomatch_count : nomatch_count + 1'b1;
-      end
-      if (noncanon_add != 4'd0) begin
-        noncanon <= 1'b1;
-        noncanon_count <= ({1'b0, noncanon_count} + {29'd0, noncanon_add} > 33'hFFFF_FFFF)
-                        ? '1 : noncanon_count + {28'd0, noncanon_add};
-      end
       if (framing) begin
         framing_seen <= 1'b1;
       end
       if (underflow) begin
         underflow_seen <= 1'b1;
       end
+    end
+  end
+
+  always_ff @(posedge sort_count_clk) begin
+    if (rst || pass_opening) begin
+      sort_values <= '0;
+      sort_cycles <= '0;
+    end else begin
       sort_values <= sort_values + {27'd0, write_add, 3'd0};
       sort_cycles <= sort_cycles + {30'd0, cycle_add};
     end
