@@ -149,3 +149,69 @@ proc report_clock_tree {} {
     }
   }
 }
+
+# Count the registers that one clock net reaches through buffers
+proc clock_net_registers {net} {
+  set count 0
+  set nets [list $net]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} {
+        continue
+      }
+      set master [[$pin getInst] getMaster]
+      if {[regexp {^(BUF|INV)} [$master getName]]} {
+        set output [[$pin getInst] getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      } elseif {[$master isSequential] || [$master isBlock]} {
+        incr count
+      }
+    }
+  }
+  return $count
+}
+
+# Report each clock gate's registers, enable slack and clock arrival
+# The enable's check is the gate's own setup and hold at its clock pin, timed at SS and FF.
+proc report_clock_gates {{file ""}} {
+  set block [ord::get_db_block]
+  set lines {}
+  set gated 0
+  set worst_setup ""
+  set worst_hold ""
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set name [$inst getName]
+    set registers [clock_net_registers [[$inst findITerm GCLK] getNet]]
+    incr gated $registers
+    set enable [get_pins $name/ENA]
+    set setup [expr {[get_property $enable slack_max] * 1.0}]
+    set hold [expr {[get_property $enable slack_min] * 1.0}]
+    set arrival [lindex [clock_arrival [get_pins $name/CLK] slow] 1]
+    if {$worst_setup eq "" || $setup < [lindex $worst_setup 0]} {
+      set worst_setup [list $setup $name]
+    }
+    if {$worst_hold eq "" || $hold < [lindex $worst_hold 0]} {
+      set worst_hold [list $hold $name]
+    }
+    lappend lines [format "%-48s %5d %8.1f %8.1f %8.1f" $name $registers $setup $hold $arrival]
+  }
+  if {$worst_setup eq ""} {
+    puts "Clock gates: none"
+    return
+  }
+  if {$file ne ""} {
+    set out [open $file w]
+    puts $out [format "%-48s %5s %8s %8s %8s" gate flops setup hold clock]
+    puts $out [join [lsort $lines] \n]
+    close $out
+  }
+  puts [format "Clock gates: %d gates, %d registers behind them" [llength $lines] $gated]
+  puts [format "Clock gates: worst enable setup %.1f ps at %s, hold %.1f ps at %s" \
+    {*}$worst_setup {*}$worst_hold]
+}

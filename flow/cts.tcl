@@ -156,6 +156,7 @@ write_def $build/4_cts.def
 # Report timing at both corners
 estimate_parasitics -placement
 report_clock_tree
+report_clock_gates $reports/cts_clock_gates.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/cts_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/cts_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/cts_limits.rpt

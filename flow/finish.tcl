@@ -31,6 +31,7 @@ read_spef $build/6_final.spef
 
 # Report timing at both corners
 report_clock_tree
+report_clock_gates $reports/final_clock_gates.rpt
 report_checks -path_delay max -scenes slow -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/final_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 20 -digits 1 > $reports/final_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_limits.rpt

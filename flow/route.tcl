@@ -27,6 +27,7 @@ global_connect
 # Report timing at global route
 estimate_parasitics -global_routing
 report_clock_tree
+report_clock_gates $reports/grt_clock_gates.rpt
 report_checks -path_delay max -scenes slow -group_path_count 10 -fields {slew cap fanout} -digits 1 > $reports/grt_paths.rpt
 report_checks -path_delay min -scenes fast -group_path_count 10 -digits 1 > $reports/grt_hold.rpt
 report_wns -digits 1

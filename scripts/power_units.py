@@ -1,0 +1,94 @@
+#!/usr/bin/env python3
+# Power by unit
+"""Sums sign-off's per-instance power table by unit and by cell class.
+
+Usage: power_units.py INSTANCES_TSV [INSTANCES_TSV ...]
+
+Each table is read in full; a line that does not parse stops the script. With two
+tables, the second column is the change from the first.
+"""
+
+import collections
+import sys
+
+CLASSES = ("registers", "logic", "clock gates", "clock tree", "macros")
+
+
+# Name the class of one cell
+def cell_class(instance, cell):
+    if cell.startswith("fakeram"):
+        return "macros"
+    if cell.startswith("ICG"):
+        return "clock gates"
+    if instance.startswith(("clkbuf", "clkload", "clknet")):
+        return "clock tree"
+    if cell.startswith(("SDF", "DFF", "DHL", "DLL", "ASYNC")):
+        return "registers"
+    return "logic"
+
+
+# Name the unit of one cell
+def cell_unit(instance):
+    if "." in instance and instance.startswith("u_"):
+        return instance.split(".", 1)[0]
+    return "top level"
+
+
+# Read one table
+def read_table(path):
+    totals = collections.defaultdict(float)
+    counts = collections.Counter()
+    with open(path) as table:
+        header = table.readline().rstrip("\n").split("\t")
+        if header[:2] != ["instance", "cell"] or header[-1] != "total_w":
+            sys.exit(f"power-units: {path}: unexpected header {header}")
+        for number, line in enumerate(table, start=2):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != len(header):
+                sys.exit(f"power-units: {path}:{number}: {len(fields)} fields, expected {len(header)}")
+            instance, cell = fields[0], fields[1]
+            try:
+                total = float(fields[-1])
+            except ValueError:
+                sys.exit(f"power-units: {path}:{number}: power '{fields[-1]}' is not a number")
+            kind = cell_class(instance, cell)
+            unit = "macros" if kind == "macros" else cell_unit(instance)
+            totals[(unit, kind)] += total * 1e3
+            if total > 0.0 or kind == "registers":
+                counts[(unit, kind)] += 1
+    return totals, counts
+
+
+def main():
+    if len(sys.argv) not in (2, 3):
+        sys.exit(__doc__)
+    tables = [read_table(path) for path in sys.argv[1:]]
+    last, counts = tables[-1]
+    first = tables[0][0]
+    units = sorted({unit for unit, _ in last} | {unit for unit, _ in first},
+                   key=lambda unit: -sum(last.get((unit, kind), 0.0) for kind in CLASSES))
+
+    # Print the table by unit
+    print(f"{'unit':16s}" + "".join(f"{kind:>13s}" for kind in CLASSES) + f"{'total mW':>11s}"
+          + (f"{'change':>9s}" if len(tables) == 2 else ""))
+    for unit in units:
+        row = [last.get((unit, kind), 0.0) for kind in CLASSES]
+        line = f"{unit:16s}" + "".join(f"{value:13.3f}" for value in row) + f"{sum(row):11.3f}"
+        if len(tables) == 2:
+            line += f"{sum(row) - sum(first.get((unit, kind), 0.0) for kind in CLASSES):+9.3f}"
+        print(line)
+
+    # Print the sums by class
+    sums = [sum(value for (unit, kind), value in last.items() if kind == name) for name in CLASSES]
+    print(f"{'all':16s}" + "".join(f"{value:13.3f}" for value in sums) + f"{sum(sums):11.3f}")
+    cells = sum(value for (unit, kind), value in last.items() if kind != "macros")
+    print(f"power-units: standard cells {cells:.3f} mW, macros {sums[-1]:.3f} mW, "
+          f"{sum(count for (unit, kind), count in counts.items() if kind == 'registers')} registers, "
+          f"{sum(count for (unit, kind), count in counts.items() if kind == 'clock gates')} clock gates")
+    if len(tables) == 2:
+        before = sum(value for (unit, kind), value in first.items() if kind != "macros")
+        print(f"power-units: standard cells {before:.3f} -> {cells:.3f} mW ({100.0 * (cells - before) / before:+.1f}%)")
+
+
+if __name__ == "__main__":
+    main()
