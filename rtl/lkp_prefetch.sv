@@ -51,6 +51,8 @@ module lkp_prefetch (
   logic         fifo_read;
   logic         move;
   logic         write_slot;
+  logic         control_clk;
+  logic [7:0]   output_clk;
 
   lkp_sram_64x256 u_prefetch_sram_0 (
     .clk        (clk),
@@ -106,8 +108,16 @@ module lkp_prefetch (
     end
   end
 
+  // Gate the pointers and counters outside MERGE, BUILD and FILL
+  lkp_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (rst | pass_clock_enable[1] | pass_clock_enable[2] | pass_clock_enable[3]),
+    .test_enable (test_enable),
+    .gclk        (control_clk)
+  );
+
   // Step the pointers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst || start) begin
       write_pointer_q[0] <= '0;
       write_pointer_q[1] <= '0;
@@ -141,14 +151,33 @@ module lkp_prefetch (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (write[0] && in_last) begin
       last_index_q <= write_pointer_q[0];
     end
-    if (move) begin
-      out_data <= read_data[0];
-      out_last <= last_seen_q && (move_count_q == last_index_q);
+  end
+
+  // Load the output register on its own gate. The consumer's ready is a register in the build and fill units,
+  // so the move is shallow enough to drive the gate directly.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_output_lane
+    logic [31:0] data_q;
+
+    lkp_clock_gate u_gate_output (
+      .clk         (clk),
+      .enable      (rst | move),
+      .test_enable (test_enable),
+      .gclk        (output_clk[lane])
+    );
+
+    always_ff @(posedge output_clk[lane]) begin
+      data_q <= read_data[0][32*lane +: 32];
     end
+
+    assign out_data[32*lane +: 32] = data_q;
+  end
+
+  always_ff @(posedge output_clk[0]) begin
+    out_last <= last_seen_q && (move_count_q == last_index_q);
   end
 
 endmodule

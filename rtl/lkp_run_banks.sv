@@ -66,6 +66,9 @@ module lkp_run_banks (
   logic         readout_read;
   logic         read_bank;
   logic         write_slot;
+  logic         holding_q;
+  logic         control_clk;
+  logic [7:0]   output_clk;
 
   // Macros, four per bank at one address, two values a macro
   lkp_sram_256x64 u_bank0_sram_0 (
@@ -202,8 +205,18 @@ module lkp_run_banks (
 
   assign source_data = merge_source ? bank_read_data[1] : bank_read_data[0];
 
+  // Gate the counters outside BUILD, FILL and the read-out of a SORT tile. The read-out ends with its last
+  // move, so in SORT nothing is pending once readout_active_q and out_valid are low.
+  lkp_clock_gate u_gate_control (
+    .clk         (clk),
+    .enable      (rst | start | readout_start | readout_active_q | out_valid
+                  | pass_clock_enable[2] | pass_clock_enable[3]),
+    .test_enable (test_enable),
+    .gclk        (control_clk)
+  );
+
   // Step the counters
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst || start) begin
       readout_active_q <= 1'b0;
       write_count_q <= '0;
@@ -235,7 +248,16 @@ module lkp_run_banks (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Register whether read data waits, so that the output gate does not see the count subtraction
+  always_ff @(posedge control_clk) begin
+    if (rst || start || readout_start) begin
+      holding_q <= 1'b0;
+    end else begin
+      holding_q <= fifo_read || readout_read || (pending > {9'd0, move});
+    end
+  end
+
+  always_ff @(posedge control_clk) begin
     if (readout_start) begin
       readout_bank_q <= readout_bank;
     end
@@ -245,7 +267,7 @@ module lkp_run_banks (
   end
 
   // Move read data into the output register
-  always_ff @(posedge clk) begin
+  always_ff @(posedge control_clk) begin
     if (rst || start || readout_start) begin
       out_valid <= 1'b0;
     end else if (move) begin
@@ -255,9 +277,29 @@ module lkp_run_banks (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the output register while no read data waits. The move itself is too deep for a gate, because in
+  // SORT its ready comes through the output stream's skid logic, so the register keeps its own enable.
+  for (genvar lane = 0; lane < 8; lane++) begin : g_output_lane
+    logic [31:0] data_q;
+
+    lkp_clock_gate u_gate_output (
+      .clk         (clk),
+      .enable      (rst | holding_q),
+      .test_enable (test_enable),
+      .gclk        (output_clk[lane])
+    );
+
+    always_ff @(posedge output_clk[lane]) begin
+      if (move) begin
+        data_q <= bank_read_data[move_bank][32*lane +: 32];
+      end
+    end
+
+    assign out_data[32*lane +: 32] = data_q;
+  end
+
+  always_ff @(posedge output_clk[0]) begin
     if (move) begin
-      out_data <= bank_read_data[move_bank];
       out_last <= fifo_mode ? (last_seen_q && (move_count_q == last_index_q)) : (move_count_q == 10'd255);
     end
   end

@@ -57,12 +57,15 @@ module lkp_stream_in (
 
   // Beat counts and grants per tag
   logic [21:0]  beat_count_q [2];
-  logic [21:0]  granted_q [2];
+  logic [21:0]  granted [2];
   logic [9:0]   in_flight_q [2];
   logic [1:0]   fetch_q;
   logic         tag1_ended_q;
 
   logic         taken;
+  logic         port_enable;
+  logic [7:0]   port_clk;
+  logic [7:0]   entry_clk [2];
   logic         drop;
   logic         port_beat;
   logic         port_tag;
@@ -79,9 +82,29 @@ module lkp_stream_in (
   logic [1:0]   checked_tag;
   logic [7:0]   noncanon_lane;
 
-  // Register the pins with nothing in front
-  always_ff @(posedge clk) begin
-    port_data_q <= s_axis_tdata;
+  // Register the pins with nothing in front. A beat crosses the pins only at an edge with TREADY high, and
+  // nothing reads these registers unless ready_seen_q shows such an edge, so they load only then.
+  assign port_enable = rst | tready_q;
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_port_lane
+    logic [31:0] data_q;
+
+    lkp_clock_gate u_gate_port (
+      .clk         (clk),
+      .enable      (port_enable),
+      .test_enable (test_enable),
+      .gclk        (port_clk[lane])
+    );
+
+    always_ff @(posedge port_clk[lane]) begin
+      data_q <= s_axis_tdata[32*lane +: 32];
+    end
+
+    assign port_data_q[32*lane +: 32] = data_q;
+  end
+
+  // Keep the handshake bits on the gate of lane 0
+  always_ff @(posedge port_clk[0]) begin
     port_valid_q <= s_axis_tvalid;
     port_last_q <= s_axis_tlast;
     port_dest_q <= s_axis_tdest;
@@ -111,12 +134,45 @@ module lkp_stream_in (
   assign queue_pops = (pops > count_q) ? count_q : pops;
   assign push = port_beat && (pops <= count_q);
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry_data_q[head_q ^ count_q[0]] <= port_data_q;
-      entry_last_q[head_q ^ count_q[0]] <= port_last_q;
-      entry_tag_q[head_q ^ count_q[0]] <= port_tag;
+  // Gate each queue entry on a beat taken while that entry is the next to be written
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic next;
+    logic write;
+    logic last_q;
+    logic tag_q;
+
+    assign next = ((head_q ^ count_q[0]) == entry[0]);
+    assign write = push && next;
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      logic [31:0] data_q;
+
+      lkp_clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (rst | (taken & next)),
+        .test_enable (test_enable),
+        .gclk        (entry_clk[entry][lane])
+      );
+
+      always_ff @(posedge entry_clk[entry][lane]) begin
+        if (write) begin
+          data_q <= port_data_q[32*lane +: 32];
+        end
+      end
+
+      assign entry_data_q[entry][32*lane +: 32] = data_q;
     end
+
+    // Keep the entry's TLAST and tag on the gate of lane 0
+    always_ff @(posedge entry_clk[entry][0]) begin
+      if (write) begin
+        last_q <= port_last_q;
+        tag_q <= port_tag;
+      end
+    end
+
+    assign entry_last_q[entry] = last_q;
+    assign entry_tag_q[entry] = tag_q;
   end
 
   always_ff @(posedge clk) begin
@@ -195,16 +251,39 @@ module lkp_stream_in (
     end
   end
 
+  // Count each grant a cycle late, from its pulse in fetch_q, so that the counter's gate is a register
+  for (genvar tag = 0; tag < 2; tag++) begin : g_granted
+    logic        granted_clk;
+    logic [21:0] granted_q;
+
+    lkp_clock_gate u_gate_granted (
+      .clk         (clk),
+      .enable      (rst | start | fetch_q[tag]),
+      .test_enable (test_enable),
+      .gclk        (granted_clk)
+    );
+
+    always_ff @(posedge granted_clk) begin
+      if (rst || start) begin
+        granted_q <= '0;
+      end else begin
+        granted_q <= granted_q + 22'd8;
+      end
+    end
+
+    assign granted[tag] = granted_q + {18'd0, fetch_q[tag], 3'd0};
+  end
+
   // Grant a burst of a tag while its buffer has room for every granted beat. Keep at most 64 beats of a tag in
   // flight, enough for the 64-cycle round trip, so that a long backlog of one tag never holds back the other.
   always_comb begin
     if (kind == KIND_SORT) begin
-      grant[0] = active && (granted_q[0] + 22'd8 <= sort_allowed);
+      grant[0] = active && (granted[0] + 22'd8 <= sort_allowed);
       grant[1] = 1'b0;
     end else begin
-      grant[0] = active && (granted_q[0] != total[0]) && ({1'b0, room_0} >= {1'b0, in_flight_q[0]} + 11'd8)
+      grant[0] = active && (granted[0] != total[0]) && ({1'b0, room_0} >= {1'b0, in_flight_q[0]} + 11'd8)
               && (in_flight_q[0] <= IN_FLIGHT_LIMIT - 10'd8);
-      grant[1] = active && (granted_q[1] != total[1]) && !tag1_ended_q
+      grant[1] = active && (granted[1] != total[1]) && !tag1_ended_q
               && ({1'b0, room_1} >= {1'b0, in_flight_q[1]} + 11'd8)
               && (in_flight_q[1] <= IN_FLIGHT_LIMIT - 10'd8);
     end
@@ -215,26 +294,41 @@ module lkp_stream_in (
       fetch_q <= 2'b00;
       tag1_ended_q <= 1'b0;
       for (int tag = 0; tag < 2; tag++) begin
-        beat_count_q[tag] <= '0;
-        granted_q[tag] <= '0;
         in_flight_q[tag] <= '0;
       end
     end else begin
       fetch_q <= grant;
       for (int tag = 0; tag < 2; tag++) begin
-        if (grant[tag]) begin
-          granted_q[tag] <= granted_q[tag] + 22'd8;
-        end
         in_flight_q[tag] <= in_flight_q[tag] + (grant[tag] ? 10'd8 : 10'd0)
                          - {9'd0, pop && (out_tag == tag[0])} - {9'd0, pop_second && (second_tag == tag[0])};
-        if (port_beat && (port_tag == tag[0])) begin
-          beat_count_q[tag] <= beat_count_q[tag] + 1'b1;
-        end
       end
       if (port_beat && port_tag && port_last_q && (kind == KIND_FILL)) begin
         tag1_ended_q <= 1'b1;
       end
     end
+  end
+
+  // Count the beats of each tag on a gate that opens for a beat of that tag
+  for (genvar tag = 0; tag < 2; tag++) begin : g_beat_count
+    logic        beat_count_clk;
+    logic [21:0] beats_q;
+
+    lkp_clock_gate u_gate_beat_count (
+      .clk         (clk),
+      .enable      (rst | start | (taken & (port_tag == tag[0]))),
+      .test_enable (test_enable),
+      .gclk        (beat_count_clk)
+    );
+
+    always_ff @(posedge beat_count_clk) begin
+      if (rst || start) begin
+        beats_q <= '0;
+      end else if (port_beat && (port_tag == tag[0])) begin
+        beats_q <= beats_q + 1'b1;
+      end
+    end
+
+    assign beat_count_q[tag] = beats_q;
   end
 
   assign s_axis_fetch = fetch_q & {2{~rst_gate}};

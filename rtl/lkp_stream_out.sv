@@ -52,6 +52,9 @@ module lkp_stream_out (
   logic         push_last;
   logic         push_tag;
   logic         port_load;
+  logic         port_enable;
+  logic [7:0]   port_clk;
+  logic [7:0]   skid_clk [2];
 
   // Retire the entry that the port took at the last edge
   assign pop = loaded_q || (offered_q && tready_q);
@@ -73,13 +76,44 @@ module lkp_stream_out (
   assign push_last = grant1 ? t1_last : t0_last;
   assign push_tag = grant1;
 
-  // Write the skid buffer
-  always_ff @(posedge clk) begin
-    if (push) begin
-      skid_data_q[skid_write_q] <= push_data;
-      skid_last_q[skid_write_q] <= push_last;
-      skid_tag_q[skid_write_q] <= push_tag;
+  // Write the skid buffer. An entry's gate opens while a source offers a word and the write pointer rests on
+  // that entry. Each valid is a register, or two in the merger, behind the top's mux by kind.
+  for (genvar entry = 0; entry < 2; entry++) begin : g_skid
+    logic write;
+    logic last_q;
+    logic tag_q;
+
+    assign write = push && (skid_write_q == entry[0]);
+
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      logic [31:0] data_q;
+
+      lkp_clock_gate u_gate_skid (
+        .clk         (clk),
+        .enable      (rst | ((t0_valid | t1_valid) & (skid_write_q == entry[0]))),
+        .test_enable (test_enable),
+        .gclk        (skid_clk[entry][lane])
+      );
+
+      always_ff @(posedge skid_clk[entry][lane]) begin
+        if (write) begin
+          data_q <= push_data[32*lane +: 32];
+        end
+      end
+
+      assign skid_data_q[entry][32*lane +: 32] = data_q;
     end
+
+    // Keep the entry's TLAST and tag on the gate of lane 0
+    always_ff @(posedge skid_clk[entry][0]) begin
+      if (write) begin
+        last_q <= push_last;
+        tag_q <= push_tag;
+      end
+    end
+
+    assign skid_last_q[entry] = last_q;
+    assign skid_tag_q[entry] = tag_q;
   end
 
   // Track pointers, count and arbitration
@@ -105,14 +139,32 @@ module lkp_stream_out (
   // whether its word was taken. Everything behind it sees that ready one cycle later.
   assign port_load = !port_valid_q || m_axis_tready;
 
-  // Load the port register
-  always_ff @(posedge clk) begin
-    if (port_load) begin
-      port_data_q <= skid_data_q[head];
+  // Gate the port register while neither it nor the skid buffer holds a word. Its hold mux stays, because the
+  // ready pin must reach it through buffers only. With both empty the port register already holds the word
+  // under the read pointer, which is what it would load, so the gate may stay closed.
+  assign port_enable = rst | port_valid_q | (skid_count_q != 2'd0);
+
+  for (genvar lane = 0; lane < 8; lane++) begin : g_port_lane
+    logic [31:0] data_q;
+
+    lkp_clock_gate u_gate_port (
+      .clk         (clk),
+      .enable      (port_enable),
+      .test_enable (test_enable),
+      .gclk        (port_clk[lane])
+    );
+
+    always_ff @(posedge port_clk[lane]) begin
+      if (port_load) begin
+        data_q <= skid_data_q[head][32*lane +: 32];
+      end
     end
+
+    assign port_data_q[32*lane +: 32] = data_q;
   end
 
-  always_ff @(posedge clk) begin
+  // Keep the handshake bits on the gate of lane 0
+  always_ff @(posedge port_clk[0]) begin
     if (rst) begin
       port_valid_q <= 1'b0;
       port_last_q <= 1'b0;
@@ -124,8 +176,9 @@ module lkp_stream_out (
     end
   end
 
-  // Register what the port register will do with the offered entry
-  always_ff @(posedge clk) begin
+  // Register what the port register will do with the offered entry. The ready copy matters only while
+  // offered_q is set, and then the gate was open at the edge that loaded it.
+  always_ff @(posedge port_clk[0]) begin
     if (rst) begin
       tready_q <= 1'b0;
       offered_q <= 1'b0;
