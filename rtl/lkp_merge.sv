@@ -87,6 +87,7 @@ module lkp_merge #(
   // Head chunks and the keys of context 1
   logic [WIDTH-1:0]        head_q [2][2];
   logic [31:0]             key_q [2];
+  logic [WIDTH-1:0]        head_next [2];
 
   // Pending reads
   logic [1:0]              pending_q;
@@ -112,6 +113,7 @@ module lkp_merge #(
   logic                    reverse_now;
 
   // Merge loop
+  logic [WIDTH-1:0]        chunk_next;
   logic [WIDTH-1:0]        chunk_q;
   logic                    chunk_flush_q;
   logic                    chunk_bubble_q;
@@ -130,6 +132,8 @@ module lkp_merge #(
   logic                    half_bank_q;
   logic [WIDTH-1:0]        first_low;
   logic [WIDTH-1:0]        first_high;
+  logic [WIDTH-1:0]        low_next;
+  logic [WIDTH-1:0]        high_next;
   logic [WIDTH-1:0]        sorted_low;
   logic [WIDTH-1:0]        sorted_high;
   logic [WIDTH-1:0]        result;
@@ -148,6 +152,19 @@ module lkp_merge #(
   logic                    pop;
   logic [1:0]              queue_count;
   logic [1:0]              in_flight;
+
+  // Gated clocks
+  logic                    pass_enable;
+  logic                    setup_enable;
+  logic                    context_enable;
+  logic                    loop_enable;
+  logic                    low_enable;
+  logic                    pass_clk;
+  logic                    setup_clk;
+  logic                    context_clk;
+  logic                    pointer_clk;
+  logic [LANES-1:0]        loop_clk;
+  logic [LANES-1:0]        low_clk;
 
   assign context_id = phase;
 
@@ -201,19 +218,36 @@ module lkp_merge #(
   assign pair_end = last_pass_q ? (pair_count_q[context_id] == ADDRESS_BITS'(HALF))
                                 : (run_last_q[context_id][select] && exhausted_q[context_id][!select]);
 
+  // Gate the control flags on SORT and MERGE passes
+  assign pass_enable = rst || pass_clock_enable[0] || pass_clock_enable[1];
+
+  lkp_clock_gate u_gate_pass (
+    .clk         (clk),
+    .enable      (pass_enable),
+    .test_enable (test_enable),
+    .gclk        (pass_clk)
+  );
+
   // Load the pass setup
-  always_ff @(posedge clk) begin
-    if (start) begin
-      external_q <= external;
-      source_bank_q <= source_bank;
-      last_pass_q <= !external && (level == 4'(LAST_LEVEL));
-      run_mask_q <= external ? RUN_BITS'((1 << log2_run_chunks) - 1) : RUN_BITS'((1 << level) - 1);
-      run_size_q <= ADDRESS_BITS'(1 << level);
-    end
+  assign setup_enable = rst || start;
+
+  lkp_clock_gate u_gate_setup (
+    .clk         (clk),
+    .enable      (setup_enable),
+    .test_enable (test_enable),
+    .gclk        (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    external_q <= external;
+    source_bank_q <= source_bank;
+    last_pass_q <= !external && (level == 4'(LAST_LEVEL));
+    run_mask_q <= external ? RUN_BITS'((1 << log2_run_chunks) - 1) : RUN_BITS'((1 << level) - 1);
+    run_size_q <= ADDRESS_BITS'(1 << level);
   end
 
   // Step the contexts
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       active_q <= 2'b00;
     end else if (start) begin
@@ -223,7 +257,24 @@ module lkp_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the context state while a context runs or a read of it returns
+  assign context_enable = rst || start || (|active_q) || (|pending_q);
+
+  lkp_clock_gate u_gate_context (
+    .clk         (clk),
+    .enable      (context_enable),
+    .test_enable (test_enable),
+    .gclk        (context_clk)
+  );
+
+  lkp_clock_gate u_gate_pointer (
+    .clk         (clk),
+    .enable      (context_enable),
+    .test_enable (test_enable),
+    .gclk        (pointer_clk)
+  );
+
+  always_ff @(posedge context_clk) begin
     if (start) begin
       for (int context_index = 0; context_index < 2; context_index++) begin
         flush_q[context_index] <= 1'b1;
@@ -241,21 +292,6 @@ module lkp_merge #(
         end else begin
           pairs_left_q[context_index] <= PAIR_BITS'((HALF >> 1) >> level);
         end
-      end
-      if (!external && (level == 4'(LAST_LEVEL))) begin
-        read_pointer_q[0][0] <= '0;
-        read_pointer_q[0][1] <= ADDRESS_BITS'(HALF);
-        read_pointer_q[1][0] <= ADDRESS_BITS'(HALF - 1);
-        read_pointer_q[1][1] <= ADDRESS_BITS'(CHUNKS - 1);
-        write_pointer_q[0] <= '0;
-        write_pointer_q[1] <= ADDRESS_BITS'(CHUNKS - 1);
-      end else begin
-        read_pointer_q[0][0] <= '0;
-        read_pointer_q[0][1] <= ADDRESS_BITS'(1 << level);
-        read_pointer_q[1][0] <= ADDRESS_BITS'(HALF);
-        read_pointer_q[1][1] <= ADDRESS_BITS'(HALF + (1 << level));
-        write_pointer_q[0] <= '0;
-        write_pointer_q[1] <= ADDRESS_BITS'(HALF);
       end
     end else begin
       // Open and close pairs
@@ -286,6 +322,33 @@ module lkp_merge #(
         end
       end
 
+      // Capture the read data a cycle after the read
+      for (int run = 0; run < 2; run++) begin
+        if (pending_q[run]) begin
+          head_valid_q[pending_context_q][run] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge pointer_clk) begin
+    if (start) begin
+      if (!external && (level == 4'(LAST_LEVEL))) begin
+        read_pointer_q[0][0] <= '0;
+        read_pointer_q[0][1] <= ADDRESS_BITS'(HALF);
+        read_pointer_q[1][0] <= ADDRESS_BITS'(HALF - 1);
+        read_pointer_q[1][1] <= ADDRESS_BITS'(CHUNKS - 1);
+        write_pointer_q[0] <= '0;
+        write_pointer_q[1] <= ADDRESS_BITS'(CHUNKS - 1);
+      end else begin
+        read_pointer_q[0][0] <= '0;
+        read_pointer_q[0][1] <= ADDRESS_BITS'(1 << level);
+        read_pointer_q[1][0] <= ADDRESS_BITS'(HALF);
+        read_pointer_q[1][1] <= ADDRESS_BITS'(HALF + (1 << level));
+        write_pointer_q[0] <= '0;
+        write_pointer_q[1] <= ADDRESS_BITS'(HALF);
+      end
+    end else begin
       // Advance the read pointer of the run just read
       if (bank_read) begin
         if (last_pass_q && context_id) begin
@@ -296,13 +359,6 @@ module lkp_merge #(
           read_pointer_q[context_id][select] <= read_pointer_q[context_id][select] + run_size_q + 1'b1;
         end else begin
           read_pointer_q[context_id][select] <= read_pointer_q[context_id][select] + 1'b1;
-        end
-      end
-
-      // Capture the read data a cycle after the read
-      for (int run = 0; run < 2; run++) begin
-        if (pending_q[run]) begin
-          head_valid_q[pending_context_q][run] <= 1'b1;
         end
       end
 
@@ -318,7 +374,7 @@ module lkp_merge #(
   end
 
   // Track reads in flight
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       pending_q <= 2'b00;
     end else begin
@@ -327,21 +383,43 @@ module lkp_merge #(
     pending_context_q <= context_id;
   end
 
-  // Register read data next to the network
-  always_ff @(posedge clk) begin
-    if (pending_q[0]) begin
-      head_q[pending_context_q][0] <= external_q ? prefetch_data_0 : source_data;
-    end
-    if (pending_q[1]) begin
-      head_q[pending_context_q][1] <= external_q ? prefetch_data_1 : source_data;
-    end
-  end
+  // Register read data next to the network, with a gate for each lane of each head
+  assign head_next[0] = external_q ? prefetch_data_0 : source_data;
+  assign head_next[1] = external_q ? prefetch_data_1 : source_data;
 
-  // Keep the compare keys of context 1, complemented from the top lane in the last pass
-  always_ff @(posedge clk) begin
-    for (int run = 0; run < 2; run++) begin
-      if (pending_q[run] && pending_context_q) begin
-        key_q[run] <= last_pass_q ? ~source_data[WIDTH-1 -: 32] : source_data[31:0];
+  for (genvar context_index = 0; context_index < 2; context_index++) begin : g_head
+    for (genvar run = 0; run < 2; run++) begin : g_run
+      logic             head_enable;
+      logic [LANES-1:0] head_clk;
+
+      assign head_enable = rst || (pending_q[run] && (pending_context_q == 1'(context_index)));
+
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+        logic [31:0] data_q;
+
+        lkp_clock_gate u_gate_head (
+          .clk         (clk),
+          .enable      (head_enable),
+          .test_enable (test_enable),
+          .gclk        (head_clk[lane])
+        );
+
+        always_ff @(posedge head_clk[lane]) begin
+          data_q <= head_next[run][32*lane +: 32];
+        end
+
+        assign head_q[context_index][run][32*lane +: 32] = data_q;
+      end
+
+      // Keep the compare keys of context 1, complemented from the top lane in the last pass
+      if (context_index == 1) begin : g_key
+        logic [31:0] data_q;
+
+        always_ff @(posedge head_clk[0]) begin
+          data_q <= last_pass_q ? ~source_data[WIDTH-1 -: 32] : source_data[31:0];
+        end
+
+        assign key_q[run] = data_q;
       end
     end
   end
@@ -349,15 +427,42 @@ module lkp_merge #(
   // Take the selected head into the loop, reversed for the half cleaner
   assign reverse_now = last_pass_q && context_id;
 
-  always_ff @(posedge clk) begin
-    chunk_q <= reverse_now ? ~head_q[context_id][select] : lanes_reversed(head_q[context_id][select]);
+  assign chunk_next = reverse_now ? ~head_q[context_id][select] : lanes_reversed(head_q[context_id][select]);
+
+  // Run the loop only while a context is active, since every kept value is dead once both have finished
+  assign loop_enable = rst || (|active_q);
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_loop
+    logic [31:0] chunk_data_q;
+    logic [31:0] high_data_q;
+    logic [31:0] kept_data_q;
+
+    lkp_clock_gate u_gate_loop (
+      .clk         (clk),
+      .enable      (loop_enable),
+      .test_enable (test_enable),
+      .gclk        (loop_clk[lane])
+    );
+
+    always_ff @(posedge loop_clk[lane]) begin
+      chunk_data_q <= chunk_next[32*lane +: 32];
+      high_data_q <= high_next[32*lane +: 32];
+      kept_data_q <= sorted_high[32*lane +: 32];
+    end
+
+    assign chunk_q[32*lane +: 32] = chunk_data_q;
+    assign high_q[32*lane +: 32] = high_data_q;
+    assign kept_q[32*lane +: 32] = kept_data_q;
+  end
+
+  always_ff @(posedge loop_clk[0]) begin
     chunk_reverse_q <= reverse_now;
     chunk_last_q <= flush_q[context_id];
     chunk_address_q <= write_pointer_q[context_id];
     chunk_bank_q <= !source_bank_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       chunk_flush_q <= 1'b0;
       chunk_bubble_q <= 1'b1;
@@ -380,16 +485,37 @@ module lkp_merge #(
   end
 
   // Run the second level before the loop register
-  always_ff @(posedge clk) begin
-    low_q <= half_clean(first_low, LANES / 2);
-    high_q <= half_clean(first_high, LANES / 2);
+  assign low_next = half_clean(first_low, LANES / 2);
+  assign high_next = half_clean(first_high, LANES / 2);
+
+  // Take the low half only for a chunk that is written
+  assign low_enable = rst || chunk_write_q;
+
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_low
+    logic [31:0] data_q;
+
+    lkp_clock_gate u_gate_low (
+      .clk         (clk),
+      .enable      (low_enable),
+      .test_enable (test_enable),
+      .gclk        (low_clk[lane])
+    );
+
+    always_ff @(posedge low_clk[lane]) begin
+      data_q <= low_next[32*lane +: 32];
+    end
+
+    assign low_q[32*lane +: 32] = data_q;
+  end
+
+  always_ff @(posedge low_clk[0]) begin
     half_reverse_q <= chunk_reverse_q;
     half_last_q <= chunk_last_q;
     half_address_q <= chunk_address_q;
     half_bank_q <= chunk_bank_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       half_write_q <= 1'b0;
     end else begin
@@ -407,15 +533,11 @@ module lkp_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    kept_q <= sorted_high;
-  end
-
   // Queue the results in two fixed entries, so that the network output passes only an enable
   assign head_valid = queue_valid_q[queue_read_q];
   assign pop = head_valid && (!external_q || out_ready);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       queue_valid_q <= 2'b00;
       queue_read_q <= 1'b0;
@@ -432,14 +554,45 @@ module lkp_merge #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (half_write_q) begin
-      queue_data_q[queue_write_q] <= sorted_low;
-      queue_last_q[queue_write_q] <= half_last_q;
-      queue_address_q[queue_write_q] <= half_address_q;
-      queue_bank_q[queue_write_q] <= half_bank_q;
-      queue_reverse_q[queue_write_q] <= half_reverse_q;
+  // Gate each lane of each entry on the write of that entry
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic                    queue_enable;
+    logic [LANES-1:0]        queue_clk;
+    logic                    last_q;
+    logic [ADDRESS_BITS-1:0] address_q;
+    logic                    bank_q;
+    logic                    reverse_q;
+
+    assign queue_enable = rst || (half_write_q && (queue_write_q == 1'(entry)));
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [31:0] data_q;
+
+      lkp_clock_gate u_gate_queue (
+        .clk         (clk),
+        .enable      (queue_enable),
+        .test_enable (test_enable),
+        .gclk        (queue_clk[lane])
+      );
+
+      always_ff @(posedge queue_clk[lane]) begin
+        data_q <= sorted_low[32*lane +: 32];
+      end
+
+      assign queue_data_q[entry][32*lane +: 32] = data_q;
     end
+
+    always_ff @(posedge queue_clk[0]) begin
+      last_q <= half_last_q;
+      address_q <= half_address_q;
+      bank_q <= half_bank_q;
+      reverse_q <= half_reverse_q;
+    end
+
+    assign queue_last_q[entry] = last_q;
+    assign queue_address_q[entry] = address_q;
+    assign queue_bank_q[entry] = bank_q;
+    assign queue_reverse_q[entry] = reverse_q;
   end
 
   // Undo the complement of the backward context

@@ -71,15 +71,32 @@ module lkp_sort #(
 
   logic [32*LANES-1:0] stage_data [STAGES+1];
   logic [STAGES:0]     stage_valid;
-  logic [32*LANES-1:0] in_data_q;
   logic                in_valid_q;
+  logic                input_enable;
+  logic [LANES-1:0]    input_clk;
+
+  // Gate the input register on SORT passes only, because its valid comes from the input pin too late for a gate
+  assign input_enable = rst || pass_clock_enable[0];
 
   // Register the beat before the first level, since it arrives through the input queue's muxes
-  always_ff @(posedge clk) begin
-    in_data_q <= in_data;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_input
+    logic [31:0] data_q;
+
+    lkp_clock_gate u_gate_input (
+      .clk         (clk),
+      .enable      (input_enable),
+      .test_enable (test_enable),
+      .gclk        (input_clk[lane])
+    );
+
+    always_ff @(posedge input_clk[lane]) begin
+      data_q <= in_data[32*lane +: 32];
+    end
+
+    assign stage_data[0][32*lane +: 32] = data_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge input_clk[0]) begin
     if (rst) begin
       in_valid_q <= 1'b0;
     end else begin
@@ -87,15 +104,15 @@ module lkp_sort #(
     end
   end
 
-  assign stage_data[0] = in_data_q;
   assign stage_valid[0] = in_valid_q;
 
   // Register after every second level
   for (genvar stage = 0; stage < STAGES; stage++) begin : g_stage
     logic [32*LANES-1:0] first_level;
     logic [32*LANES-1:0] second_level;
-    logic [32*LANES-1:0] data_q;
     logic                valid_q;
+    logic                stage_enable;
+    logic [LANES-1:0]    stage_clk;
 
     assign first_level = exchange(stage_data[stage], 2 * stage);
 
@@ -105,11 +122,27 @@ module lkp_sort #(
       assign second_level = first_level;
     end
 
-    always_ff @(posedge clk) begin
-      data_q <= second_level;
+    // Gate each lane on the valid of the beat it takes
+    assign stage_enable = rst || stage_valid[stage];
+
+    for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
+      logic [31:0] data_q;
+
+      lkp_clock_gate u_gate_stage (
+        .clk         (clk),
+        .enable      (stage_enable),
+        .test_enable (test_enable),
+        .gclk        (stage_clk[lane])
+      );
+
+      always_ff @(posedge stage_clk[lane]) begin
+        data_q <= second_level[32*lane +: 32];
+      end
+
+      assign stage_data[stage+1][32*lane +: 32] = data_q;
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge input_clk[0]) begin
       if (rst) begin
         valid_q <= 1'b0;
       end else begin
@@ -117,7 +150,6 @@ module lkp_sort #(
       end
     end
 
-    assign stage_data[stage+1] = data_q;
     assign stage_valid[stage+1] = valid_q;
   end
 
