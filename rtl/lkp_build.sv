@@ -115,7 +115,22 @@ module lkp_build (
   logic         u_transfer;
   logic         u_last_taken;
 
+  logic         build_pass;
+  logic         retire_stale;
+  logic         pass_clk;
+  logic         previous_clk;
+
   assign length = 23'd1 << log2_length;
+
+  // Gate the unit outside BUILD passes
+  assign build_pass = pass_clock_enable[2];
+
+  lkp_clock_gate u_gate_pass (
+    .clk         (clk),
+    .enable      (rst | build_pass),
+    .test_enable (test_enable),
+    .gclk        (pass_clk)
+  );
 
   // Freeze the unit while an output word waits
   assign stall = (s_valid && !s_ready) || (u_valid && !u_ready);
@@ -184,7 +199,7 @@ module lkp_build (
   end
 
   // Pass control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       active <= 1'b0;
     end else if (start) begin
@@ -194,7 +209,7 @@ module lkp_build (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       done <= 1'b0;
     end else begin
@@ -203,15 +218,27 @@ module lkp_build (
   end
 
   // Accept A' chunks into the buffer
+  for (genvar lane = 0; lane < 8; lane++) begin : g_a_buffer_lane
+    logic        a_buffer_clk;
+    logic [31:0] a_buffer_q;
 
-  always_ff @(posedge clk) begin
-    if (a_valid && a_ready) begin
-      a_buffer <= a_data;
+    // Gate the lane on an accepted chunk
+    lkp_clock_gate u_gate_a_buffer (
+      .clk         (clk),
+      .enable      (rst | (build_pass & a_valid & a_ready)),
+      .test_enable (test_enable),
+      .gclk        (a_buffer_clk)
+    );
+
+    always_ff @(posedge a_buffer_clk) begin
+      a_buffer_q <= a_data[32*lane +: 32];
     end
+
+    assign a_buffer[32*lane +: 32] = a_buffer_q;
   end
 
   // Shift the current chunk one row a step
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       a_buffer_valid <= 1'b0;
       a_count <= '0;
@@ -251,18 +278,31 @@ module lkp_build (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int lane = 0; lane < 8; lane++) begin
+  for (genvar lane = 0; lane < 8; lane++) begin : g_a_lane
+    logic        a_lane_clk;
+    logic [31:0] a_lane_q;
+
+    // Gate the lane while rows or a chunk are left
+    lkp_clock_gate u_gate_a_lane (
+      .clk         (clk),
+      .enable      (rst | (build_pass & (a_buffer_valid | a_count != '0))),
+      .test_enable (test_enable),
+      .gclk        (a_lane_clk)
+    );
+
+    always_ff @(posedge a_lane_clk) begin
       if (row_step) begin
-        a_lane[lane] <= a_stepped[lane];
+        a_lane_q <= a_stepped[lane];
       end else if (a_reload_idle) begin
-        a_lane[lane] <= a_buffer[32*lane +: 32];
+        a_lane_q <= a_buffer[32*lane +: 32];
       end
     end
+
+    assign a_lane[lane] = a_lane_q;
   end
 
   // Track rows and the previous value
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       rows_left <= length;
       rows_more <= !rst;
@@ -284,7 +324,15 @@ module lkp_build (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the previous value while rows are pending
+  lkp_clock_gate u_gate_previous (
+    .clk         (clk),
+    .enable      (rst | (build_pass & row_pending)),
+    .test_enable (test_enable),
+    .gclk        (previous_clk)
+  );
+
+  always_ff @(posedge previous_clk) begin
     if (row_step) begin
       previous_value <= current;
     end
@@ -293,7 +341,7 @@ module lkp_build (
   // Accept T chunks into a two-entry buffer whose head is the next chunk, with a registered ready
   assign t_push = t_valid && t_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       t_buffer_count <= '0;
       t_chunks_left <= length[22:3];
@@ -312,7 +360,7 @@ module lkp_build (
   // Keep the buffer as a ring, so that a table move flips the head and moves no data
   assign t_next = t_buffer[t_head];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       t_head <= 1'b0;
       t_tail <= 1'b0;
@@ -326,14 +374,29 @@ module lkp_build (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (t_push) begin
-      t_buffer[t_tail] <= t_data;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_t_entry
+    for (genvar lane = 0; lane < 8; lane++) begin : g_lane
+      logic        t_buffer_clk;
+      logic [31:0] t_buffer_q;
+
+      // Gate the lane on a push into this entry
+      lkp_clock_gate u_gate_t_buffer (
+        .clk         (clk),
+        .enable      (rst | (build_pass & t_valid & t_ready & (t_tail == 1'(entry)))),
+        .test_enable (test_enable),
+        .gclk        (t_buffer_clk)
+      );
+
+      always_ff @(posedge t_buffer_clk) begin
+        t_buffer_q <= t_data[32*lane +: 32];
+      end
+
+      assign t_buffer[entry][32*lane +: 32] = t_buffer_q;
     end
   end
 
   // Advance the table position and retire the current chunk
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       table_valid <= 1'b0;
       offset <= '0;
@@ -361,16 +424,29 @@ module lkp_build (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (t_pop) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        table_lane[lane] <= t_next[32*lane +: 32];
+  for (genvar lane = 0; lane < 8; lane++) begin : g_table_lane
+    logic        table_clk;
+    logic [31:0] table_q;
+
+    // Gate the lane while the buffer holds a chunk
+    lkp_clock_gate u_gate_table (
+      .clk         (clk),
+      .enable      (rst | (build_pass & t_buffer_count != '0)),
+      .test_enable (test_enable),
+      .gclk        (table_clk)
+    );
+
+    always_ff @(posedge table_clk) begin
+      if (t_pop) begin
+        table_q <= t_next[32*lane +: 32];
       end
     end
+
+    assign table_lane[lane] = table_q;
   end
 
   // Hand the retired chunk and its unused lanes to the packer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       retire_valid <= 1'b0;
       retire_final <= 1'b0;
@@ -380,31 +456,67 @@ module lkp_build (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (table_move) begin
       retire_unused <= ~final_matched;
     end
   end
 
-  // Copy the current chunk every cycle, which leaves the retired one here after a move
-  always_ff @(posedge clk) begin
-    if (!(stall && retire_valid)) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        retire_lane[lane] <= table_lane[lane];
+  // Clock the copy only after a pop, a hold or a reset, because at any other edge it already equals the current chunk
+  always_ff @(posedge pass_clk) begin
+    if (rst) begin
+      retire_stale <= 1'b1;
+    end else begin
+      retire_stale <= t_pop || (stall && retire_valid);
+    end
+  end
+
+  // Copy the current chunk, which leaves the retired one here after a move
+  for (genvar lane = 0; lane < 8; lane++) begin : g_retire_lane
+    logic        retire_clk;
+    logic [31:0] retire_q;
+
+    lkp_clock_gate u_gate_retire (
+      .clk         (clk),
+      .enable      (rst | (build_pass & retire_stale)),
+      .test_enable (test_enable),
+      .gclk        (retire_clk)
+    );
+
+    always_ff @(posedge retire_clk) begin
+      if (!(stall && retire_valid)) begin
+        retire_q <= table_lane[lane];
       end
     end
+
+    assign retire_lane[lane] = retire_q;
   end
 
   // Assemble S' in a shift register, eight rows a chunk
   assign s_transfer = s_valid && s_ready;
 
-  always_ff @(posedge clk) begin
-    if (row_step) begin
-      s_data <= {repeat_row || !match ? HOLE : current, s_data[255:32]};
+  for (genvar lane = 0; lane < 8; lane++) begin : g_s_lane
+    logic        s_clk;
+    logic [31:0] s_q;
+
+    // Gate the lane while rows are pending
+    lkp_clock_gate u_gate_s_data (
+      .clk         (clk),
+      .enable      (rst | (build_pass & row_pending)),
+      .test_enable (test_enable),
+      .gclk        (s_clk)
+    );
+
+    always_ff @(posedge s_clk) begin
+      if (row_step) begin
+        s_q <= lane == 7 ? (repeat_row || !match ? HOLE : current) : s_data[32*((lane+1)%8) +: 32];
+      end
     end
+
+    assign s_data[32*lane +: 32] = s_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       s_count <= '0;
       s_valid <= 1'b0;
@@ -443,7 +555,7 @@ module lkp_build (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       compact_valid <= 1'b0;
       compact_final <= 1'b0;
@@ -453,9 +565,29 @@ module lkp_build (
     end
   end
 
-  always_ff @(posedge clk) begin
+  for (genvar lane = 0; lane < 8; lane++) begin : g_compact_lane
+    logic        compact_clk;
+    logic [31:0] compact_lane_q;
+
+    // Gate the lane while a retired chunk waits
+    lkp_clock_gate u_gate_compact (
+      .clk         (clk),
+      .enable      (rst | (build_pass & retire_valid)),
+      .test_enable (test_enable),
+      .gclk        (compact_clk)
+    );
+
+    always_ff @(posedge compact_clk) begin
+      if (!stall && retire_valid) begin
+        compact_lane_q <= compact[32*lane +: 32];
+      end
+    end
+
+    assign compact_q[32*lane +: 32] = compact_lane_q;
+  end
+
+  always_ff @(posedge pass_clk) begin
     if (!stall && retire_valid) begin
-      compact_q <= compact;
       compact_count <= pack_count;
     end
   end
@@ -473,7 +605,7 @@ module lkp_build (
   // Send a chunk once a value follows it, so that the last chunk can carry u_last
   assign u_transfer = u_valid && u_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       fill <= '0;
       flush_pending <= 1'b0;
@@ -502,17 +634,34 @@ module lkp_build (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!stall && compact_valid) begin
-      if (total > 5'd8) begin
-        u_data <= combined[255:0];
-        held <= combined[511:256];
-      end else begin
-        held <= combined[255:0];
+  for (genvar lane = 0; lane < 8; lane++) begin : g_pack_lane
+    logic        pack_clk;
+    logic [31:0] u_q;
+    logic [31:0] held_q;
+
+    // Gate the lane while packed values or a flush wait
+    lkp_clock_gate u_gate_pack (
+      .clk         (clk),
+      .enable      (rst | (build_pass & (compact_valid | flush_pending))),
+      .test_enable (test_enable),
+      .gclk        (pack_clk)
+    );
+
+    always_ff @(posedge pack_clk) begin
+      if (!stall && compact_valid) begin
+        if (total > 5'd8) begin
+          u_q <= combined[32*lane +: 32];
+          held_q <= combined[256+32*lane +: 32];
+        end else begin
+          held_q <= combined[32*lane +: 32];
+        end
+      end else if (!stall && flush_pending) begin
+        u_q <= held_masked[32*lane +: 32];
       end
-    end else if (!stall && flush_pending) begin
-      u_data <= held_masked;
     end
+
+    assign u_data[32*lane +: 32] = u_q;
+    assign held[32*lane +: 32] = held_q;
   end
 
 endmodule

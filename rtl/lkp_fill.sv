@@ -37,6 +37,12 @@ module lkp_fill (
   logic         stall;
 
   logic [127:0] row_slot [3];
+  logic [127:0] first_slot;
+  logic [127:0] second_slot;
+  logic [127:0] third_slot;
+  logic         first_hole;
+  logic         second_hole;
+  logic         third_hole;
   logic [1:0]   row_count;
   logic [1:0]   row_kept;
   logic [21:0]  r_chunks_left;
@@ -71,7 +77,24 @@ module lkp_fill (
   logic         s_last_taken;
   logic         q_last_taken;
 
+  logic         fill_pass;
+  logic         rows_held;
+  logic         pass_clk;
+  logic [2:0]   slot_clk;
+  logic         operand_clk;
+
   assign length = 23'd1 << log2_length;
+
+  // Gate the unit outside FILL passes
+  assign fill_pass = pass_clock_enable[3];
+  assign rows_held = row_count != '0;
+
+  lkp_clock_gate u_gate_pass (
+    .clk         (clk),
+    .enable      (rst | fill_pass),
+    .test_enable (test_enable),
+    .gclk        (pass_clk)
+  );
 
   // Freeze the unit while an output word waits
   assign stall = (s_valid && !s_ready) || (q_valid && !q_ready);
@@ -81,7 +104,7 @@ module lkp_fill (
   assign row_s = row_slot[0][63:32];
   assign row_a_sorted = row_slot[0][95:64];
   assign row_s_sorted = row_slot[0][127:96];
-  assign hole = row_s_sorted == HOLE;
+  assign hole = first_hole;
   assign u_exhausted = u_current_last && u_count == '0;
 
   assign row_step = !stall && row_count != '0 && rows_more && (!hole || u_count != '0 || u_exhausted);
@@ -98,7 +121,7 @@ module lkp_fill (
   end
 
   // Pass control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       active <= 1'b0;
     end else if (start) begin
@@ -108,7 +131,7 @@ module lkp_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       done <= 1'b0;
       underflow <= 1'b0;
@@ -122,7 +145,7 @@ module lkp_fill (
   assign r_accept = r_valid && r_ready;
   assign row_kept = row_count - 2'(row_step);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       row_count <= '0;
       r_chunks_left <= length[22:1];
@@ -138,33 +161,117 @@ module lkp_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (row_step) begin
-      row_slot[0] <= row_slot[1];
-      row_slot[1] <= row_slot[2];
-    end
+  // Gate each slot while it can shift or take a chunk
+  lkp_clock_gate u_gate_first_slot (
+    .clk         (clk),
+    .enable      (rst | (fill_pass & (rows_held | r_ready))),
+    .test_enable (test_enable),
+    .gclk        (slot_clk[0])
+  );
+
+  lkp_clock_gate u_gate_second_slot (
+    .clk         (clk),
+    .enable      (rst | (fill_pass & (rows_held | r_ready))),
+    .test_enable (test_enable),
+    .gclk        (slot_clk[1])
+  );
+
+  lkp_clock_gate u_gate_third_slot (
+    .clk         (clk),
+    .enable      (rst | (fill_pass & r_valid & r_ready)),
+    .test_enable (test_enable),
+    .gclk        (slot_clk[2])
+  );
+
+  always_ff @(posedge slot_clk[0]) begin
     if (r_accept && row_kept == 2'd0) begin
-      row_slot[0] <= r_data[127:0];
-      row_slot[1] <= r_data[255:128];
-    end
-    if (r_accept && row_kept == 2'd1) begin
-      row_slot[1] <= r_data[127:0];
-      row_slot[2] <= r_data[255:128];
+      first_slot <= r_data[127:0];
+    end else if (row_step) begin
+      first_slot <= second_slot;
     end
   end
+
+  always_ff @(posedge slot_clk[1]) begin
+    if (r_accept && row_kept == 2'd0) begin
+      second_slot <= r_data[255:128];
+    end else if (r_accept && row_kept == 2'd1) begin
+      second_slot <= r_data[127:0];
+    end else if (row_step) begin
+      second_slot <= third_slot;
+    end
+  end
+
+  always_ff @(posedge slot_clk[2]) begin
+    if (r_accept && row_kept == 2'd1) begin
+      third_slot <= r_data[255:128];
+    end
+  end
+
+  // Flag a hole as each row enters its slot, so that the unused-lane gates take a flip-flop instead of a 32-bit compare
+  always_ff @(posedge slot_clk[0]) begin
+    if (rst) begin
+      first_hole <= 1'b0;
+    end else if (r_accept && row_kept == 2'd0) begin
+      first_hole <= r_data[127:96] == HOLE;
+    end else if (row_step) begin
+      first_hole <= second_hole;
+    end
+  end
+
+  always_ff @(posedge slot_clk[1]) begin
+    if (rst) begin
+      second_hole <= 1'b0;
+    end else if (r_accept && row_kept == 2'd0) begin
+      second_hole <= r_data[255:224] == HOLE;
+    end else if (r_accept && row_kept == 2'd1) begin
+      second_hole <= r_data[127:96] == HOLE;
+    end else if (row_step) begin
+      second_hole <= third_hole;
+    end
+  end
+
+  always_ff @(posedge slot_clk[2]) begin
+    if (rst) begin
+      third_hole <= 1'b0;
+    end else if (r_accept && row_kept == 2'd1) begin
+      third_hole <= r_data[255:224] == HOLE;
+    end
+  end
+
+  assign row_slot[0] = first_slot;
+  assign row_slot[1] = second_slot;
+  assign row_slot[2] = third_slot;
 
   // Take unused-value chunks into a buffer, and drop them once every row is done
   assign u_accept = u_valid && u_ready;
   assign u_reload = u_buffer_valid && rows_more && (u_count == '0 || (u_count == 4'd1 && take));
 
-  always_ff @(posedge clk) begin
+  for (genvar lane = 0; lane < 8; lane++) begin : g_buffer_lane
+    logic        buffer_clk;
+    logic [31:0] buffer_q;
+
+    // Gate the lane on the accepted chunk
+    lkp_clock_gate u_gate_buffer (
+      .clk         (clk),
+      .enable      (rst | (fill_pass & u_valid & u_ready)),
+      .test_enable (test_enable),
+      .gclk        (buffer_clk)
+    );
+
+    always_ff @(posedge buffer_clk) begin
+      buffer_q <= u_data[32*lane +: 32];
+    end
+
+    assign u_buffer[32*lane +: 32] = buffer_q;
+  end
+
+  always_ff @(posedge pass_clk) begin
     if (u_accept) begin
-      u_buffer <= u_data;
       u_buffer_last <= u_last;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       u_buffer_valid <= 1'b0;
       u_last_received <= 1'b0;
@@ -189,20 +296,31 @@ module lkp_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (u_reload) begin
-      for (int lane = 0; lane < 8; lane++) begin
-        u_lane[lane] <= u_buffer[32*lane +: 32];
-      end
-    end else if (take) begin
-      for (int lane = 0; lane < 7; lane++) begin
-        u_lane[lane] <= u_lane[lane+1];
+  for (genvar lane = 0; lane < 8; lane++) begin : g_unused_lane
+    logic        unused_clk;
+    logic [31:0] unused_q;
+
+    // Gate the lane on a hole with values left or on a reload
+    lkp_clock_gate u_gate_unused (
+      .clk         (clk),
+      .enable      (rst | (fill_pass & ((hole & u_count != '0) | (u_buffer_valid & u_count == '0)))),
+      .test_enable (test_enable),
+      .gclk        (unused_clk)
+    );
+
+    always_ff @(posedge unused_clk) begin
+      if (u_reload) begin
+        unused_q <= u_buffer[32*lane +: 32];
+      end else if (take && lane < 7) begin
+        unused_q <= u_lane[(lane+1)%8];
       end
     end
+
+    assign u_lane[lane] = unused_q;
   end
 
   // Count rows
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       rows_left <= length;
       rows_more <= !rst;
@@ -217,13 +335,28 @@ module lkp_fill (
   // Assemble the final S' in a shift register, eight rows a chunk
   assign s_transfer = s_valid && s_ready;
 
-  always_ff @(posedge clk) begin
-    if (row_step) begin
-      s_data <= {filled, s_data[255:32]};
+  for (genvar lane = 0; lane < 8; lane++) begin : g_output_lane
+    logic        output_clk;
+    logic [31:0] output_q;
+
+    // Gate the lane while rows are queued
+    lkp_clock_gate u_gate_output (
+      .clk         (clk),
+      .enable      (rst | (fill_pass & rows_held)),
+      .test_enable (test_enable),
+      .gclk        (output_clk)
+    );
+
+    always_ff @(posedge output_clk) begin
+      if (row_step) begin
+        output_q <= lane == 7 ? filled : s_data[32*((lane+1)%8) +: 32];
+      end
     end
+
+    assign s_data[32*lane +: 32] = output_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       s_count <= '0;
       s_valid <= 1'b0;
@@ -246,7 +379,7 @@ module lkp_fill (
   end
 
   // Send the row operands to the quotient unit
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst || start) begin
       q_valid <= 1'b0;
       q_last_taken <= 1'b0;
@@ -261,7 +394,15 @@ module lkp_fill (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Gate the operands while rows are queued
+  lkp_clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (rst | (fill_pass & rows_held)),
+    .test_enable (test_enable),
+    .gclk        (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk) begin
     if (row_step) begin
       q_a <= row_a;
       q_s <= row_s;

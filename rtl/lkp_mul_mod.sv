@@ -2,6 +2,9 @@
 
 module lkp_mul_mod (
   input  logic        clk,
+  input  logic        pass_clk,
+  input  logic        test_enable,
+  input  logic        pass_enable,
   input  logic        rst,
   input  logic        in_valid,
   input  logic [31:0] a,
@@ -93,8 +96,14 @@ module lkp_mul_mod (
   logic [32:0] reduced;
   logic [30:0] product_q;
 
+  logic        sum_clk;
+  logic        full_product_clk;
+  logic        estimate_clk;
+  logic        quotient_clk;
+  logic        product_clk;
+
   // Track valid through the fixed latency
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       valid_q <= '0;
     end else begin
@@ -139,8 +148,17 @@ module lkp_mul_mod (
   for (genvar row = 0; row < 31; row++) begin : g_split_row
     if (row < 5) begin : g_kept
       logic [SPLIT_HIGH[row]:SPLIT_LOW[row]] kept_q;
+      logic                                  split_clk;
 
-      always_ff @(posedge clk) begin
+      // Gate each row on the input valid
+      lkp_clock_gate u_gate_split (
+        .clk         (clk),
+        .enable      (rst | (pass_enable & in_valid)),
+        .test_enable (test_enable),
+        .gclk        (split_clk)
+      );
+
+      always_ff @(posedge split_clk) begin
         kept_q <= g_level[FIRST_LEVELS-1].rows_out[row][SPLIT_HIGH[row]:SPLIT_LOW[row]];
       end
 
@@ -155,7 +173,14 @@ module lkp_mul_mod (
   assign product_carry = g_level[TREE_LEVELS-1].rows_out[1];
   assign low_product = {1'b0, product_sum[30:0]} + {1'b0, product_carry[30:0]};
 
-  always_ff @(posedge clk) begin
+  lkp_clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (rst | (pass_enable & valid_q[0])),
+    .test_enable (test_enable),
+    .gclk        (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     low_product_q <= low_product[30:0];
     low_carry_q <= low_product[31];
     high_sum_q <= product_sum[61:31];
@@ -163,7 +188,14 @@ module lkp_mul_mod (
   end
 
   // Stage 3: add the high columns to complete the 62-bit product
-  always_ff @(posedge clk) begin
+  lkp_clock_gate u_gate_full_product (
+    .clk         (clk),
+    .enable      (rst | (pass_enable & valid_q[1])),
+    .test_enable (test_enable),
+    .gclk        (full_product_clk)
+  );
+
+  always_ff @(posedge full_product_clk) begin
     full_product_q <= {high_sum_q + high_carry_q + 31'(low_carry_q), low_product_q};
   end
 
@@ -198,7 +230,14 @@ module lkp_mul_mod (
   assign estimate_sum7 = save_sum(estimate_sum6, estimate_carry6, estimate_row[9]);
   assign estimate_carry7 = save_carry(estimate_sum6, estimate_carry6, estimate_row[9]);
 
-  always_ff @(posedge clk) begin
+  lkp_clock_gate u_gate_estimate (
+    .clk         (clk),
+    .enable      (rst | (pass_enable & valid_q[2])),
+    .test_enable (test_enable),
+    .gclk        (estimate_clk)
+  );
+
+  always_ff @(posedge estimate_clk) begin
     estimate_sum_q <= estimate_sum7[37:0];
     estimate_carry_q <= estimate_carry7[37:1];
     low_part_q <= full_product_q[32:0];
@@ -207,7 +246,14 @@ module lkp_mul_mod (
   // Stage 5: resolve the quotient estimate, which is low by at most one
   assign estimate = estimate_sum_q + {estimate_carry_q, 1'b0};
 
-  always_ff @(posedge clk) begin
+  lkp_clock_gate u_gate_quotient (
+    .clk         (clk),
+    .enable      (rst | (pass_enable & valid_q[3])),
+    .test_enable (test_enable),
+    .gclk        (quotient_clk)
+  );
+
+  always_ff @(posedge quotient_clk) begin
     quotient_q <= estimate[36:6];
     low_part_qq <= low_part_q;
   end
@@ -231,7 +277,14 @@ module lkp_mul_mod (
   assign remainder = remainder_sum2[32:0] + remainder_carry2[32:0];
   assign reduced = remainder_sum3[32:0] + remainder_carry3[32:0];
 
-  always_ff @(posedge clk) begin
+  lkp_clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (rst | (pass_enable & valid_q[4])),
+    .test_enable (test_enable),
+    .gclk        (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     product_q <= reduced[32] ? remainder[30:0] : reduced[30:0];
   end
 

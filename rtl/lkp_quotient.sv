@@ -66,6 +66,8 @@ module lkp_quotient (
   logic [64:0]              fifo_head;
 
   logic [64:0]              skid_entry [2];
+  logic [64:0]              first_skid;
+  logic [64:0]              second_skid;
   logic [1:0]               skid_count;
   logic [1:0]               skid_kept;
   logic                     taken;
@@ -77,11 +79,29 @@ module lkp_quotient (
   logic                     term_valid_before_q;
   logic                     term_ready_q;
 
+  logic                     fill_pass;
+  logic                     pass_clk;
+  logic                     input_clk;
+  logic                     factor_clk;
+  logic [FIFO_DEPTH-1:0]    entry_clk;
+  logic                     first_skid_clk;
+  logic                     second_skid_clk;
+
+  // Gate the unit outside FILL passes
+  assign fill_pass = pass_clock_enable[3];
+
+  lkp_clock_gate u_gate_pass (
+    .clk         (clk),
+    .enable      (rst | fill_pass),
+    .test_enable (test_enable),
+    .gclk        (pass_clk)
+  );
+
   // Grant a row while a FIFO slot is free for it
   assign in_ready = credit_count < COUNT_WIDTH'(FIFO_DEPTH);
   assign accept = in_valid && in_ready;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       credit_count <= '0;
     end else begin
@@ -90,7 +110,7 @@ module lkp_quotient (
   end
 
   // Register the row with operands at or above p replaced by 0
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       input_valid_q <= 1'b0;
     end else begin
@@ -98,13 +118,18 @@ module lkp_quotient (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept) begin
-      input_a_q <= in_a < MODULUS ? in_a : 32'b0;
-      input_s_q <= in_s < MODULUS ? in_s : 32'b0;
-      input_a_sorted_q <= in_a_sorted < MODULUS ? in_a_sorted : 32'b0;
-      input_s_sorted_q <= in_s_sorted < MODULUS ? in_s_sorted : 32'b0;
-    end
+  lkp_clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (rst | (fill_pass & accept)),
+    .test_enable (test_enable),
+    .gclk        (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
+    input_a_q <= in_a < MODULUS ? in_a : 32'b0;
+    input_s_q <= in_s < MODULUS ? in_s : 32'b0;
+    input_a_sorted_q <= in_a_sorted < MODULUS ? in_a_sorted : 32'b0;
+    input_s_sorted_q <= in_s_sorted < MODULUS ? in_s_sorted : 32'b0;
   end
 
   // Add beta and gamma
@@ -132,7 +157,7 @@ module lkp_quotient (
     .sum (s_sorted_plus_gamma)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       factor_valid_q <= 1'b0;
     end else begin
@@ -140,7 +165,14 @@ module lkp_quotient (
     end
   end
 
-  always_ff @(posedge clk) begin
+  lkp_clock_gate u_gate_factor (
+    .clk         (clk),
+    .enable      (rst | (fill_pass & input_valid_q)),
+    .test_enable (test_enable),
+    .gclk        (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
     a_plus_beta_q <= a_plus_beta;
     s_plus_gamma_q <= s_plus_gamma;
     a_sorted_plus_beta_q <= a_sorted_plus_beta;
@@ -148,41 +180,59 @@ module lkp_quotient (
   end
 
   // Carry the last flag alongside the operands and products
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     last_pipe_q <= {last_pipe_q[MULTIPLIER_LATENCY:0], in_last};
   end
 
   // Multiply
   lkp_mul_mod u_mul_num (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (factor_valid_q),
-    .a         (a_plus_beta_q),
-    .b         (s_plus_gamma_q),
-    .out_valid (num_valid),
-    .product   (num_product)
+    .clk         (clk),
+    .pass_clk    (pass_clk),
+    .test_enable (test_enable),
+    .pass_enable (fill_pass),
+    .rst         (rst),
+    .in_valid    (factor_valid_q),
+    .a           (a_plus_beta_q),
+    .b           (s_plus_gamma_q),
+    .out_valid   (num_valid),
+    .product     (num_product)
   );
 
   lkp_mul_mod u_mul_den (
-    .clk       (clk),
-    .rst       (rst),
-    .in_valid  (factor_valid_q),
-    .a         (a_sorted_plus_beta_q),
-    .b         (s_sorted_plus_gamma_q),
-    .out_valid (den_valid),
-    .product   (den_product)
+    .clk         (clk),
+    .pass_clk    (pass_clk),
+    .test_enable (test_enable),
+    .pass_enable (fill_pass),
+    .rst         (rst),
+    .in_valid    (factor_valid_q),
+    .a           (a_sorted_plus_beta_q),
+    .b           (s_sorted_plus_gamma_q),
+    .out_valid   (den_valid),
+    .product     (den_product)
   );
 
   assign product_valid = num_valid && den_valid;
 
   // Write every product into the FIFO, which the credits keep from overflowing
-  always_ff @(posedge clk) begin
-    if (product_valid) begin
-      fifo_entry[write_pointer] <= {last_pipe_q[MULTIPLIER_LATENCY+1], num_product, den_product};
+  for (genvar entry = 0; entry < FIFO_DEPTH; entry++) begin : g_entry
+    logic [64:0] entry_q;
+
+    // Gate the entry on a write at its address
+    lkp_clock_gate u_gate_entry (
+      .clk         (clk),
+      .enable      (rst | (fill_pass & product_valid & (write_pointer == POINTER_WIDTH'(entry)))),
+      .test_enable (test_enable),
+      .gclk        (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      entry_q <= {last_pipe_q[MULTIPLIER_LATENCY+1], num_product, den_product};
     end
+
+    assign fifo_entry[entry] = entry_q;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       write_pointer <= '0;
       read_pointer <= '0;
@@ -214,7 +264,7 @@ module lkp_quotient (
   assign fifo_pop = fifo_count != '0 && skid_kept != 2'd2;
 
   // Refill the skid buffer from the FIFO
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       skid_count <= '0;
     end else begin
@@ -222,22 +272,37 @@ module lkp_quotient (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (taken) begin
-      skid_entry[0] <= skid_count == 2'd2 ? skid_entry[1] : fifo_head;
-    end else if (skid_count == 2'd0) begin
-      skid_entry[0] <= fifo_head;
-    end
-    if (skid_kept == 2'd1) begin
-      skid_entry[1] <= fifo_head;
-    end
+  // Gate each skid entry on its own load
+  lkp_clock_gate u_gate_first_skid (
+    .clk         (clk),
+    .enable      (rst | (fill_pass & (taken | skid_count == 2'd0))),
+    .test_enable (test_enable),
+    .gclk        (first_skid_clk)
+  );
+
+  always_ff @(posedge first_skid_clk) begin
+    first_skid <= taken && skid_count == 2'd2 ? second_skid : fifo_head;
   end
+
+  lkp_clock_gate u_gate_second_skid (
+    .clk         (clk),
+    .enable      (rst | (fill_pass & skid_kept == 2'd1)),
+    .test_enable (test_enable),
+    .gclk        (second_skid_clk)
+  );
+
+  always_ff @(posedge second_skid_clk) begin
+    second_skid <= fifo_head;
+  end
+
+  assign skid_entry[0] = first_skid;
+  assign skid_entry[1] = second_skid;
 
   // Offer the entry after the one taken at the previous edge
   assign next_term = taken ? skid_entry[1] : skid_entry[0];
   assign next_valid = taken ? skid_count == 2'd2 : skid_count != 2'd0;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       next_valid_q <= 1'b0;
       term_valid_before_q <= 1'b0;
@@ -247,12 +312,12 @@ module lkp_quotient (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     term_ready_q <= term_ready;
   end
 
   // Port registers, held by term_ready alone
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       term_valid_q <= 1'b0;
     end else if (!term_valid_q || term_ready) begin
@@ -261,7 +326,7 @@ module lkp_quotient (
   end
 
   // Clear the last flag whenever no term is offered, because the neighbor may sample it as a control bit
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (rst) begin
       term_last <= 1'b0;
     end else if (!term_valid_q || term_ready) begin
@@ -269,7 +334,7 @@ module lkp_quotient (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pass_clk) begin
     if (!term_valid_q || term_ready) begin
       term_num <= next_term[63:32];
       term_den <= next_term[31:0];
