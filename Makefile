@@ -125,5 +125,6 @@ doc-pins: handoff/$(DESIGN).lef
 -include tools/route.mk
 -include tools/cases.mk
 -include tb/bench.mk
+-include tb/compare.mk
 -include scripts/checks.mk
 -include tools/sim.mk

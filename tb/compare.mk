@@ -1,0 +1,100 @@
+# Release comparison and clock gate duty
+
+SHELL := /bin/bash
+
+# Take the runs and their flags from the bench when this file is used alone
+ifeq ($(origin BENCH_RUNS),undefined)
+include tb/bench.mk
+endif
+
+COMPARE_DIR ?= build/compare
+COMPARE_REF ?= 64b9c47d30d8c46ddfe23923553834f474a4beaa
+COMPARE_JOBS ?= 4
+
+COMPARE_TRACE_SOURCES := tb/port_trace.sv
+COMPARE_DUTY_SOURCES := tb/gate_duty.sv tb/sram_duty.sv
+COMPARE_RELEASE := $(COMPARE_DIR)/release/$(COMPARE_REF)
+COMPARE_WORKING := $(COMPARE_DIR)/working
+COMPARE_RELEASE_BIN := $(COMPARE_RELEASE)/doha_lkp_tb/Vdoha_lkp_tb
+COMPARE_WORKING_BIN := $(COMPARE_WORKING)/doha_lkp_tb/Vdoha_lkp_tb
+COMPARE_TRACES := $(foreach run,$(BENCH_RUNS),$(COMPARE_RELEASE)/runs/$(run).trace $(COMPARE_WORKING)/runs/$(run).trace)
+
+.PHONY: compare-release compare-traces gate-duty
+
+# Compare every output of every bench run with the release
+compare-release:
+	@start=$$(date +%s); status=0; \
+	$(MAKE) --no-print-directory -f tb/compare.mk -k -j $(COMPARE_JOBS) COMPARE_DIR=$(COMPARE_DIR) COMPARE_REF=$(COMPARE_REF) \
+	  compare-traces || status=1; \
+	python3 scripts/compare_ports.py $(COMPARE_RELEASE)/runs $(COMPARE_WORKING)/runs $(BENCH_RUNS) || status=1; \
+	for log in $(foreach run,$(BENCH_RUNS),$(COMPARE_RELEASE)/runs/$(run).log $(COMPARE_WORKING)/runs/$(run).log); do \
+	  grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1 | grep -qx 'BENCH PASS' \
+	    || { echo "compare-release: FAIL, $$log does not end in BENCH PASS"; status=1; }; \
+	done; \
+	echo "compare-release: took $$(( $$(date +%s) - start )) s"; \
+	exit $$status
+
+compare-traces: $(COMPARE_TRACES)
+	@true
+
+# Export the release's RTL
+# The export sits under the full hash, so the release is built once and no change in the working tree touches it.
+$(COMPARE_RELEASE)/rtl.ok:
+	@mkdir -p $(@D)
+	git archive $(COMPARE_REF) rtl | tar -x -C $(@D)
+	@touch $@
+
+# Build the bench on each RTL
+$(COMPARE_RELEASE_BIN): $(COMPARE_RELEASE)/rtl.ok $(BENCH_MODELS) $(BENCH_SOURCES) $(COMPARE_TRACE_SOURCES)
+	@mkdir -p $(@D)
+	@echo "compare: building the bench on the release RTL"
+	@verilator $(BENCH_BUILD_FLAGS) --Mdir $(@D) --top doha_lkp_tb $(BENCH_SOURCES) $(BENCH_MODELS) \
+	  $$(LC_ALL=C ls $(COMPARE_RELEASE)/rtl/*.sv) $(COMPARE_TRACE_SOURCES) > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+# List the working tree's RTL files, so that a file taken away also starts a build
+$(COMPARE_WORKING)/rtl.list: compare-force
+	@mkdir -p $(@D)
+	@printf '%s\n' $(BENCH_RTL) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+compare-force:
+
+$(COMPARE_WORKING_BIN): $(COMPARE_WORKING)/rtl.list $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) $(COMPARE_TRACE_SOURCES) $(COMPARE_DUTY_SOURCES)
+	@mkdir -p $(@D)
+	@echo "compare: building the bench on the working tree's RTL"
+	@verilator $(BENCH_BUILD_FLAGS) --Mdir $(@D) --top doha_lkp_tb $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL) \
+	  $(COMPARE_TRACE_SOURCES) $(COMPARE_DUTY_SOURCES) > $(@D)/build.log 2>&1 \
+	  || { tail -n 30 $(@D)/build.log; exit 1; }
+
+# Run one bench run with its trace
+define compare_run
+	@mkdir -p $(@D)
+	@echo "compare-release: $(1) run $*: $(bench_args_$*)"
+	@rm -f $@ $@.part
+	@$(2) $(BENCH_RUN_FLAGS) $(bench_args_$*) +period_ns=$(BENCH_PERIOD_NS) +port_trace=$@.part > $(@:.trace=.log) 2>&1 || true
+	@mv $@.part $@
+endef
+
+$(COMPARE_RELEASE)/runs/%.trace: $(COMPARE_RELEASE_BIN) tb/bench.mk
+	$(call compare_run,release,$(COMPARE_RELEASE_BIN))
+
+$(COMPARE_WORKING)/runs/%.trace: $(COMPARE_WORKING_BIN) tb/bench.mk
+	$(call compare_run,working tree,$(COMPARE_WORKING_BIN))
+
+# Report how often each clock gate is open in the workload run
+gate-duty: $(COMPARE_WORKING_BIN)
+	@mkdir -p $(COMPARE_DIR)/duty
+	@echo "gate-duty: workload run: $(bench_args_workload)"
+	@$(COMPARE_WORKING_BIN) $(BENCH_RUN_FLAGS) $(bench_args_workload) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(COMPARE_DIR)/duty/workload.log 2>&1 || true
+	@grep '^GATE ' $(COMPARE_DIR)/duty/workload.log | LC_ALL=C sort > $(COMPARE_DIR)/duty/gate_duty.txt || true
+	@grep '^SRAM ' $(COMPARE_DIR)/duty/workload.log | LC_ALL=C sort > $(COMPARE_DIR)/duty/sram_duty.txt || true
+	@cat $(COMPARE_DIR)/duty/sram_duty.txt
+	@test $$(wc -l < $(COMPARE_DIR)/duty/sram_duty.txt) -eq 10 || { echo "gate-duty: FAIL, ten SRAMs expected"; exit 1; }
+	@cat $(COMPARE_DIR)/duty/gate_duty.txt
+	@grep -E '^BENCH (PASS|FAIL)' $(COMPARE_DIR)/duty/workload.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	  || { echo "gate-duty: FAIL, the workload run did not pass (see $(COMPARE_DIR)/duty/workload.log)"; exit 1; }
+	@test -s $(COMPARE_DIR)/duty/gate_duty.txt \
+	  || { echo "gate-duty: FAIL, no clock gate was found in the design"; exit 1; }
+	@echo "gate-duty: $$(wc -l < $(COMPARE_DIR)/duty/gate_duty.txt) gates written to $(COMPARE_DIR)/duty/gate_duty.txt"
