@@ -104,7 +104,7 @@ check-floorplan-selftest: $(BUILD)/3_place.odb
 HANDOFF_VIEWS := $(DESIGN).lef $(foreach mode,func shift,$(foreach corner,slow fast,$(DESIGN)_$(mode)_$(corner).lib)) \
   $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_chains.csv
 
-.PHONY: handoff-commit doc-pins check-notch-pins
+.PHONY: handoff-commit doc-pins check-notch-pins check-pin-positions
 
 handoff-commit: $(BUILD)/handoff/manifest.txt
 	@mkdir -p handoff
@@ -115,6 +115,10 @@ handoff-commit: $(BUILD)/handoff/manifest.txt
 # The check reads the file as it is, so that a planted abstract is not rebuilt first.
 check-notch-pins:
 	python3 scripts/notch_pins.py $(BUILD)/handoff/$(DESIGN).lef
+
+# Check the built abstract's pins against release 1.1's
+check-pin-positions:
+	python3 scripts/pin_positions.py check $(BUILD)/handoff/$(DESIGN).lef flow/pins.csv
 
 # Tabulate the pins of the committed abstract
 doc-pins: handoff/$(DESIGN).lef

@@ -346,11 +346,37 @@ foreach name $denominator {
     -pin_size [list $pin_length 0.024]
 }
 
-# Place the streams and APB by side
-set_io_pin_constraint -pin_names [ports s_axis_] -region left:[expr {$margin + 1.0}]-[expr {$notch_y - $margin}]
-set_io_pin_constraint -pin_names [ports m_axis_] -region bottom:$network_west-$network_east
-set_io_pin_constraint -pin_names [ports apb_] -region bottom:[expr {$notch_x + 2.0}]-[expr {$width - $margin - 8.0}]
-place_pins -hor_layers M4 -ver_layers {M5 M7} -exclude top:* -exclude right:*
+# Place the streams and APB where release 1.1 has them
+# The pin placer chose these places in release 1.0 (the streams on the west and south edges, APB on the
+# south edge east of the notch), and it moves them with any change of the netlist. The interface is frozen
+# since, so each pin takes its shape from the table of release 1.1's abstract.
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set table [open $::env(FLOW_DIR)/pins.csv]
+set shapes [dict create]
+foreach line [split [read $table] \n] {
+  if {$line eq "" || [string match #* $line] || [string match pin,* $line]} {
+    continue
+  }
+  lassign [split $line ,] name layer x_min y_min x_max y_max
+  dict lappend shapes $name [list $layer $x_min $y_min $x_max $y_max]
+}
+close $table
+set placed 0
+foreach name [ports s_axis_ m_axis_ apb_] {
+  if {![dict exists $shapes $name]} {
+    error "pins.csv has no shape for $name"
+  }
+  set port [$block findBTerm $name]
+  foreach shape [dict get $shapes $name] {
+    lassign $shape layer x_min y_min x_max y_max
+    set pin [odb::dbBPin_create $port]
+    odb::dbBox_create $pin [$tech findLayer $layer] [expr {round($x_min * $dbu)}] [expr {round($y_min * $dbu)}] \
+      [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]
+    incr placed
+  }
+}
+puts "Pins: $placed stream and APB pins placed from pins.csv"
 
 # Fix every pin in place
 foreach port [$block getBTerms] {

@@ -157,6 +157,12 @@ command = "make sim-xcheck"
 says = "unknown core output"
 
 [[fault]]
+name = "late_output"
+patch = "tests/faults/late_output.patch"
+command = "make compare-release"
+says = "compare-release: FAIL apb: differs at cycle"
+
+[[fault]]
 name = "inverted_tready"
 build = "python3 tests/faults/invert_tready.py build/doha_lkp/checks/scan_shift/netlist.v"
 command = "make sim-gates-build_edge"
@@ -180,6 +186,13 @@ name = "notch_pins_set_back"
 build = "cp tests/faults/notch_pins_1_0.lef build/doha_lkp/handoff/doha_lkp.lef"
 command = "make check-notch-pins"
 says = "stops 0.100 um short of the notch's west edge"
+needs = ["build/doha_lkp/handoff/doha_lkp.lef"]
+
+[[fault]]
+name = "moved_pin"
+build = "python3 tests/faults/move_pin.py build/doha_lkp/handoff/doha_lkp.lef"
+command = "make check-pin-positions"
+says = "pin-positions: FAIL, 1 of 712 pins differ"
 needs = ["build/doha_lkp/handoff/doha_lkp.lef"]
 
 [[fault]]
