@@ -7,11 +7,11 @@ define layout
 	@mkdir -p $(BUILD)/logs
 	@echo "layout: flow/$(1).tcl -> $@"
 	@set -o pipefail; $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log | \
-	  awk '/^(Outline|Macro|Network|Guide|Scan|Clock gate|Flow check|Warning|  [a-z_]*[./]|Utilization|SLVT|Worst|  [a-z]|wns|tns|worst|Design area|Error|Total )|ERROR|GRT-9011/'
+	  awk '/^(Outline|Pins|Macro|Network|Guide|Scan|Clock gate|Flow check|Warning|  [a-z_]*[./]|Utilization|SLVT|Worst|  [a-z]|wns|tns|worst|Design area|Error|Total )|ERROR|GRT-9011/'
 endef
 
 # Stage inputs
-INPUTS_2_1_floorplan = flow/setup.tcl flow/floorplan.tcl flow/scan_swap.tcl $(NETLIST) $(SDC) $(wildcard constraints/*.sdc)
+INPUTS_2_1_floorplan = flow/setup.tcl flow/floorplan.tcl flow/pins.csv flow/scan_swap.tcl $(NETLIST) $(SDC) $(wildcard constraints/*.sdc)
 INPUTS_2_floorplan = flow/setup.tcl flow/pdn.tcl $(STAMPS)/2_1_floorplan.sha
 INPUTS_3_1_stitch = flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl $(STAMPS)/2_floorplan.sha
 INPUTS_3_place = flow/setup.tcl flow/place.tcl $(STAMPS)/3_1_stitch.sha

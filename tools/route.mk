@@ -46,7 +46,7 @@ INPUTS_7_pin_eco = $(ROUTE_COMMON) flow/pin_eco.tcl $(STAMPS)/6_final.sha
 INPUTS_7_gds = flow/gds.py $(STAMPS)/7_pin_eco.sha
 INPUTS_final_picture = flow/picture.tcl $(STAMPS)/6_final.sha
 INPUTS_handoff = $(ROUTE_COMMON) flow/handoff.tcl flow/chain_table.tcl scripts/pin_table.py scripts/liberty_arcs.py \
-  scripts/notch_pins.py $(STAMPS)/7_gds.sha
+  scripts/notch_pins.py scripts/pin_positions.py flow/pins.csv $(STAMPS)/7_gds.sha
 
 # Stages
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha | $(BUILD)/3_place.odb
@@ -114,6 +114,7 @@ $(HANDOFF_DIR)/manifest.txt: $(STAMPS)/handoff.sha | $(BUILD)/$(FINAL_STAGE).gds
 	$(call route_stage,chain_table)
 	python3 scripts/pin_table.py --check $(HANDOFF_DIR)/$(DESIGN).lef
 	python3 scripts/notch_pins.py $(HANDOFF_DIR)/$(DESIGN).lef
+	python3 scripts/pin_positions.py check $(HANDOFF_DIR)/$(DESIGN).lef flow/pins.csv
 	for mode in func shift; do \
 	  python3 scripts/liberty_arcs.py $(HANDOFF_DIR)/$(DESIGN)_$${mode}_slow.lib $(HANDOFF_DIR)/$(DESIGN)_$${mode}_fast.lib || exit 1; \
 	done
