@@ -451,7 +451,9 @@ Test
 Hold ``test_mode`` and ``scan_en`` at 0 in functional use. For scan, set both
 to 1 and run both clocks at up to 100 MHz. ``test_mode`` bypasses the reset
 synchronizers, so ``rst_n`` and ``presetn`` act at the first edge of their
-clock, and it opens every clock gate.
+clock. ``scan_en`` opens every clock gate while the chains shift. In capture,
+with ``scan_en`` at 0, the gates follow their enables, so the test program
+must expect a register behind a closed gate to keep its shifted-in value.
 
 There are 16 chains. Chain i runs from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, so no chain crosses

@@ -517,7 +517,9 @@ Test mode
 ---------
 
 With ``test_mode`` high the reset synchronizers are bypassed, so ``rst_n`` and
-``presetn`` act directly, at the first edge of their clock after the pin falls,
-and every clock gate is open. With ``scan_en`` high as
-well, the flip-flops shift from ``scan_in`` to ``scan_out`` along 16 chains at
-up to 100 MHz. In functional use both pins are 0.
+``presetn`` act directly, at the first edge of their clock after the pin falls.
+``scan_en`` drives the test enable of every clock gate. With ``scan_en`` high
+every gate is open and the flip-flops shift from ``scan_in`` to ``scan_out``
+along 16 chains at up to 100 MHz. With ``scan_en`` low each gate follows its own
+enable, in test mode too, so a capture cycle clocks only the registers whose
+enables are on. In functional use both pins are 0.

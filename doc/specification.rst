@@ -155,8 +155,7 @@ and placement.
      - 4,317
      - 691.7
    * - Control
-     - ``u_ctrl``, the four ``u_reset_*``, ``u_gate_sort``, ``u_gate_terms``
-       and the top level
+     - ``u_ctrl``, the four ``u_reset_*`` and the top level
      - 3,000
      - 4,946
      - 456.0
@@ -467,8 +466,8 @@ synchronizer releases.
 
 The modes are ``func`` (``test_mode`` = 0, ``scan_en`` = 0) and ``shift``
 (``test_mode`` = 1, ``scan_en`` = 1, both clocks at 10 ns). In test mode the
-reset synchronizers are bypassed and every clock gate is open through its test
-enable. Registers take a synchronous reset from the synchronized reset, because
+reset synchronizers are bypassed, and with ``scan_en`` high every clock gate is
+open through its test enable. Registers take a synchronous reset from the synchronized reset, because
 the kit's scan flip-flop (``SDFH``) has no asynchronous clear.
 
 Scan and clock gating
@@ -481,10 +480,39 @@ stage. The flip-flops are swapped for scan flip-flops after the floorplan and
 stitched by location after a first global placement. ``scan_en`` is buffered as
 a tree.
 
-Clock gates (``ICGx2_ASAP7_75t_L``, through ``lkp_clock_gate``) stop the sort
-network and the merger during BUILD and FILL, and the build, fill and quotient
-units during SORT and MERGE. Both gates are open while the core is in reset, so
-that the synchronous reset reaches every register.
+Clock gates (``ICGx2_ASAP7_75t_L``, through ``lkp_clock_gate``) sit at the
+grain of the register enables, and each unit instantiates its own. The rules
+are these.
+
+- Registers that load together share a gate, whose enable is their load
+  condition. The condition is the pass kinds in which the group works and,
+  where the group loads only under an enable or a valid, that enable. The
+  controller gives each unit the pass kinds as a registered one-hot
+  (``pass_clock_enable``, one bit each for SORT, MERGE, BUILD and FILL, high
+  while a pass of that kind is open).
+- Every enable includes the synchronized core reset, so that the synchronous
+  reset reaches every register. Only a group without a reset (the controller's
+  pass setup) leaves it out.
+- A group gets a gate of its own when it holds at least 16 flip-flops. A gate
+  costs about the clock power of two idle flip-flops (2 uW against 1.1 uW at
+  1 GHz in release 1.1's power table), so a group of 16 pays for its gate once
+  it is closed for an eighth of the cycles. A smaller group keeps its hold
+  multiplexer and sits behind a coarser gate of its unit, usually the unit's
+  pass-kind gate.
+- A group that spans the lanes gets one gate for each lane, so that each gate
+  can be placed beside its registers.
+- Each enable is a shallow function of flip-flops, because the gate takes its
+  clock about 100 ps ahead of its registers. Where a load condition is deep,
+  the group gates on a coarser registered condition and keeps its own enable.
+- The output port registers keep their hold multiplexer, so that
+  ``m_axis_tready`` and ``term_ready`` reach them through buffers only.
+- The SRAMs' clocks are not gated, and neither are the synchronizers or the
+  few registers that load in nearly every cycle.
+
+``scan_en`` drives every gate's test enable. While the chains shift all gates
+are open. In capture (``test_mode`` = 1, ``scan_en`` = 0) each gate follows its
+enable, so capture exercises the enable logic and the test program must allow
+for registers that keep their value behind a closed gate.
 
 Ports
 -----
@@ -622,3 +650,28 @@ a level of eight pairs of 2,048-value runs: the pass gives 3.9956 values a
 cycle for random runs and 3.9704 for disjoint runs, and 4.0 from the second
 pair on in both. The start-up loss is a fixed cost of each pass, which a
 longer level spreads thinner.
+
+Change history
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Change
+     - Reason
+   * - 1.0
+     - first signed-off release
+     -
+   * - 1.1
+     - the term pins extended to the notch's edges, by a metal-only ECO on
+       release 1.0's layout
+     - a neighbour abutting the notch had to route into the block to reach the
+       pins
+   * - 1.2
+     - clock gates at the grain of the register enables in place of the two
+       pass-wide gates, with ``scan_en`` on the gates' test enables, after the
+       RTL freeze; function, ports, outline and pins unchanged
+     - a power review found the gating nominal: two gates for 13,348
+       flip-flops, so that every register of a pass was clocked in every
+       cycle of it, whether it loaded or not
