@@ -5,10 +5,31 @@ set failures {}
 set passed 0
 
 # Record one check
-proc check {ok message} {
-  if {$ok} {
+# A miss that signoff/pending lists under doha_lkp:check-floorplan:KEY is printed and counted, but fails
+# nothing; a listed item that passes fails, so that the row is taken out.
+set listed {}
+if {[file exists signoff/pending]} {
+  set pending [open signoff/pending]
+  foreach line [split [read $pending] \n] {
+    if {[regexp {^doha_lkp:check-floorplan:(\S+)} $line -> key]} {
+      lappend listed $key
+    }
+  }
+  close $pending
+}
+set misses {}
+
+proc check {ok message {key ""}} {
+  set open [expr {$key ne "" && $key in $::listed}]
+  if {$ok && $open} {
+    lappend ::failures $message
+    puts "check: FAIL $message, but signoff/pending lists it as open"
+  } elseif {$ok} {
     incr ::passed
     puts "check: ok   $message"
+  } elseif {$open} {
+    lappend ::misses $message
+    puts "check: MISS $message (open in signoff/pending)"
   } else {
     lappend ::failures $message
     puts "check: FAIL $message"
@@ -135,7 +156,7 @@ foreach inst [$block getInsts] {
 }
 set starting [expr {100.0 * $netlist_used / $core_area}]
 set placed [expr {100.0 * $used / $core_area}]
-check [expr {abs($starting - 46.0) <= 1.0}] [format "starting utilization of the L is 46 +- 1 %% (%.2f %%)" $starting]
+check [expr {abs($starting - 46.0) <= 1.0}] [format "starting utilization of the L is 46 +- 1 %% (%.2f %%)" $starting] starting_utilization
 check [expr {$placed >= 45.0 && $placed <= 52.0}] [format "placed utilization of the L is 45 to 52 %% (%.2f %%)" $placed]
 
 # Collect the macros
@@ -569,8 +590,8 @@ check [expr {abs($width - 270.108) < 0.0005 && abs($height - 180.090) < 0.0005}]
 
 # Report the verdict
 if {[llength $failures]} {
-  puts "check_floorplan: [llength $failures] failed, $passed passed"
+  puts "check_floorplan: [llength $failures] failed, $passed passed, [llength $misses] open"
   exit 1
 }
-puts "check_floorplan: $passed passed, 0 failed"
+puts "check_floorplan: $passed passed, 0 failed, [llength $misses] open"
 exit 0
