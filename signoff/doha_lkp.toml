@@ -163,6 +163,12 @@ command = "make compare-release"
 says = "compare-release: FAIL apb: differs at cycle"
 
 [[fault]]
+name = "open_gate"
+patch = "tests/faults/open_gate.patch"
+command = "make gate-duty"
+says = "gate-duty: FAIL, the gates' enabled edges differ"
+
+[[fault]]
 name = "inverted_tready"
 build = "python3 tests/faults/invert_tready.py build/doha_lkp/checks/scan_shift/netlist.v"
 command = "make sim-gates-build_edge"

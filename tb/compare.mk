@@ -19,7 +19,7 @@ COMPARE_RELEASE_BIN := $(COMPARE_RELEASE)/doha_lkp_tb/Vdoha_lkp_tb
 COMPARE_WORKING_BIN := $(COMPARE_WORKING)/doha_lkp_tb/Vdoha_lkp_tb
 COMPARE_TRACES := $(foreach run,$(BENCH_RUNS),$(COMPARE_RELEASE)/runs/$(run).trace $(COMPARE_WORKING)/runs/$(run).trace)
 
-.PHONY: compare-release compare-traces gate-duty
+.PHONY: compare-release compare-traces gate-duty gate-duty-commit
 
 # Compare every output of every bench run with the release
 compare-release:
@@ -98,3 +98,16 @@ gate-duty: $(COMPARE_WORKING_BIN)
 	@test -s $(COMPARE_DIR)/duty/gate_duty.txt \
 	  || { echo "gate-duty: FAIL, no clock gate was found in the design"; exit 1; }
 	@echo "gate-duty: $$(wc -l < $(COMPARE_DIR)/duty/gate_duty.txt) gates written to $(COMPARE_DIR)/duty/gate_duty.txt"
+	@grep -v '^#' tb/gate_duty.txt | cmp -s - $(COMPARE_DIR)/duty/gate_duty.txt \
+	  || { grep -v '^#' tb/gate_duty.txt | diff - $(COMPARE_DIR)/duty/gate_duty.txt | head -n 10; \
+	       echo "gate-duty: FAIL, the gates' enabled edges differ from tb/gate_duty.txt"; exit 1; }
+	@echo "gate-duty: every gate's enabled edges equal tb/gate_duty.txt"
+
+# Write the committed table of enabled edges
+# A gate whose enable is held open clocks its registers in vain without changing any output, so only this table shows it.
+gate-duty-commit:
+	-@$(MAKE) --no-print-directory -f tb/compare.mk COMPARE_DIR=$(COMPARE_DIR) gate-duty > /dev/null
+	@test -s $(COMPARE_DIR)/duty/gate_duty.txt
+	@{ echo "# Enabled edges of each clock gate in the bench's workload run, written by make gate-duty-commit"; \
+	   cat $(COMPARE_DIR)/duty/gate_duty.txt; } > tb/gate_duty.txt
+	@echo "gate-duty-commit: $$(grep -c '^GATE' tb/gate_duty.txt) gates written to tb/gate_duty.txt"
