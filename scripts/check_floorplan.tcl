@@ -5,13 +5,13 @@ set failures {}
 set passed 0
 
 # Record one check
-# A miss that signoff/pending lists under doha_lkp:check-floorplan:KEY is printed and counted, but fails
+# A miss that signoff/pending lists under check-floorplan:KEY is printed and counted, but fails
 # nothing; a listed item that passes fails, so that the row is taken out.
 set listed {}
 if {[file exists signoff/pending]} {
   set pending [open signoff/pending]
   foreach line [split [read $pending] \n] {
-    if {[regexp {^doha_lkp:check-floorplan:(\S+)} $line -> key]} {
+    if {[regexp {^check-floorplan:(\S+)} $line -> key]} {
       lappend listed $key
     }
   }
