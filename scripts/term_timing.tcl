@@ -60,13 +60,14 @@ if {![file exists $sdc]} {
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
-# In shift mode, leave test_mode free
-# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, so with the mode's case analysis
-# every register behind a gate would go untimed. With test_mode free the gates are timed as gates and the reset
-# bypass both ways, which can only add paths; scan_en stays at 1.
+# In shift mode, leave test_mode and scan_en free
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, and scan_en drives the gates'
+# test enables, so with the mode's case analysis every register behind a gate would go untimed. With both free the
+# gates are timed as gates, the reset bypass both ways and the flip-flops' data and scan inputs both, which can
+# only add paths.
 if {$mode eq "shift"} {
-  unset_case_analysis [get_ports test_mode]
-  puts "term-timing: shift mode with test_mode free, scan_en held at 1"
+  unset_case_analysis [get_ports {test_mode scan_en}]
+  puts "term-timing: shift mode with test_mode and scan_en free"
 }
 read_spef $::env(SPEF)
 
