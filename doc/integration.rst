@@ -10,10 +10,12 @@ Every figure here names the run it comes from. Run r05, commit ba3a1aa, is a
 clean rebuild of release 1.0, in which ``make signoff`` built the layout from a
 fresh clone into an empty build folder and judged it, and sign-off passed. Run
 r06, commit 2205a8a, is the same for release 1.1, whose metal-only ECO extends
-the term pins to the notch's edges; every figure of r05 came out the same in
-r06, and the pin section below describes release 1.1's abstract. Figures that
-rest on the SRAM macros' single typical view (their timing, power and IR
-share) are estimates.
+the term pins to the notch's edges. Run r07, commit 2d2ae4c, is the same for
+release 1.2, which gates the registers' clocks at the grain of their load
+enables and keeps release 1.1's function, ports, outline and pins. The figures
+below are r07's unless another run is named, and the pin section describes
+the abstract of releases 1.1 and 1.2. Figures that rest on the SRAM macros'
+single typical view (their timing, power and IR share) are estimates.
 
 Views
 -----
@@ -183,8 +185,8 @@ The term pins reach the notch's edges. Each is 0.7 um long on its track and
 ends on its edge: ``term_den`` on M4 at the notch's west edge, the other term
 pins on M5 at its south edge. The block's own wires that join a pin end inside
 it, so in the abstract the obstructions on a pin's layer stop 0.079 um or more
-short of the edge (0.079 um at ``term_den`` bits 18 and 29, 0.097 um at bits
-4, 8 and 23, 0.1 um elsewhere), and nothing of the block lies between a pin
+short of the edge (0.079 um at ``term_den`` bit 5, 0.097 um at bits 11 and
+20, and 0.1 um elsewhere in r07), and nothing of the block lies between a pin
 and its edge or inside the notch. Abut the neighbour's pin of the same net at
 the edge, on the same layer and track. ``scripts/notch_pins.py`` checks this
 on every abstract that ``make handoff`` writes, and ``make check-notch-pins``
@@ -227,7 +229,7 @@ The requirements bound the static IR drop at 3% per rail, and the drops of
 the block and the top add. The block's own drop was computed with ideal
 supplies at its M9 pins, at the workload's power with each SRAM at 4.04 mW, so
 the top's grid may lose at most the rest between its supply and those pins
-(figures at 0.7 V, r05).
+(figures at 0.7 V, r07).
 
 .. list-table::
    :header-rows: 1
@@ -236,33 +238,33 @@ the top's grid may lose at most the rest between its supply and those pins
      - Drop inside the block
      - Left to the top
    * - VDD
-     - 2.34% (16.4 mV)
-     - 0.66% (4.6 mV)
+     - 1.51% (10.6 mV)
+     - 1.49% (10.4 mV)
    * - VSS
-     - 2.41% (16.9 mV)
-     - 0.59% (4.1 mV)
+     - 1.72% (12.0 mV)
+     - 1.28% (9.0 mV)
 
 The power comes from the workload bench run in functional mode at the typical
-corner (r05). Each copy draws about 90 mA at 0.7 V, and eight copies about
-502 mW.
+corner (r07). Each copy draws about 80 mA at 0.7 V, and eight copies about
+451 mW.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Power (mW)
-   * - clock tree
+   * - clock tree and clock gates
      - 4.8
    * - registers
-     - 10.9
+     - 5.0
    * - other logic
-     - 6.6
+     - 6.1
    * - standard cells
-     - 22.3
+     - 15.9
    * - SRAMs, ten macros at 4.04 mW each (estimate)
      - 40.4
    * - total
-     - 62.8
+     - 56.3
 
 Clocks
 ------
@@ -275,6 +277,14 @@ mean. The Liberty views give the insertion delay against the input slew
 (``min_clock_tree_path`` and ``max_clock_tree_path``) for the top's clock tree
 tool to balance to.
 
+Most of the block's registers sit behind its 312 clock gates (12,756 of
+13,355 flip-flops), each enabled by the load condition of its group.
+``scan_en`` opens every gate as well, so the chains shift through them. The
+tree is built through the gates, and the arrivals at the registers now spread
+over about 50 ps at SS, against 30 ps in release 1.1 (r06). The port
+registers, which the port budgets count against, stay within 24.2 ps of the
+mean.
+
 .. list-table::
    :header-rows: 1
 
@@ -285,37 +295,41 @@ tool to balance to.
      - Port registers from the mean, at most (ps)
    * - ``clk``
      - SS
-     - 239.6
-     - 224.4, 251.5
-     - 11.8
+     - 253.1
+     - 233.5, 284.0
+     - 24.2
    * - ``clk``
      - FF
-     - 142.4
-     - 133.0, 151.6
-     - 9.3
+     - 151.0
+     - 138.1, 172.8
+     - 22.7
    * - ``pclk``
      - SS
-     - 99.2
-     - 97.8, 101.0
-     - 1.3
+     - 93.2
+     - 90.3, 92.4
+     - 0.5
    * - ``pclk``
      - FF
-     - 58.3
-     - 56.7, 60.4
-     - 1.5
+     - 55.0
+     - 52.4, 55.2
+     - 0.7
 
-These are the functional mode's figures of r05. The block was closed with each
-clock pin driven by a ``BUFx4_ASAP7_75t_L``, as every input, which by the
-kit's tables gives a rising slew of about 45 ps at SS and 23 ps at FF into the
-11.6 to 12.1 fF of the ``clk`` pin, and of about 51 ps and 26 ps into the 13.5
-to 14.0 fF of the ``pclk`` pin. A slower edge lengthens the insertion delay as
-the Liberty views state, up to their limit of about 300 ps.
+These are the functional mode's figures of r07. The mean and the port
+registers come from sign-off, and the earliest and latest register from the
+flow's timing of the final layout, which places the ``pclk`` registers up to
+2 ps earlier than sign-off does. The block was closed with each clock pin
+driven by a ``BUFx4_ASAP7_75t_L``, as every input, which gives a rising slew
+of about 50 ps at SS and 25 ps at FF into the 13.7 to 14.2 fF of the ``clk``
+pin, and of about 43 ps and 22 ps into the 10.0 to 10.5 fF of the ``pclk``
+pin. A slower edge lengthens the insertion delay as the Liberty views state,
+up to their limit of about 300 ps.
 
-Hold at FF has 9.0 ps left on the worst path inside the block, from one scan
-flip-flop to the next (r05). Both ends of that path hang on the block's own
-tree, so the top does not change it. The block's worst hold path at FF starts
-at a port, from ``apb_paddr[9]`` to an APB address register with 7.6 ps left,
-and the hold margins at the ports are in the budget table below.
+Hold at FF has 7.1 ps left on the block's worst path, a scan link between
+two gated rows of the quotient unit's numerator multiplier. Both ends of that
+path hang on the block's own tree, so the top does not change it. The worst
+hold path at a port runs from ``apb_paddr[5]`` to an APB address register
+with 8.4 ps left, and the hold margins at the ports are in the budget table
+below.
 
 Port budgets
 ------------
@@ -327,7 +341,7 @@ period less the budget. The minimum delays assumed outside are 0 ps, so an
 input must not change before the edge at the block's registers, and a receiver
 must not need an output to hold past that edge. The margins are what sign-off
 left beyond those figures in functional mode, at SS for setup and at FF for
-hold (r05). Skew between the top's clock at a neighbor and the block's mean
+hold (r07). Skew between the top's clock at a neighbor and the block's mean
 arrival comes out of them.
 
 .. list-table::
@@ -341,28 +355,28 @@ arrival comes out of them.
    * - input stream
      - ``s_axis_*``
      - 500 ps
-     - 223.9, 179.6
-     - 10.3, 95.2
+     - 189.2, 149.9
+     - 19.6, 87.3
    * - output stream
      - ``m_axis_*``
      - 450 ps
-     - 150.4, 169.3
-     - 34.2, 48.9
+     - 155.9, 182.4
+     - 24.1, 46.3
    * - term port
      - ``term_*``
      - 350 ps
-     - 204.5, 245.0
-     - 26.2, 48.3
+     - 194.0, 237.2
+     - 18.3, 44.3
    * - APB
      - ``apb_*``
      - 4 ns of 10 ns
-     - 5,831, 5,769
-     - 7.6, 54.8
+     - 5,833, 5,788
+     - 8.4, 53.4
    * - scan pins in functional mode
      - ``scan_in``, ``scan_out``
      - 500 ps on chains 0 to 14, 4 ns on chain 15
-     - 259.2, 245.3
-     - 18.3, 55.7
+     - 229.4, 267.0
+     - 18.0, 48.4
 
 In shift mode every pin has 4 ns of its 10 ns period, and the resets are timed
 like data pins against both clocks. In functional mode ``test_mode`` and
@@ -463,8 +477,8 @@ eight copies end to end. Each scan flip-flop feeds the next from its inverting
 output, the only one the kit's scan flip-flop has, so a chain can deliver
 its data inverted. The chain table (``doha_lkp_chains.csv``) gives each
 chain's ports, clock, length, first and last flip-flop, the buffers and
-inverters in its links, and whether its output is inverted. In r05 every chain
-but chain 14 inverts. The shift-mode Liberty views time the scan pins for the
-top's own chains.
+inverters in its links, and whether its output is inverted. In r07 chains 0,
+2, 4, 6, 8, 10, 12 and 15 invert, and the others do not. The shift-mode
+Liberty views time the scan pins for the top's own chains.
 
 .. include:: pins.rst

@@ -1,6 +1,151 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 recovers the standard cells' power with clock gating at the grain
+of the register enables. Function, ports, outline and pins are release 1.1's,
+and the RTL changes after the freeze for this reason alone, as the
+specification's change history says.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 had two clock gates for 13,348 flip-flops, one for each half of
+the data path by pass kind, so that every register of a pass was clocked in
+every cycle of it, whether it loaded or not. Sign-off's per-instance power of
+release 1.1 put 10.91 mW in registers and 4.84 mW in the clock tree of 22.32 mW
+in standard cells.
+
+Each unit now instantiates its own gates, 312 in all, by the rules in the
+specification: registers that load together share a gate whose enable is their
+load condition with the pass kind and the core reset, a gate serves at least 16
+flip-flops, groups that span the lanes get a gate for each lane, and each
+enable is a shallow function of flip-flops. Registers whose gate condition
+equals their load condition lost their hold multiplexers. ``scan_en`` in place
+of ``test_mode`` drives the gates' test enables, so capture exercises the
+enable logic. The SRAMs' clocks are not gated (see open items).
+
+The floorplan places the stream and APB pins from a table of release 1.1's
+abstract (``flow/pins.csv``), because the pin placer moved 600 of the 712 pins
+once the netlist changed. The pin ECO of release 1.1 runs on the new final
+layout.
+
+Checks
+~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 2d2ae4c,
+with an empty build folder, ended in SIGNOFF PASS: 31 checks passed,
+``antenna`` and ``levels`` had nothing to judge, and ``record`` wrote
+``runs/signoff.csv`` anew (run r07, ``runs/r07_clock_gating.rst``). Among the
+checks of r07:
+
+- the locked bench passed every run on the RTL, and ``gatesim`` and ``make
+  sim-gates`` on the netlists;
+- ``make compare-release`` found every output equal to release 1.1's RTL on
+  all twelve bench runs (592,391 cycles), and fails on a planted one-cycle
+  delay of ``apb_pslverr``;
+- ``make gate-duty`` found each gate's enabled cycles in the workload run equal
+  to the committed table, and fails on a gate held open;
+- ``equiv`` and ``make equiv equiv-place equiv-final`` proved the synthesized,
+  placed and final netlists equal to the RTL;
+- ``frozen`` held the pin ECO to a metal-only change of the new final layout
+  (25 of 25 items unchanged, 0 nets rerouted);
+- ``make check-pin-positions`` found the 712 pins of the built abstract equal
+  to release 1.1's, and ``rebuilt`` the committed views equal to the built
+  ones;
+- ``faults`` saw each of the 13 planted faults caught.
+
+Contents
+~~~~~~~~
+
+The views of release 1.1, written again from the new layout by ``make
+handoff``. The abstract's pins and both constraint files are release 1.1's;
+the abstract's obstructions, the four Liberty views and the chain table
+changed. The pin table ``doc/pins.rst`` is unchanged. The large views stay in
+the build folder; these are their sizes and SHA-256 in run r07:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``doha_lkp.gds``
+     - 146,264,690
+     - ``b961af0aee6c85fbce26eee3e328ac86d4839aad8a13771484a1b9c2d8e8a898``
+   * - ``doha_lkp.v``
+     - 12,853,106
+     - ``d28cf42eeb4e62d308944ba826a4e6f14858e29374ab2d5d7e38aa84d3955338``
+   * - ``doha_lkp_slow_max.spef``
+     - 101,023,822
+     - ``dc13ba72492c31112fe296b2845b2f6662388409e85dea205c713251b14dca41``
+   * - ``doha_lkp_fast_min.spef``
+     - 101,023,822
+     - ``dc13ba72492c31112fe296b2845b2f6662388409e85dea205c713251b14dca41``
+
+The GDS, netlist and SPEF are new. The two SPEF files are again one
+extraction.
+
+Main figures
+~~~~~~~~~~~~
+
+From run r07, against release 1.1's run r06:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1
+     - Release 1.2
+   * - standard-cell power on the workload, TT (mW)
+     - 22.32
+     - 15.89
+   * - registers, clock, logic (mW)
+     - 10.91, 4.84, 6.57
+     - 5.05, 4.76, 6.08
+   * - macros as counted, total (mW)
+     - 40.44, 62.76
+     - 40.45, 56.34
+   * - leakage (mW)
+     - 1.39
+     - 1.38
+   * - setup slack at SS, functional and shift (ps)
+     - +62.9, +744
+     - +42.0, +716
+   * - hold slack at FF (ps)
+     - +7.6
+     - +7.1
+   * - clock latency, skew (ps)
+     - 239.6, 27.1
+     - 253.1, 49.9
+   * - static IR drop, worst rail
+     - 2.41%
+     - 1.72%
+   * - synthesized cells, placed cells
+     - 63,993, 74,437
+     - 56,289, 72,213
+   * - die area (um2)
+     - 48,643.7
+     - 48,643.7
+
+Open items
+~~~~~~~~~~
+
+- The starting utilization of the frozen L is 44.43%, not 46%, because the
+  gated registers lost their hold multiplexers. It is listed in
+  ``signoff/pending``.
+- The SRAMs' clocks are not gated, so that the IR drop stays judged at the
+  specification's 4 mW a macro. Each run-bank SRAM is idle in 41.0% of the
+  workload's cycles, the prefetch SRAMs in 90.3% and 97.4%.
+- Four of sign-off's 30 mutants over all modules survive the locked bench; the
+  README lists their places. Two of them only hold a gate open, which ``make
+  gate-duty`` catches.
+- The term port's own timing report runs shift mode with ``test_mode`` and
+  ``scan_en`` free, for the reason release 1.1 gives.
+- The open items of release 1.1 below stand.
+
 Release 1.1
 -----------
 

@@ -112,9 +112,9 @@ interface and the merger. No logic was added or left out to meet an estimate.
 LANES = 4 would bring the block near 50,000 cells, but it would halve the sort
 rate, which the locked goal holds at eight values a cycle, so LANES stays 8.
 
-The figures below come from the synthesis of run r05, commit ba3a1aa (a clean
-rebuild from an empty build folder), and are refreshed from each new
-synthesis. The cells and Liberty area of each unit are read from the report of
+The figures below come from the synthesis of run r07, commit 2d2ae4c (a clean
+rebuild from an empty build folder, release 1.2), and are refreshed from each
+new synthesis. The cells and Liberty area of each unit are read from the report of
 cells by unit (``build/doha_lkp/synth/units.rpt``), summing the instances of a
 row. The two SRAM-interface instances also hold the ten macros, whose Liberty
 area (687.971 um2 for each ``fakeram_256x64``, 1,517.411 um2 for each
@@ -132,68 +132,68 @@ and placement.
    * - Sort network
      - ``u_sort``
      - 6,000
-     - 4,937
-     - 688.8
+     - 4,863
+     - 680.6
    * - Run merger
      - ``u_merge``
      - 10,000
-     - 13,640
-     - 1,892.2
+     - 10,727
+     - 1,644.2
    * - Quotient terms
      - ``u_quotient``
      - 20,000
-     - 12,304
-     - 1,864.2
+     - 11,513
+     - 1,747.0
    * - Build
      - ``u_build``
      - 5,000 with fill
-     - 12,566
-     - 1,824.5
+     - 11,027
+     - 1,649.6
    * - Fill
      - ``u_fill``
      - with build
-     - 4,317
-     - 691.7
+     - 3,958
+     - 660.7
    * - Control
      - ``u_ctrl``, the four ``u_reset_*`` and the top level
      - 3,000
-     - 4,946
-     - 456.0
+     - 4,080
+     - 424.7
    * - Stream ports
      - ``u_stream_in``, ``u_stream_out``
      - 3,500
-     - 6,088
-     - 924.9
+     - 5,190
+     - 930.1
    * - APB and crossings
      - ``u_apb_regs``
      - 1,500
-     - 1,331
+     - 1,343
      - 207.0
    * - SRAM interface
      - ``u_run_banks``, ``u_prefetch``, macros apart
      - 1,000
-     - 3,864
-     - 536.0
+     - 3,588
+     - 506.8
    * - Total
      -
      - 50,000
-     - 63,993
-     - 9,085.0
+     - 56,289
+     - 8,450.7
    * - of which inverters right behind a flip-flop
      - all units
      -
-     - 9,281
+     - 6,642
      -
    * - SRAM macros
      - in ``u_run_banks`` (8) and ``u_prefetch`` (2)
      - 10
      - 10
      - 8,538.6
-   * - Final layout, with taps, buffers and the scan-enable tree (r05)
+   * - Final layout, with taps, buffers and the scan-enable tree (r07)
      -
      -
-     - 74,437
-     - 11,028.8
+     - 72,213
+     - 11,056.9
 
 The total's area is the report's total less the macros. The last row is the
 standard-cell count and area that sign-off measures on the final layout.
@@ -564,7 +564,10 @@ routed there.
 The core area of the L is set so that standard cells and macros fill 46% of it
 at the start, counting the scan-inserted netlist. The layout scripts compute W
 and H from the netlist's area and print the derivation. The figures of the
-frozen outline are in the run records.
+frozen outline are in the run records. The outline was frozen with release
+1.0's netlist at 45.98%. Release 1.2's netlist fills 44.43% of it, because the
+clock gates made the gated registers' hold multiplexers redundant, and the
+miss is listed as open.
 
 Data enters from the west, is sorted and merged in the centre, and leaves by the
 south edge or by the notch. From west to east the lower band (the full width,

@@ -110,6 +110,26 @@ this table.
      - 0
      - 11,029
      - ``r06_pin_eco.rst``
+   * - first layout of the gated RTL, release 1.1's floorplan (commit 2aa3c9e);
+       the pin placer moved 600 of 712 pins, so the pins now come from a table
+     - sign-off power, slack and clocks
+     - +42.3
+     - 0
+     - +6.9
+     - 0
+     - not run
+     - not run
+     - ``r07_clock_gating.rst``
+   * - clean rebuild of release 1.2: clock gating at the grain of the enables
+       (commit 2d2ae4c), SIGNOFF PASS
+     - sign-off
+     - +42.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 11,057
+     - ``r07_clock_gating.rst``
 
 Area is the standard-cell area that sign-off measures, in the runs that
 reached sign-off. The synthesis rows give the netlist's whole area, SRAMs
