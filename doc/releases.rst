@@ -57,6 +57,11 @@ checks of r07:
   ones;
 - ``faults`` saw each of the 13 planted faults caught.
 
+CI (``.ci/run`` from a fresh clone with ``HOME`` empty) passed at commit
+ebe5a88, the commit that records r07, in 7 minutes 13 seconds; it now also
+holds each gate's enabled cycles to ``tb/gate_duty.txt`` and every pin of the
+committed abstract to release 1.1's. The release is tagged ``release-1.2``.
+
 Contents
 ~~~~~~~~
 
