@@ -53,7 +53,8 @@
       "tb/models/fakeram_256x64.sv",
       "tb/models/fakeram7_64x256.sv",
       "tb/lkp_model_pkg.sv",
-      "tb/doha_lkp_tb.sv"
+      "tb/doha_lkp_tb.sv",
+      "tb/gate_rules.sv"
     ],
     "inc": [],
     "data": [],

@@ -9,6 +9,10 @@ BENCH_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv tb/mode
 BENCH_SOURCES := tb/lkp_model_pkg.sv tb/doha_lkp_tb.sv
 XCHECK_SOURCES := tb/doha_lkp_xcheck_tb.sv
 
+# The clock gate model with the gate rules stands in for the plain one wherever the bench may look inside the RTL
+BENCH_RULES := tb/gate_rules.sv
+BENCH_RULE_MODELS := $(filter-out tb/models/icg_cell.sv,$(BENCH_MODELS)) $(BENCH_RULES)
+
 # Runs of the bench, each with its plusargs
 BENCH_RUNS := workload stalls-1 stalls-2 errors build_edge merge_disjoint merge_level long_passes apb reset_core reset_apb test_mode
 bench_args_workload := +test=workload
@@ -37,9 +41,9 @@ bench: $(addprefix bench-,$(BENCH_RUNS)) bench-xcheck
 
 bench-build: $(BENCH_BIN) $(XCHECK_BIN)
 
-$(BENCH_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES)
+$(BENCH_BIN): $(BENCH_RTL) $(BENCH_RULE_MODELS) $(BENCH_SOURCES)
 	@mkdir -p $(dir $@)
-	verilator $(BENCH_BUILD_FLAGS) --Mdir $(dir $@) --top doha_lkp_tb $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL)
+	verilator $(BENCH_BUILD_FLAGS) --Mdir $(dir $@) --top doha_lkp_tb $(BENCH_SOURCES) $(BENCH_RULE_MODELS) $(BENCH_RTL)
 
 $(XCHECK_BIN): $(BENCH_RTL) $(BENCH_MODELS) $(XCHECK_SOURCES)
 	@mkdir -p $(dir $@)

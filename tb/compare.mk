@@ -60,10 +60,12 @@ $(COMPARE_WORKING)/rtl.list: compare-force
 
 compare-force:
 
-$(COMPARE_WORKING_BIN): $(COMPARE_WORKING)/rtl.list $(BENCH_RTL) $(BENCH_MODELS) $(BENCH_SOURCES) $(COMPARE_TRACE_SOURCES) $(COMPARE_DUTY_SOURCES)
+# Only the working tree's side takes the gate rules, since the release has other clock gates
+$(COMPARE_WORKING_BIN): $(COMPARE_WORKING)/rtl.list $(BENCH_RTL) $(BENCH_RULE_MODELS) $(BENCH_SOURCES) $(COMPARE_TRACE_SOURCES) \
+  $(COMPARE_DUTY_SOURCES)
 	@mkdir -p $(@D)
 	@echo "compare: building the bench on the working tree's RTL"
-	@verilator $(BENCH_BUILD_FLAGS) --Mdir $(@D) --top doha_lkp_tb $(BENCH_SOURCES) $(BENCH_MODELS) $(BENCH_RTL) \
+	@verilator $(BENCH_BUILD_FLAGS) --Mdir $(@D) --top doha_lkp_tb $(BENCH_SOURCES) $(BENCH_RULE_MODELS) $(BENCH_RTL) \
 	  $(COMPARE_TRACE_SOURCES) $(COMPARE_DUTY_SOURCES) > $(@D)/build.log 2>&1 \
 	  || { tail -n 30 $(@D)/build.log; exit 1; }
 
@@ -93,15 +95,19 @@ gate-duty: $(COMPARE_WORKING_BIN)
 	@cat $(COMPARE_DIR)/duty/sram_duty.txt
 	@test $$(wc -l < $(COMPARE_DIR)/duty/sram_duty.txt) -eq 10 || { echo "gate-duty: FAIL, ten SRAMs expected"; exit 1; }
 	@cat $(COMPARE_DIR)/duty/gate_duty.txt
-	@grep -E '^BENCH (PASS|FAIL)' $(COMPARE_DIR)/duty/workload.log | tail -n 1 | grep -qx 'BENCH PASS' \
-	  || { echo "gate-duty: FAIL, the workload run did not pass (see $(COMPARE_DIR)/duty/workload.log)"; exit 1; }
 	@test -s $(COMPARE_DIR)/duty/gate_duty.txt \
 	  || { echo "gate-duty: FAIL, no clock gate was found in the design"; exit 1; }
 	@echo "gate-duty: $$(wc -l < $(COMPARE_DIR)/duty/gate_duty.txt) gates written to $(COMPARE_DIR)/duty/gate_duty.txt"
-	@grep -v '^#' tb/gate_duty.txt | cmp -s - $(COMPARE_DIR)/duty/gate_duty.txt \
+
+# Compare the table before judging the run, because a gate held open also fails the gate rules in the run
+	@status=0; \
+	grep -v '^#' tb/gate_duty.txt | cmp -s - $(COMPARE_DIR)/duty/gate_duty.txt \
 	  || { grep -v '^#' tb/gate_duty.txt | diff - $(COMPARE_DIR)/duty/gate_duty.txt | head -n 10; \
-	       echo "gate-duty: FAIL, the gates' enabled edges differ from tb/gate_duty.txt"; exit 1; }
-	@echo "gate-duty: every gate's enabled edges equal tb/gate_duty.txt"
+	       echo "gate-duty: FAIL, the gates' enabled edges differ from tb/gate_duty.txt"; status=1; }; \
+	grep -E '^BENCH (PASS|FAIL)' $(COMPARE_DIR)/duty/workload.log | tail -n 1 | grep -qx 'BENCH PASS' \
+	  || { echo "gate-duty: FAIL, the workload run did not pass (see $(COMPARE_DIR)/duty/workload.log)"; status=1; }; \
+	test $$status -eq 0 && echo "gate-duty: every gate's enabled edges equal tb/gate_duty.txt"; \
+	exit $$status
 
 # Write the committed table of enabled edges
 # A gate whose enable is held open clocks its registers in vain without changing any output, so only this table shows it.

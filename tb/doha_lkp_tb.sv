@@ -249,6 +249,11 @@ module doha_lkp_tb;
     $display("ERROR at %0t (cycle %0d): %s", $realtime, cycle, message);
   endfunction
 
+  // Count the bench's errors and those of the clock gate rules
+  function automatic int all_errors();
+    return error_count + gate_rule_errors;
+  endfunction
+
   // Clocks
   initial begin : core_clock
     if (!$value$plusargs("period_ns=%f", clk_period_ns)) clk_period_ns = 1.0;
@@ -601,6 +606,97 @@ module doha_lkp_tb;
     end
   end
 
+  // Pass windows for the clock gate rules
+  // A window opens as a START write begins and closes once STATUS.BUSY reads 0 or the core is reset. The edges
+  // at which each window ends are kept, and a margin covers the crossings between the pins and the core.
+  localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
+  localparam longint CROSSING_CYCLES = 64;
+  localparam longint CLOSING_CYCLES = 16;
+  localparam int RELEASE_EDGES = 8;
+
+  longint open_until[4] = '{0, 0, 0, 0};
+  longint held_until[4] = '{NEVER, 0, 0, 0};
+  longint opening_until = 0;
+  longint saved_open_until[4];
+  longint saved_held_until[4];
+  longint saved_opening_until;
+  bit [1:0] setup_kind = 2'd0;
+  bit [1:0] start_kind = 2'd0;
+  int window_reset_edges = 0;
+  int window_release_edges = 0;
+
+  always @(posedge pclk) begin : window_apb
+    bit transfer_end;
+
+    // Forget the setup in APB reset
+    if (presetn !== 1'b1) setup_kind = 2'd0;
+
+    // Open the windows of the kind in PASS as a START write begins
+    if (apb_psel === 1'b1 && apb_penable === 1'b0 && apb_pwrite === 1'b1 && apb_paddr[11:2] == REG_CTRL[11:2]
+        && apb_pwdata[0] === 1'b1) begin
+      saved_open_until = open_until;
+      saved_held_until = held_until;
+      saved_opening_until = opening_until;
+      start_kind = setup_kind;
+      open_until[start_kind] = NEVER;
+      held_until[start_kind] = NEVER;
+      opening_until = NEVER;
+    end
+
+    // Follow the setup, the START answer and the BUSY flag
+    transfer_end = (apb_psel === 1'b1) && (apb_penable === 1'b1) && (apb_pready === 1'b1);
+    if (transfer_end && apb_pwrite === 1'b1 && apb_pslverr === 1'b0 && apb_paddr[11:2] == REG_PASS[11:2]) begin
+      setup_kind = apb_pwdata[1:0];
+    end
+    if (transfer_end && apb_pwrite === 1'b1 && apb_paddr[11:2] == REG_CTRL[11:2] && apb_pwdata[0] === 1'b1) begin
+      if (apb_pslverr !== 1'b0) begin
+        open_until = saved_open_until;
+        held_until = saved_held_until;
+        opening_until = saved_opening_until;
+      end else begin
+        opening_until = cycle + CROSSING_CYCLES;
+        for (int kind = 0; kind < 4; kind++) begin
+          if (kind != int'(start_kind) && held_until[kind] > cycle + CROSSING_CYCLES) begin
+            held_until[kind] = cycle + CROSSING_CYCLES;
+          end
+        end
+      end
+    end
+    if (transfer_end && apb_pwrite === 1'b0 && apb_pslverr === 1'b0 && apb_paddr[11:2] == REG_STATUS[11:2]
+        && apb_prdata[STATUS_BUSY] === 1'b0) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        if (open_until[kind] > cycle + CLOSING_CYCLES) open_until[kind] = cycle + CLOSING_CYCLES;
+      end
+    end
+  end
+
+  // Follow the core reset pin at once, since test mode passes it straight to every gate
+  always @(rst_n) core_reset_pin = (rst_n !== 1'b1);
+
+  always @(posedge clk) begin : window_clk
+    // Close every window in core reset, where the controller falls back to SORT
+    if (rst_n !== 1'b1) begin
+      window_reset_edges++;
+      window_release_edges = 0;
+      open_until = '{cycle, cycle, cycle, cycle};
+      held_until = '{NEVER, cycle, cycle, cycle};
+      opening_until = cycle;
+    end else begin
+      window_reset_edges = 0;
+      if (window_release_edges < RELEASE_EDGES) window_release_edges++;
+    end
+
+    // Publish the windows for the next edge
+    if (window_reset_edges >= reset_lag_edges) pass_windows.after_power_on <= 1'b1;
+    pass_windows.core_reset <= (rst_n !== 1'b1) || (window_release_edges < RELEASE_EDGES);
+    pass_windows.core_reset_held <= (window_reset_edges > reset_lag_edges);
+    pass_windows.opening <= (cycle < opening_until);
+    for (int kind = 0; kind < 4; kind++) begin
+      pass_windows.open_kinds[kind] <= (cycle < open_until[kind]);
+      pass_windows.held_kinds[kind] <= (cycle < held_until[kind]);
+    end
+  end
+
   bit apb_strict = 1'b1;
   int start_count = 0;
 
@@ -775,6 +871,7 @@ module doha_lkp_tb;
       bit [31:0] expected_status;
       bit [31:0] value;
       int values;
+      longint interval;
       for (int tag = 0; tag < 2; tag++) begin
         if (received_outputs[tag] != expected_outputs[tag].size())
           fail($sformatf("%s: %0d of %0d output beats on tag %0d when BUSY fell", plan.name, received_outputs[tag],
@@ -809,6 +906,18 @@ module doha_lkp_tb;
         if (longint'(last_sort_values) > 8 * longint'(last_sort_cycles))
           fail($sformatf("%s: SORT_VALUES %0d over SORT_CYCLES %0d is more than 8 values a cycle", plan.name,
                          last_sort_values, last_sort_cycles));
+
+        // Check that no tile loads before the last pass of the tile ahead has read its bank. A tile's first beat
+        // enters as the tile ahead finishes loading, so the first interval is tile 0's load alone and the check
+        // starts at tile 2.
+        for (int tile = 2; tile < tile_first_cycle.size(); tile++) begin
+          interval = tile_first_cycle[tile] - tile_first_cycle[tile - 1];
+          if (interval < longint'(TILE_CYCLES)) begin
+            fail($sformatf("%s: tile %0d started %0d cycles after tile %0d, sooner than the %0d cycles of a tile",
+                           plan.name, tile, interval, tile - 1, TILE_CYCLES));
+            break;
+          end
+        end
       end else begin
         if (last_sort_values != 0 || last_sort_cycles != 0)
           fail($sformatf("%s: SORT_VALUES %0d and SORT_CYCLES %0d after a pass that is not SORT", plan.name,
@@ -1856,7 +1965,7 @@ module doha_lkp_tb;
     wait (watchdog_cycles > 0);
     while (cycle < watchdog_cycles) @(posedge clk);
     fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
-    $display("BENCH FAIL: %0d errors", error_count);
+    $display("BENCH FAIL: %0d errors", all_errors());
     $finish;
   end
 
@@ -1911,15 +2020,15 @@ module doha_lkp_tb;
     // Let late traffic show
     repeat (10) @(posedge pclk);
     $display("[%0t] %s: done after %0d cycles, %0d starts", $realtime, test_name, cycle, start_count);
-    if (error_count == 0) $display("BENCH PASS");
-    else $display("BENCH FAIL: %0d errors", error_count);
+    if (all_errors() == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL: %0d errors", all_errors());
     $finish;
   end
 
   // Stop early on many errors
   always @(posedge clk) begin : error_stop
-    if (error_count >= ERROR_LIMIT) begin
-      $display("BENCH FAIL: %0d errors", error_count);
+    if (all_errors() >= ERROR_LIMIT) begin
+      $display("BENCH FAIL: %0d errors", all_errors());
       $finish;
     end
   end

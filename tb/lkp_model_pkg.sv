@@ -291,4 +291,20 @@ package lkp_model_pkg;
     return count;
   endfunction
 
+  // Pass windows
+
+  // The bench sets these at each core clock edge from the pins alone, and the clock gate rules read them
+  typedef struct packed {
+    bit       after_power_on;
+    bit       core_reset;
+    bit       core_reset_held;
+    bit       opening;
+    bit [3:0] open_kinds;
+    bit [3:0] held_kinds;
+  } pass_windows_t;
+
+  pass_windows_t pass_windows = '0;
+  bit core_reset_pin = 1'b1;
+  int gate_rule_errors = 0;
+
 endpackage
