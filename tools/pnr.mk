@@ -7,14 +7,16 @@ define layout
 	@mkdir -p $(BUILD)/logs
 	@echo "layout: flow/$(1).tcl -> $@"
 	@set -o pipefail; $(LAYOUT) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log | \
-	  awk '/^(Outline|Pins|Macro|Network|Guide|Scan|Clock gate|Flow check|Warning|  [a-z_]*[./]|Utilization|SLVT|Worst|  [a-z]|wns|tns|worst|Design area|Error|Total )|ERROR|GRT-9011/'
+	  awk '/^(Outline|Pins|Macro|Network|Guide|Scan|Spares|Clock gate|Flow check|Warning|  [a-z_]*[./]|Utilization|SLVT|Worst|  [a-z]|wns|tns|worst|Design area|Error|Total )|ERROR|GRT-9011/'
 endef
 
 # Stage inputs
 INPUTS_2_1_floorplan = flow/setup.tcl flow/floorplan.tcl flow/pins.csv flow/scan_swap.tcl $(NETLIST) $(SDC) $(wildcard constraints/*.sdc)
 INPUTS_2_floorplan = flow/setup.tcl flow/pdn.tcl $(STAMPS)/2_1_floorplan.sha
 INPUTS_3_1_stitch = flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl $(STAMPS)/2_floorplan.sha
-INPUTS_3_place = flow/setup.tcl flow/place.tcl $(STAMPS)/3_1_stitch.sha
+INPUTS_3_2_global = flow/setup.tcl flow/place_global.tcl $(STAMPS)/3_1_stitch.sha
+INPUTS_3_3_spares = flow/setup.tcl flow/spares.tcl $(STAMPS)/3_2_global.sha
+INPUTS_3_place = flow/setup.tcl flow/place.tcl $(STAMPS)/3_3_spares.sha
 
 # Stages
 $(BUILD)/2_1_floorplan.odb: $(STAMPS)/2_1_floorplan.sha
@@ -26,7 +28,13 @@ $(BUILD)/2_floorplan.odb: $(STAMPS)/2_floorplan.sha | $(BUILD)/2_1_floorplan.odb
 $(BUILD)/3_1_stitch.odb: $(STAMPS)/3_1_stitch.sha | $(BUILD)/2_floorplan.odb
 	$(call layout,global_place)
 
-$(BUILD)/3_place.odb: $(STAMPS)/3_place.sha | $(BUILD)/3_1_stitch.odb
+$(BUILD)/3_2_global.odb: $(STAMPS)/3_2_global.sha | $(BUILD)/3_1_stitch.odb
+	$(call layout,place_global)
+
+$(BUILD)/3_3_spares.odb: $(STAMPS)/3_3_spares.sha | $(BUILD)/3_2_global.odb
+	$(call layout,spares)
+
+$(BUILD)/3_place.odb: $(STAMPS)/3_place.sha | $(BUILD)/3_3_spares.odb
 	$(call layout,place)
 
 # Checks of the placed design

@@ -3,9 +3,11 @@
 ROUTE_TOOL := taskset -c $(CPUS) laypnr -exit
 
 # Tree limits
-# The tree builder spends skew on timing unless -max_skew bounds it. Its slew aim at the slow corner leaves room
-# under the 60 ps that sign-off allows at the typical one.
-CTS_ARGS ?= -max_skew 40 -max_slew 50
+# The tree builder keeps about 43 ps of its skew limit back for legalizing and routing. Below that it stops
+# balancing the gated branches against the free ones (release 1.2: 40 ps gave a 50 ps spread at SS), so the
+# limit leaves it about 12 ps of its own. Its slew aim at the slow corner leaves room under the 60 ps that
+# sign-off allows at the typical one.
+CTS_ARGS ?= -max_skew 55 -max_slew 50
 export CTS_ARGS
 
 # Sign-off's extraction, which the ECO stage reads when it matches the routed layout
@@ -32,7 +34,7 @@ define route_stage
 	@mkdir -p $(BUILD)/logs
 	@echo "layout: flow/$(1).tcl -> $@"
 	@set -o pipefail; $(2) $(ROUTE_TOOL) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1)$(3).log | \
-	  awk '/^(Clock (tree|clk|pclk|slew)|ECO|Handoff|Limits|Cells|Design area|worst|wns|tns|Error)|ERROR|GRT-0116|DRT-0199|GRT-9011/'
+	  awk '/^(Clock (tree|clk|pclk|slew)|ECO|Handoff|Limits|Cells|Design area|Spares|worst|wns|tns|Error)|ERROR|GRT-0116|DRT-0199|GRT-9011/'
 endef
 
 # Stage inputs
@@ -45,7 +47,7 @@ INPUTS_6_gds = flow/gds.py $(STAMPS)/6_final.sha
 INPUTS_7_pin_eco = $(ROUTE_COMMON) flow/pin_eco.tcl $(STAMPS)/6_final.sha
 INPUTS_7_gds = flow/gds.py $(STAMPS)/7_pin_eco.sha
 INPUTS_final_picture = flow/picture.tcl $(STAMPS)/6_final.sha
-INPUTS_handoff = $(ROUTE_COMMON) flow/handoff.tcl flow/chain_table.tcl scripts/pin_table.py scripts/liberty_arcs.py \
+INPUTS_handoff = $(ROUTE_COMMON) flow/handoff.tcl flow/chain_table.tcl scripts/pin_table.py scripts/liberty_arcs.py scripts/spare_table.py \
   scripts/notch_pins.py scripts/pin_positions.py flow/pins.csv $(STAMPS)/7_gds.sha
 
 # Stages
@@ -112,6 +114,7 @@ $(HANDOFF_DIR)/manifest.txt: $(STAMPS)/handoff.sha | $(BUILD)/$(FINAL_STAGE).gds
 	$(call route_stage,handoff,HANDOFF_MODE=shift HANDOFF_CORNER=slow SCAN_PINS_FREE=0,_shift_slow)
 	$(call route_stage,handoff,HANDOFF_MODE=shift HANDOFF_CORNER=fast SCAN_PINS_FREE=0,_shift_fast)
 	$(call route_stage,chain_table)
+	python3 scripts/spare_table.py $(BUILD)/$(FINAL_STAGE).def $(HANDOFF_DIR)/$(DESIGN)_spares.csv --platform $(PLATFORM_DIR) --table-only
 	python3 scripts/pin_table.py --check $(HANDOFF_DIR)/$(DESIGN).lef
 	python3 scripts/notch_pins.py $(HANDOFF_DIR)/$(DESIGN).lef
 	python3 scripts/pin_positions.py check $(HANDOFF_DIR)/$(DESIGN).lef flow/pins.csv
