@@ -99,10 +99,22 @@ check-floorplan-selftest: $(BUILD)/3_place.odb
 	  echo "selftest: $$name fails as it must"; \
 	done
 
+# Map the congestion of a global route for the spare stage
+# flow/congested.csv is committed. It comes from release 1.2's clock-tree layout (4_cts.def of run r07), and a
+# new map replaces it only on request.
+CONGESTION_DEF ?= $(BUILD)/4_cts.def
+
+.PHONY: congestion-map
+congestion-map:
+	@mkdir -p $(BUILD)/logs
+	DEF=$(CONGESTION_DEF) MAP=$(BUILD)/congestion_map.csv QT_QPA_PLATFORM=offscreen \
+	  openroad -exit scripts/congestion_map.tcl > $(BUILD)/logs/congestion_map.log 2>&1 || { tail -20 $(BUILD)/logs/congestion_map.log; exit 1; }
+	python3 scripts/congestion_map.py $(BUILD)/congestion_map.csv $(CONGESTION_DEF) flow/congested.csv
+
 # Copy the hand-off text views into the repository
 # The layout, netlist and parasitics stay in the build folder, where the manifest records their sizes and hashes.
 HANDOFF_VIEWS := $(DESIGN).lef $(foreach mode,func shift,$(foreach corner,slow fast,$(DESIGN)_$(mode)_$(corner).lib)) \
-  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_chains.csv
+  $(DESIGN)_func.sdc $(DESIGN)_shift.sdc $(DESIGN)_chains.csv $(DESIGN)_spares.csv
 
 .PHONY: handoff-commit doc-pins check-notch-pins check-pin-positions
 

@@ -86,11 +86,12 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     $chain $scan_in [llength $flops] $clocks $scan_out $buffers $inverters $inverted]
 }
 
-# Check that every scan flop lies on exactly one chain
+# Check that every functional scan flop lies on exactly one chain
+# The spare flip-flops stay off the chains until a fix uses them.
 set scan_flops 0
 set missed {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL"} {
+  if {[$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} {
     continue
   }
   incr scan_flops

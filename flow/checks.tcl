@@ -25,7 +25,8 @@ foreach line [split $messages \n] {
 
 # Find gaps in the constraints
 # An asynchronous input bounded only by set_max_delay shows as lacking an input delay and as an unconstrained
-# endpoint, so a pin that still has a timed path counts as constrained.
+# endpoint, so a pin that still has a timed path counts as constrained. The spare flip-flops' clock pins are
+# tied low, so they are unclocked by design.
 with_output_to_variable gaps {
   check_setup -verbose
 }
@@ -36,6 +37,10 @@ foreach line [split $gaps \n] {
   }
   set name [string trim $line]
   if {$name eq ""} {
+    continue
+  }
+  if {[regexp {unclocked} $category] && [regexp {^spare_.*_flop_\d+/CLK$} $name]} {
+    puts "Flow check: $name is a spare flip-flop's clock pin, tied low until a fix uses it"
     continue
   }
   if {[regexp {missing set_input_delay|unconstrained endpoint} $category]} {

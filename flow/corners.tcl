@@ -183,7 +183,7 @@ proc report_clock_gates {{file ""}} {
   set worst_setup ""
   set worst_hold ""
   foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm GCLK] getNet] eq "NULL"} {
       continue
     }
     set name [$inst getName]

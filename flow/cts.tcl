@@ -142,7 +142,9 @@ report_clock_tree
 repair_design
 
 # Repair setup at SS and hold at FF
-repair_timing -setup -setup_margin 10
+# Setup is repaired to 40 ps of margin, because the flow's timing reads about 13 ps below sign-off's and the
+# block aims at 55 ps at SS.
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 5
 
 # Legalize
@@ -150,6 +152,7 @@ detailed_placement
 check_placement -verbose
 global_connect
 
+check_spares
 write_db $build/4_cts.odb
 write_def $build/4_cts.def
 

@@ -66,6 +66,7 @@ if {$setup < 0 || $hold < $hold_margin || $limits > 0} {
   }
   check_placement -verbose
   global_connect
+  check_spares
   write_db $build/5_eco.odb
 
   # Time the result

@@ -20,6 +20,7 @@ global_connect
 
 # Write the final views
 # The database and DEF go out before extraction, which drops the router's patches.
+check_spares
 write_db $build/6_final.odb
 write_def $build/6_final.def
 write_verilog -remove_cells {FILLER*} $build/6_final.v

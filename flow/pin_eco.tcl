@@ -155,6 +155,7 @@ if {[lindex $check_stage 1] > 0} {
 }
 
 # Write the views
+check_spares
 write_db $build/$stage.odb
 write_def $build/$stage.def
 write_verilog -remove_cells {FILLER*} $build/$stage.v

@@ -17,7 +17,7 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 5
 detailed_placement
 global_route -end_incremental
@@ -55,5 +55,6 @@ if {[check_antennas] > 0} {
   error "antenna violations after detailed routing"
 }
 
+check_spares
 write_db $build/5_route.odb
 write_def $build/5_route.def

@@ -143,3 +143,40 @@ proc reset_sync_flops {} {
   }
   return $found
 }
+
+# Check that the spare cells stand as the spare stage left them
+# Repair, the tree, routing and filling must neither remove, resize nor move a spare.
+proc check_spares {} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set table [open $::build/reports/spares.tsv]
+  set expected 0
+  set wrong {}
+  foreach line [lrange [split [read $table] \n] 1 end] {
+    if {$line eq ""} {
+      continue
+    }
+    lassign [split $line \t] name master kind region x y
+    incr expected
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      lappend wrong "$name missing"
+      continue
+    }
+    lassign [$inst getLocation] inst_x inst_y
+    if {[[$inst getMaster] getName] ne $master || abs($inst_x - round($x * $dbu)) > 1 || abs($inst_y - round($y * $dbu)) > 1} {
+      lappend wrong "$name changed"
+    }
+  }
+  close $table
+  set found 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      incr found
+    }
+  }
+  if {[llength $wrong] || $found != $expected} {
+    error "spare cells: [llength $wrong] missing or changed, $found of $expected found: [lrange $wrong 0 4]"
+  }
+  puts "Spares: all $expected spare cells in place"
+}

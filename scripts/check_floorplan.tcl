@@ -5,13 +5,13 @@ set failures {}
 set passed 0
 
 # Record one check
-# A miss that signoff/pending lists under check-floorplan:KEY is printed and counted, but fails
-# nothing; a listed item that passes fails, so that the row is taken out.
+# A miss that signoff/pending lists under its key (a word without a colon) is printed and counted, but
+# fails nothing; a listed item that passes fails, so that the row is taken out.
 set listed {}
 if {[file exists signoff/pending]} {
   set pending [open signoff/pending]
   foreach line [split [read $pending] \n] {
-    if {[regexp {^check-floorplan:(\S+)} $line -> key]} {
+    if {[regexp {^([A-Za-z0-9_]+)\s} $line -> key]} {
       lappend listed $key
     }
   }
@@ -146,14 +146,19 @@ check [expr {[llength $inside] == 0}] "nothing in the notch ([llength $inside] f
 set core_area [expr {double([$core dx]) * [$core dy] - double([$core xMax] - $notch_x + [$core xMin]) * ([$core yMax] - $notch_y + [$core yMin])}]
 set used 0.0
 set netlist_used 0.0
+set spare_used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {double([$master getWidth]) * [$master getHeight]}]
   set used [expr {$used + $area}]
-  if {[$inst getSourceType] ni {DIST TIMING} && ![string match scan_enable_* [$inst getName]] && ![string match scan_out_buffer_* [$inst getName]]} {
+  if {[string match spare_* [$inst getName]]} {
+    set spare_used [expr {$spare_used + $area}]
+  } elseif {[$inst getSourceType] ni {DIST TIMING} && ![string match scan_enable_* [$inst getName]] && ![string match scan_out_buffer_* [$inst getName]]} {
     set netlist_used [expr {$netlist_used + $area}]
   }
 }
+puts [format "check: spare cells take %.1f um2, %.2f %% of the L, counted apart from the starting figure" \
+  [expr {$spare_used / $dbu / $dbu}] [expr {100.0 * $spare_used / $core_area}]]
 set starting [expr {100.0 * $netlist_used / $core_area}]
 set placed [expr {100.0 * $used / $core_area}]
 check [expr {abs($starting - 46.0) <= 1.0}] [format "starting utilization of the L is 46 +- 1 %% (%.2f %%)" $starting] starting_utilization
@@ -431,7 +436,7 @@ proc first_sync_stage {inst} {
 # Trace the scan chains
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
+  if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
     incr scan_flops
   }
 }
@@ -525,7 +530,7 @@ while {[llength $nets]} {
       }
       incr loads
       set inst [$pin getInst]
-      if {[[$pin getMTerm] getName] eq "SE" && [string match SDFH* [[$inst getMaster] getName]]} {
+      if {[[$pin getMTerm] getName] eq "SE" && [string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
         incr reached
       } elseif {[is_repeater $inst]} {
         lappend below [[$inst findITerm Y] getNet]

@@ -13,9 +13,9 @@ CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS_DEF) ODB=$(CHECKS_ODB) JO
 MISSING = DEF=$(CHECKS_DIR)/selftest/missing.def ODB=
 
 .PHONY: checks term-timing checks-selftest scan-shift scan-shift-selftest network-report network-report-selftest \
-  slvt-share slvt-share-selftest
+  slvt-share slvt-share-selftest check-spares
 
-checks: scan-shift network-report slvt-share
+checks: scan-shift network-report slvt-share check-spares
 
 checks-selftest: scan-shift-selftest network-report-selftest slvt-share-selftest
 
@@ -113,3 +113,12 @@ term-timing:
 	    [ $$(grep -c '^term-timing: .* the port: \(worst\|no timed path\)' $$log) -eq 4 ] || { echo "term-timing: FAIL $$log holds no four results"; status=1; }; \
 	  done; done; done; \
 	exit $$status
+
+# Spare cells and their reach from every functional register
+# Sign-off's power table, where present, gives the spares' leakage.
+SPARE_POWER ?= build/signoff/$(DESIGN)/power/instances.tsv
+
+check-spares:
+	@mkdir -p $(CHECKS_DIR)
+	python3 scripts/spare_table.py $(CHECKS_DEF) $(CHECKS_DIR)/spares.csv --platform $(PLATFORM_DIR) \
+	  $(if $(wildcard $(SPARE_POWER)),--power $(SPARE_POWER))

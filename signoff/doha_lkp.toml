@@ -208,6 +208,25 @@ command = "make pin-eco-check"
 says = "violations other than the pins' ends"
 needs = ["build/doha_lkp/6_final.odb"]
 
+[[fault]]
+name = "lost_spare"
+patch = "tests/faults/lost_spare.patch"
+command = "make pin-eco-check"
+says = "spare cells: 1 missing or changed"
+needs = ["build/doha_lkp/6_final.odb", "build/doha_lkp/reports/spares.tsv"]
+
+[[fault]]
+name = "spares_out_of_reach"
+build = "python3 tests/faults/drop_spares.py build/doha_lkp/7_pin_eco.def network"
+command = "make check-spares CHECKS_DEF=build/doha_lkp/7_pin_eco.def"
+says = "spare_table: FAIL, registers lie beyond the reach"
+needs = ["build/doha_lkp/7_pin_eco.def"]
+
+[[fault]]
+name = "stale_spare_table"
+patch = "tests/faults/stale_spare_table.patch"
+fails = "rebuilt"
+
 # hand-off views, each compared with the one just built
 [[rebuilt]]
 committed = "handoff/doha_lkp.lef"
@@ -228,3 +247,7 @@ built = "build/doha_lkp/handoff/doha_lkp_shift.sdc"
 [[rebuilt]]
 committed = "handoff/doha_lkp_chains.csv"
 built = "build/doha_lkp/handoff/doha_lkp_chains.csv"
+
+[[rebuilt]]
+committed = "handoff/doha_lkp_spares.csv"
+built = "build/doha_lkp/handoff/doha_lkp_spares.csv"
