@@ -22,7 +22,7 @@ export FINAL_STAGE
 # Leave scan_en and test_mode free in layout, so that repair also sees the shift paths
 export SCAN_PINS_FREE := 1
 
-.PHONY: all synth floorplan place check-floorplan check-floorplan-selftest picture doc-picture notch-pictures FORCE
+.PHONY: all synth floorplan place check-floorplan check-floorplan-selftest picture doc-picture doc-spares-picture notch-pictures FORCE
 
 all: place check-floorplan picture
 
@@ -57,6 +57,11 @@ doc-picture: $(BUILD)/$(FINAL_STAGE).odb
 	DEF=$(BUILD)/$(FINAL_STAGE).def PICTURE=doc/layout.png ROUTING=1 RESOLUTION=0.4 QT_QPA_PLATFORM=offscreen \
 	  openroad -exit flow/picture.tcl > $(BUILD)/logs/doc_picture.log 2>&1 || { tail -20 $(BUILD)/logs/doc_picture.log; exit 1; }
 	@echo "picture: doc/layout.png"
+
+# Draw the placement with the spare cells in red
+doc-spares-picture: $(BUILD)/$(FINAL_STAGE).odb
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(BUILD)/$(FINAL_STAGE).def -rd picture=doc/spares.png \
+	  -rd platform=$(PLATFORM_DIR) -r scripts/spare_picture.py
 
 # Draw the notch's inner corner and one term_den pin before and after the pin ECO
 # M4 carries term_den and M5 the other term pins. The pictures are committed with the run's record.

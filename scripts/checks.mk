@@ -13,7 +13,7 @@ CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS_DEF) ODB=$(CHECKS_ODB) JO
 MISSING = DEF=$(CHECKS_DIR)/selftest/missing.def ODB=
 
 .PHONY: checks term-timing checks-selftest scan-shift scan-shift-selftest network-report network-report-selftest \
-  slvt-share slvt-share-selftest check-spares
+  slvt-share slvt-share-selftest check-spares endpoint-slack
 
 checks: scan-shift network-report slvt-share check-spares
 
@@ -122,3 +122,9 @@ check-spares:
 	@mkdir -p $(CHECKS_DIR)
 	python3 scripts/spare_table.py $(CHECKS_DEF) $(CHECKS_DIR)/spares.csv --platform $(PLATFORM_DIR) \
 	  $(if $(wildcard $(SPARE_POWER)),--power $(SPARE_POWER))
+
+# Share of register data pins with 100 ps of setup slack, which a metal-only fix can spend
+# The functional constraints are read with the test pins held off, whatever the layout flow sets.
+endpoint-slack:
+	@mkdir -p $(CHECKS_DIR)
+	SCAN_PINS_FREE=0 $(LAYOUT) scripts/endpoint_slack.tcl 2>&1 | tee $(CHECKS_DIR)/endpoint_slack.log | grep '^endpoint-slack'
