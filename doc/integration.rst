@@ -12,10 +12,12 @@ fresh clone into an empty build folder and judged it, and sign-off passed. Run
 r06, commit 2205a8a, is the same for release 1.1, whose metal-only ECO extends
 the term pins to the notch's edges. Run r07, commit 2d2ae4c, is the same for
 release 1.2, which gates the registers' clocks at the grain of their load
-enables and keeps release 1.1's function, ports, outline and pins. The figures
-below are r07's unless another run is named, and the pin section describes
-the abstract of releases 1.1 and 1.2. Figures that rest on the SRAM macros'
-single typical view (their timing, power and IR share) are estimates.
+enables and keeps release 1.1's function, ports, outline and pins. Run r08,
+commit 7813c0d, is the clean rebuild of release 1.3, which keeps release 1.2's
+RTL, interface, outline and pins and adds 1,512 spare cells to the layout. The
+figures below are r08's unless another run is named, and the pin section
+describes the abstract of releases 1.1 to 1.3. Figures that rest on the SRAM
+macros' single typical view (their timing, power and IR share) are estimates.
 
 Views
 -----
@@ -47,6 +49,8 @@ among them into ``handoff/`` in the repository.
        routed clock tree
    * - scan chains
      - ``doha_lkp_chains.csv``
+   * - spare cells, with cell, kind, region and place
+     - ``doha_lkp_spares.csv``
    * - sizes and SHA-256 of the GDS, netlist and parasitics
      - ``manifest.txt``
 
@@ -185,12 +189,12 @@ The term pins reach the notch's edges. Each is 0.7 um long on its track and
 ends on its edge: ``term_den`` on M4 at the notch's west edge, the other term
 pins on M5 at its south edge. The block's own wires that join a pin end inside
 it, so in the abstract the obstructions on a pin's layer stop 0.079 um or more
-short of the edge (0.079 um at ``term_den`` bit 5, 0.097 um at bits 11 and
-20, and 0.1 um elsewhere in r07), and nothing of the block lies between a pin
-and its edge or inside the notch. Abut the neighbour's pin of the same net at
-the edge, on the same layer and track. ``scripts/notch_pins.py`` checks this
-on every abstract that ``make handoff`` writes, and ``make check-notch-pins``
-runs it alone.
+short of the edge (0.079 um at ``term_den`` bits 0, 11, 12 and 16, 0.097 um
+at bit 7, and 0.1 um elsewhere in r08), and nothing of the block lies between
+a pin and its edge or inside the notch. Abut the neighbour's pin of the same
+net at the edge, on the same layer and track. ``scripts/notch_pins.py``
+checks this on every abstract that ``make handoff`` writes, and
+``make check-notch-pins`` runs it alone.
 
 The block's layout keeps a routing blockage over the whole notch on every
 layer. A router that reads that layout itself, rather than the abstract, sees
@@ -229,7 +233,7 @@ The requirements bound the static IR drop at 3% per rail, and the drops of
 the block and the top add. The block's own drop was computed with ideal
 supplies at its M9 pins, at the workload's power with each SRAM at 4.04 mW, so
 the top's grid may lose at most the rest between its supply and those pins
-(figures at 0.7 V, r07).
+(figures at 0.7 V, r08).
 
 .. list-table::
    :header-rows: 1
@@ -238,15 +242,15 @@ the top's grid may lose at most the rest between its supply and those pins
      - Drop inside the block
      - Left to the top
    * - VDD
-     - 1.51% (10.6 mV)
-     - 1.49% (10.4 mV)
+     - 1.10% (7.7 mV)
+     - 1.90% (13.3 mV)
    * - VSS
-     - 1.72% (12.0 mV)
-     - 1.28% (9.0 mV)
+     - 1.07% (7.5 mV)
+     - 1.93% (13.5 mV)
 
 The power comes from the workload bench run in functional mode at the typical
-corner (r07). Each copy draws about 80 mA at 0.7 V, and eight copies about
-451 mW.
+corner (r08). Each copy draws about 81 mA at 0.7 V, and eight copies about
+452 mW.
 
 .. list-table::
    :header-rows: 1
@@ -254,17 +258,17 @@ corner (r07). Each copy draws about 80 mA at 0.7 V, and eight copies about
    * - Part
      - Power (mW)
    * - clock tree and clock gates
-     - 4.8
+     - 4.9
    * - registers
-     - 5.0
+     - 5.1
    * - other logic
-     - 6.1
+     - 6.0
    * - standard cells
-     - 15.9
+     - 16.0
    * - SRAMs, ten macros at 4.04 mW each (estimate)
      - 40.4
    * - total
-     - 56.3
+     - 56.5
 
 Clocks
 ------
@@ -280,10 +284,11 @@ tool to balance to.
 Most of the block's registers sit behind its 312 clock gates (12,756 of
 13,355 flip-flops), each enabled by the load condition of its group.
 ``scan_en`` opens every gate as well, so the chains shift through them. The
-tree is built through the gates, and the arrivals at the registers now spread
-over about 50 ps at SS, against 30 ps in release 1.1 (r06). The port
-registers, which the port budgets count against, stay within 24.2 ps of the
-mean.
+tree is built through the gates. At SS the arrivals at the registers spread
+over 39.4 ps in the flow's timing of the final layout, and sign-off's clock
+skew is 40.6 ps, against about 50 ps in release 1.2 (r07) and 30 ps in
+release 1.1 (r06). The port registers, which the port budgets count against,
+stay within 23.5 ps of the mean.
 
 .. list-table::
    :header-rows: 1
@@ -295,41 +300,42 @@ mean.
      - Port registers from the mean, at most (ps)
    * - ``clk``
      - SS
-     - 253.1
-     - 233.5, 284.0
-     - 24.2
+     - 244.3
+     - 223.8, 263.2
+     - 23.3
    * - ``clk``
      - FF
-     - 151.0
-     - 138.1, 172.8
-     - 22.7
+     - 145.9
+     - 130.3, 165.8
+     - 23.5
    * - ``pclk``
      - SS
-     - 93.2
-     - 90.3, 92.4
+     - 94.2
+     - 88.9, 91.1
      - 0.5
    * - ``pclk``
      - FF
-     - 55.0
-     - 52.4, 55.2
-     - 0.7
+     - 55.6
+     - 52.1, 54.6
+     - 0.8
 
-These are the functional mode's figures of r07. The mean and the port
+These are the functional mode's figures of r08. The mean and the port
 registers come from sign-off, and the earliest and latest register from the
-flow's timing of the final layout, which places the ``pclk`` registers up to
-2 ps earlier than sign-off does. The block was closed with each clock pin
-driven by a ``BUFx4_ASAP7_75t_L``, as every input, which gives a rising slew
-of about 50 ps at SS and 25 ps at FF into the 13.7 to 14.2 fF of the ``clk``
-pin, and of about 43 ps and 22 ps into the 10.0 to 10.5 fF of the ``pclk``
-pin. A slower edge lengthens the insertion delay as the Liberty views state,
-up to their limit of about 300 ps.
+flow's timing of the final layout. The flow's mean arrival is 2.2 to 4.5 ps
+earlier than sign-off's, which puts sign-off's ``pclk`` means above the
+flow's latest register. The block was closed with each clock pin driven by a
+``BUFx4_ASAP7_75t_L``, as every input, which gives a rising slew of about
+52 ps at SS and 26 ps at FF into the 12.5 to 13.0 fF of the ``clk`` pin, and
+of about 43 ps and 22 ps into the 9.0 to 9.5 fF of the ``pclk`` pin. A
+slower edge lengthens the insertion delay as the Liberty views state, up to
+their limit of about 300 ps.
 
-Hold at FF has 7.1 ps left on the block's worst path, a scan link between
-two gated rows of the quotient unit's numerator multiplier. Both ends of that
-path hang on the block's own tree, so the top does not change it. The worst
-hold path at a port runs from ``apb_paddr[5]`` to an APB address register
-with 8.4 ps left, and the hold margins at the ports are in the budget table
-below.
+Hold at FF has 6.1 ps left on the worst path inside the block, a scan link
+between the output stream's two skid registers of lane 0, each behind its own
+gate. Both ends of that path hang on the block's own tree, so the top does not
+change it. The block's worst hold path runs from ``s_axis_tdata[79]`` to a
+port register of the input stream with 3.4 ps left, and the hold margins at
+the ports are in the budget table below.
 
 Port budgets
 ------------
@@ -341,7 +347,7 @@ period less the budget. The minimum delays assumed outside are 0 ps, so an
 input must not change before the edge at the block's registers, and a receiver
 must not need an output to hold past that edge. The margins are what sign-off
 left beyond those figures in functional mode, at SS for setup and at FF for
-hold (r07). Skew between the top's clock at a neighbor and the block's mean
+hold (r08). Skew between the top's clock at a neighbor and the block's mean
 arrival comes out of them.
 
 .. list-table::
@@ -355,28 +361,28 @@ arrival comes out of them.
    * - input stream
      - ``s_axis_*``
      - 500 ps
-     - 189.2, 149.9
-     - 19.6, 87.3
+     - 196.7, 182.1
+     - 3.4, 85.0
    * - output stream
      - ``m_axis_*``
      - 450 ps
-     - 155.9, 182.4
-     - 24.1, 46.3
+     - 168.1, 176.5
+     - 19.8, 41.8
    * - term port
      - ``term_*``
      - 350 ps
-     - 194.0, 237.2
-     - 18.3, 44.3
+     - 215.2, 261.8
+     - 17.1, 44.1
    * - APB
      - ``apb_*``
      - 4 ns of 10 ns
-     - 5,833, 5,788
-     - 8.4, 53.4
+     - 5,835, 5,782
+     - 8.0, 53.7
    * - scan pins in functional mode
      - ``scan_in``, ``scan_out``
      - 500 ps on chains 0 to 14, 4 ns on chain 15
-     - 229.4, 267.0
-     - 18.0, 48.4
+     - 224.3, 258.9
+     - 5.6, 43.8
 
 In shift mode every pin has 4 ns of its 10 ns period, and the resets are timed
 like data pins against both clocks. In functional mode ``test_mode`` and
@@ -477,8 +483,81 @@ eight copies end to end. Each scan flip-flop feeds the next from its inverting
 output, the only one the kit's scan flip-flop has, so a chain can deliver
 its data inverted. The chain table (``doha_lkp_chains.csv``) gives each
 chain's ports, clock, length, first and last flip-flop, the buffers and
-inverters in its links, and whether its output is inverted. In r07 chains 0,
+inverters in its links, and whether its output is inverted. In r08 chains 0,
 2, 4, 6, 8, 10, 12 and 15 invert, and the others do not. The shift-mode
 Liberty views time the scan pins for the top's own chains.
+
+Metal-only fixes
+----------------
+
+From release 1.3 the block's base layers hold groups of spare cells, so that a
+fix found at integration (an inverted condition, one more register bit or a
+changed reset value) can be made in metal alone. The specification's section
+"Spare cells" gives the cells of a group, their reach from every functional
+register, how they are tied and how they are named.
+``handoff/doha_lkp_spares.csv`` lists every spare with its name, cell, kind,
+region and lower-left corner in um, for orientation N.
+
+A fix is an ECO on the block's final layout (``7_pin_eco``), made in the same
+way as release 1.1's pin ECO (``flow/pin_eco.tcl``).
+
+1. Read the final database with its constraints.
+2. Take each spare that the fix needs by kind and place from the table, the
+   nearest one to the logic it joins. Check that all its inputs are still on
+   its group's ``_tie_lo`` net, because the table does not record which
+   spares an earlier fix has used.
+3. Clear ``dont_touch`` on the spare and on the tie net. The database refuses
+   to connect or disconnect a pin of either while it is set.
+4. Start an incremental global route (``global_route -start_incremental``).
+5. Disconnect the spare's pins from the tie net and connect them to the
+   functional nets, and move each functional pin that the fix feeds from a
+   spare onto the spare's output net. A spare flip-flop or clock gate takes
+   its clock, scan and enable pins as the specification describes.
+6. Set ``dont_touch`` on the tie net again, so that the spares still unused
+   stay protected.
+7. Destroy the wires of every touched net (``odb::dbWire_destroy``), end the
+   incremental global route (``global_route -end_incremental``) and route the
+   nets in detail (``detailed_route``).
+8. Run the router's check (``drt::check_drc``) and the spare check
+   (``check_spares`` in ``flow/setup.tcl``), extract the parasitics, and run
+   sign-off.
+
+Only wiring and vias change, on M1 to M7 and V1 to V7. No cell is added,
+removed, moved or resized, and the base layers stay as they were. Sign-off's
+``frozen`` check compares the result with the released final layout, as it did
+for release 1.1, and its figures must show no cell added, removed, resized or
+moved. It keeps ``base_layers`` (the same cells in the same places, fill
+included), ``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline``,
+and the layers M8, M9 and V8. A fix changes the function, so ``logic`` and
+``netlist`` can't be kept. Neither can ``clock_tree`` where a spare flip-flop
+or gate joins the tree. The equivalence checks then prove the fixed layout
+against the corrected RTL.
+
+After a fix you receive these views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - After a fix
+   * - layout (``doha_lkp.gds``)
+     - new, with the same base layers
+   * - scan-inserted netlist (``doha_lkp.v``)
+     - new, with the used spares rewired
+   * - parasitics and timing views (``.spef``, ``.lib``)
+     - new
+   * - abstract (``doha_lkp.lef``)
+     - new, with the same size, pins, notch and symmetry, and with the
+       obstruction shapes of the rerouted nets redrawn on M2 to M7
+   * - chain table (``doha_lkp_chains.csv``)
+     - regenerated if a spare flip-flop joins a chain, and otherwise the same
+   * - spare table (``doha_lkp_spares.csv``)
+     - the same, because no spare moves
+
+The abstract's obstructions on M2 to M7 are drawn from the block's own wires,
+which is why a fix changes them. The top routes nothing over the block, so
+the changed shapes inside the outline do not change the top's routing.
+``make handoff`` checks the new abstract's pins at the notch as it checks
+every abstract.
 
 .. include:: pins.rst

@@ -1,6 +1,153 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 is a base-layer release with the same function, RTL, interface,
+outline and pins as release 1.2. Its layout carries spare cells, so that a fix
+found at the accelerator's integration can be made in metal alone, and the
+rebuild fixes two findings of release 1.2's review: the clock tree's lost
+balance and the key of the starting-utilization row.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2's standard-cell area held only the function, taps and fillers, so
+any fix would have needed new base layers. A new layout stage now places 84
+groups of spares (two scan flip-flops, a clock gate, NAND2, NOR2, AOI21,
+OAI21, XOR2, XNOR2, AO22 as the 2:1 mux, inverters and buffers of two
+strengths, and a tie cell), one in each 20 um tile that holds functional
+registers after global placement and in each tile of the guided areas, clear
+of the macros, the channel mouths and the squares where release 1.2's global
+route left no room. Every functional register has a spare of each kind within
+25 um (21.2 um at the farthest in run r08). Every input is tied low, every
+output is open, the cells are fixed and dont_touch, every later stage checks
+them, and ``handoff/doha_lkp_spares.csv`` lists them. The specification's
+section "Spare cells" and the integration notes' section "Metal-only fixes"
+say how a fix uses them.
+
+The tree builder's skew limit is 55 ps in place of 40 ps. The builder keeps
+about 43 ps of the limit back for legalizing and routing and stopped balancing
+the gated branches below that, so release 1.2's register arrivals at SS spread
+over 50.5 ps; they now spread over 39.4 ps. Setup is repaired to 40 ps of
+margin after the tree and at global route, and setup at SS rose from +42.0 to
++67.9 ps. The spread missed the aim of 35 ps after three trials (run record).
+
+The placement runs as three stages: global placement, the spares, and repair
+with legalization. The testbench's clock gate model checks every gate against
+the pass kinds of its unit, and a SORT tile may not start sooner than 2,385
+cycles after the one before, so sign-off's mutants check catches 29 of 30.
+The pending row of the starting utilization is keyed ``starting_utilization``.
+
+Checks
+~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 7813c0d,
+with an empty build folder, ended in SIGNOFF PASS: 31 checks passed,
+``antenna`` and ``levels`` had nothing to judge, and ``record`` wrote
+``runs/signoff.csv`` anew (run r08, ``runs/r08_spare_cells.rst``). A first
+clean run, from commit ab259cb, ended in SIGNOFF FAIL on one planted fault
+alone, whose patch could not take a dont_touch spare out; the patch was
+fixed, and the layout of both runs is the same, figure for figure. Among the
+checks of r08:
+
+- ``equiv``, ``rtl``, ``structure``, ``lvs`` and ``gatesim`` judged the
+  netlist with the spares in it, and ``make equiv equiv-place equiv-final``
+  proved the synthesized, placed and final netlists equal to the RTL;
+- ``make check-spares`` found every functional register within 25 um of a
+  spare of each kind, and each stage found every spare in place;
+- ``make compare-release`` found every output equal to release 1.1's RTL on
+  all twelve bench runs (592,391 cycles), and ``make gate-duty`` each gate's
+  enabled cycles equal to the committed table;
+- ``frozen`` held the pin ECO to a metal-only change of the new final layout
+  (25 of 25 items unchanged, 0 nets rerouted), and ``make
+  check-pin-positions`` found the 712 pins equal to release 1.1's;
+- ``rebuilt`` found the committed views, the spare table included, equal to
+  the built ones, and ``faults`` saw each of the 16 planted faults caught.
+
+Contents
+~~~~~~~~
+
+The views of release 1.2, written again from the new layout by ``make
+handoff``, and the new spare table ``doha_lkp_spares.csv``. The abstract's pins
+and both constraint files are unchanged; the abstract's obstructions, the four
+Liberty views and the chain table changed. The large views stay in the build
+folder; these are their sizes and SHA-256 in run r08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``doha_lkp.gds``
+     - 146,906,068
+     - ``73eb37f1c0a24cd96a6399016586d0c21ea20c29a17428561168faed8a6e3636``
+   * - ``doha_lkp.v``
+     - 12,868,948
+     - ``c9ed1daf74b1d991d101f0d1af46174e3da2aa1bcc6976b839a04065b0ebb30d``
+   * - ``doha_lkp_slow_max.spef``
+     - 100,850,748
+     - ``f4ea8a46cab24b9993be5f15d214d96013dc30675eb2990db0dfb122918d2065``
+   * - ``doha_lkp_fast_min.spef``
+     - 100,850,748
+     - ``f4ea8a46cab24b9993be5f15d214d96013dc30675eb2990db0dfb122918d2065``
+
+The GDS, netlist and SPEF are new. The two SPEF files are again one
+extraction.
+
+Main figures
+~~~~~~~~~~~~
+
+From run r08, against release 1.2's run r07:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2
+     - Release 1.3
+   * - standard-cell power on the workload, TT (mW)
+     - 15.89
+     - 16.04
+   * - registers, clock, logic, leakage (mW)
+     - 5.05, 4.76, 6.08, 1.38
+     - 5.09, 4.91, 6.04, 1.40
+   * - setup slack at SS, functional and shift (ps)
+     - +42.0, +716
+     - +67.9, +732
+   * - hold slack at FF (ps)
+     - +7.1
+     - +3.4
+   * - register arrivals at SS, flow (ps)
+     - 233.5 to 284.0 (50.5)
+     - 223.8 to 263.2 (39.4)
+   * - clock latency, skew, sign-off (ps)
+     - 253.1, 49.9
+     - 244.3, 40.6
+   * - static IR drop, worst rail
+     - 1.72%
+     - 1.10%
+   * - SLVT share of cells
+     - 4.62%
+     - 7.4%
+   * - spare groups, cells, area, leakage
+     - none
+     - 84, 1,512, 210.7 um2, 2.21 uW
+   * - mutants caught
+     - 26 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+Open items
+~~~~~~~~~~
+
+- The spread of register arrivals at SS is 39.4 ps against the aim of 35 ps.
+- The starting utilization is 44.43% against 46%, listed in
+  ``signoff/pending``.
+- One mutant of the fill unit survives; the README gives the reason.
+- Release 1.2's other open items stand.
+
 Release 1.2
 -----------
 

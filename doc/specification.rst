@@ -514,6 +514,290 @@ are open. In capture (``test_mode`` = 1, ``scan_en`` = 0) each gate follows its
 enable, so capture exercises the enable logic and the test program must allow
 for registers that keep their value behind a closed gate.
 
+The testbench checks these rules at every clock edge. Its model of the clock
+gate cell (``tb/gate_rules.sv``) names each gate by its path below the block
+and takes the gate's row from a table of the pass kinds in which its unit
+loads: the sort network in SORT, the merger in SORT and MERGE, the run banks in
+SORT, BUILD and FILL, the prefetch SRAMs in MERGE, BUILD and FILL, the build
+unit in BUILD, the fill and quotient units in FILL, and the stream ports in
+every pass. The bench keeps a window for each pass kind from the pins alone. A
+window opens as a START write begins, and it closes 16 cycles after
+STATUS.BUSY reads 0 or when the core reset is asserted. A gate that is enabled
+outside the core reset and the 8 cycles after it, while no window of its kinds
+is open, fails the run, and so does a gate that stays closed once the
+synchronized core reset has reached it. The controller's setup gate, which has
+no reset, may open only as a pass opens. Its count gates may also open then,
+because START clears the counts, and the SORT counts follow the kind that the
+controller holds from one START to the next, which is SORT after a core reset.
+A gate that has no row in the table fails every run, so you must give each new
+gate a row. The check needs no internal signal, so it also runs on a flattened
+design, and it is left out of the build on release 1.1's RTL, whose clock
+gates differ.
+
+Spare cells
+^^^^^^^^^^^
+
+The layout carries groups of spare cells in its base layers. A fix found at
+integration, such as an inverted condition, one more register bit or a
+changed reset value, can then be made by changing metal alone, without a new
+placement. Every cell is LVT, the block's main flavor, and each group holds
+the cells below. The kind is the name used in the instance names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+     - Fix it serves
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - one more register bit, or a changed reset value together with the
+       gate logic
+   * - ``gate``
+     - ``ICGx2_ASAP7_75t_L``
+     - 1
+     - gating a new register group, with the cell of the design's own gates
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - a term added to or taken from a condition
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - a term added to or taken from a condition
+   * - ``aoi21``
+     - ``AOI21x1_ASAP7_75t_L``
+     - 1
+     - an AND-OR condition in one stage
+   * - ``oai21``
+     - ``OAI21x1_ASAP7_75t_L``
+     - 1
+     - an OR-AND condition in one stage
+   * - ``xor2``
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+     - an inversion under a condition, or a compare bit
+   * - ``xnor2``
+     - ``XNOR2x1_ASAP7_75t_L``
+     - 1
+     - an inversion under a condition, or a compare bit
+   * - ``mux``
+     - ``AO22x1_ASAP7_75t_L``
+     - 1
+     - a 2:1 choice
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_L``
+     - 2
+     - an inverted condition, or the select of the mux
+   * - ``invx4``
+     - ``INVx4_ASAP7_75t_L``
+     - 1
+     - an inverted signal with several loads
+   * - ``buf``
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - a repeater on a new connection
+   * - ``bufx6``
+     - ``BUFx6f_ASAP7_75t_L``
+     - 1
+     - driving a longer wire
+   * - ``tie``
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - holds every input of the group low
+
+The library has no multiplexer cell, so the ``mux`` kind is an AO22 that
+takes the select on one AND input and its complement, from one of the group's
+inverters, on the other. A group takes 9.29 um of rows (2.51 um2) and is laid
+out left to right in up to four rows of at most 5 um.
+
+Reach
+~~~~~
+
+Every functional register has a group within 25 um (Manhattan distance), so
+a spare of every kind lies within 25 um of it. ``make check-spares`` measures
+this on the final layout, between the cells' lower-left corners, and fails if
+a register lies farther away.
+
+The reach comes from the cost of new wire at SS. An x1 cell slows by about
+5 ps for each fF of load. For example, the rise delay of ``INVx1_ASAP7_75t_L``
+with a 40 ps input slew is 44.6 ps into 5.76 fF and 73.5 ps into 11.52 fF. A
+micron of M3 or M4 adds 0.15 to 0.19 fF (the kit's wire values are 0.154 fF/um
+and 36 ohm/um for M3, 0.189 fF/um and 20 ohm/um for M4). Each micron of new
+wire behind an x1 driver therefore costs about 1 ps at SS, while the wire's
+own RC stays small at this length (about 5 ps for 50 um of M4).
+
+A fix that threads one spare into a path adds at most twice the reach of
+wire. Those 50 um cost about 50 ps at SS behind an x1 cell (5% of the
+period), or about 15 ps where the group's ``BUFx6f`` drives them. In the final
+layout of run r08, 91.2% of the 13,329 register data pins have 100 ps of setup
+slack or more at SS (``make endpoint-slack``), which such a fix can afford.
+
+Placement
+~~~~~~~~~
+
+The spare stage (``flow/spares.tcl``, stage ``3_3_spares``) runs between the
+timing-driven global placement and placement repair. It cuts the core into
+tiles of 20 um from the core's lower-left corner. A tile gets a group if the
+global placement put a functional register into it. Every tile of the guided
+areas (the input strip and the numerator and denominator areas) gets one as
+well, because legalizing spreads their registers beyond where the global
+placement put them.
+
+The group goes to the free place nearest the tile's middle, searched on a
+1 um grid up to the reach away. A free place lies on the rows, steps over the
+tap cells, and is clear of these areas:
+
+- the macros and their 2 um halos,
+- the blockages over the channels' mouths,
+- the notch,
+- the congested squares listed below.
+
+A group stands wholly inside or wholly outside a guided area and joins the
+guide of the area it stands in. A tile's corners lie 20 um from its middle,
+which leaves 5 um of the reach for a group pushed off the middle. The stage
+prints every tile for which it finds no room.
+
+The number of groups in each region therefore follows from the reach and from
+where the logic lies, not from a utilization figure. The regions follow the
+floorplan. The lower band is the part below the top of bank 0's macros, and
+the last column gives the largest distance in the final layout of run r08,
+over the region's functional registers and every kind, from a register to the nearest spare of that kind.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Area of the floorplan
+     - Groups
+     - Farthest register (um)
+   * - ``strip``
+     - the input strip's guided area, and the lower band west of bank 0
+     - 4
+     - 21.2
+   * - ``bank0``
+     - the lower band across bank 0, its channel included
+     - 0
+     - no register
+   * - ``network``
+     - the lower band between the banks, where the sort network and the
+       merger lie
+     - 18
+     - 20.0
+   * - ``bank1``
+     - the lower band across bank 1, its channel included
+     - 4
+     - 13.9
+   * - ``east``
+     - the lower band east of bank 1, outside the numerator area
+     - 11
+     - 19.9
+   * - ``numerator``
+     - the numerator multiplier's guided area under the notch
+     - 5
+     - 18.0
+   * - ``denominator``
+     - the denominator multiplier's guided area at the east end of the arm
+     - 5
+     - 18.9
+   * - ``arm``
+     - the upper arm with the prefetch SRAMs and the build and fill units,
+       outside the denominator area
+     - 37
+     - 20.6
+
+Congested areas
+~~~~~~~~~~~~~~~
+
+No group is placed where the routing is already full. ``flow/congested.csv``
+lists those places as squares of 5 um. It was generated from a global route of
+release 1.2's layout after the clock tree (run r07), by
+``scripts/congestion_map.tcl``, which writes the use of every gcell, and
+``scripts/congestion_map.py``, which keeps each square that holds four or more
+gcells at 90% use or more. Gcells in the macros and the notch are not counted.
+
+Of the 101,347 gcells counted, 524 were at 90% or more, and they fill 42
+squares. These lie at the top of the input strip, in the prefetch channel and
+its mouth, in the gap between bank 1's macro rows beside the network, and
+along the notch's west edge. The channels between the bank columns keep room
+in that map (their routed use in r07 was about 6% and 13% of the M2 to M7
+tracks), so spares may stand there.
+
+Ties and outputs
+~~~~~~~~~~~~~~~~
+
+Each group has one ``TIELOx1_ASAP7_75t_L``. Every input of every spare, the
+clock pins included, is on the tie cell's net, and every output is left open.
+The spares and their tie nets are marked ``dont_touch`` and placed FIRM, so
+that repair, resizing, the clock tree, routing and filling leave them as they
+are. Every later stage checks that each spare still has its cell and place and
+that no spare was lost or added (``check_spares`` in ``flow/setup.tcl``), and
+it stops otherwise.
+
+The clock pins of the spare flip-flops and gates are tied low, so the spares
+draw no clock power and are no sinks of the clock tree. A fix that uses a
+spare flip-flop moves its ``CLK`` in metal onto the nearest leaf net of the
+register tree (``clknet_leaf_*``), which lies within the reach. That adds one
+pin and a short wire to the leaf, about 1 fF and a few ps, and sign-off
+retimes the block. A new bit of a gated group takes the clock net behind that
+group's gate instead, so that it loads with the group.
+
+The spares stay off the scan chains, and the scan figures count the 13,340
+functional flip-flops on the 16 chains only. A fix that uses a spare
+flip-flop does one of two things.
+
+- It threads the flip-flop into its neighbors' chain by re-connecting one scan
+  link in metal. The flip-flop's ``SI`` takes the previous flip-flop's ``QN``,
+  its ``QN`` drives the next ``SI``, and its ``SE`` moves onto the nearest net
+  of the ``scan_en`` tree (``scan_enable_*``). The chain then holds one more
+  flip-flop, and because every link inverts, its output's polarity flips. The
+  chain table must therefore be regenerated.
+- It leaves the flip-flop unscanned, with ``SI`` and ``SE`` on the tie net,
+  and the fix's record states so.
+
+A spare gate is connected the same way. Its ``CLK`` moves onto a leaf net, its
+``SE`` onto the nearest net of the ``scan_en`` tree and its ``ENA`` onto the
+new enable.
+
+Names and table
+~~~~~~~~~~~~~~~
+
+Each spare is named ``spare_<region>_x<X>_y<Y>_<kind>_<n>``. X and Y are the
+group's lower-left corner in whole um, written with three digits, and n counts
+the cells of one kind in the group from 0. The tie cell is
+``spare_<region>_x<X>_y<Y>_tie`` and its net
+``spare_<region>_x<X>_y<Y>_tie_lo``. An ECO script can thus find a spare by
+kind and place from its name.
+
+``handoff/doha_lkp_spares.csv`` lists every spare and tie cell with its name,
+cell, kind, region and lower-left corner (``x_um``, ``y_um``).
+``scripts/spare_table.py`` generates it from the final layout, and sign-off's
+``rebuilt`` check compares the committed table with the one just built.
+
+Count, area and leakage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Final layout, run r08
+   * - groups
+     - 84
+   * - cells, tie cells included
+     - 1,512
+   * - area
+     - 210.7 um2
+   * - share of the L
+     - 0.52%
+   * - leakage, from sign-off's power table
+     - 2.21 uW
+
+The starting utilization of the floorplan counts the netlist without the
+spares, whose area is stated apart here.
+
 Ports
 -----
 
@@ -567,7 +851,8 @@ and H from the netlist's area and print the derivation. The figures of the
 frozen outline are in the run records. The outline was frozen with release
 1.0's netlist at 45.98%. Release 1.2's netlist fills 44.43% of it, because the
 clock gates made the gated registers' hold multiplexers redundant, and the
-miss is listed as open.
+miss is listed as open. The spare cells' area is counted apart from this
+figure, and the spares are never sized to reach 46%.
 
 Data enters from the west, is sorted and merged in the centre, and leaves by the
 south edge or by the notch. From west to east the lower band (the full width,
@@ -601,7 +886,10 @@ flavor, so flip-flops and clock buffers are LVT.
 
 The clock root is the ``clk`` pin on the south edge. The tree is built with
 clock wires estimated on M5, and the SRAM clock pins are hung on the register
-tree after it is built, not on a separate macro tree.
+tree after it is built, not on a separate macro tree. The tree builder gets a
+skew limit of 55 ps, above the 43 ps that it keeps back for legalizing and
+routing, so that it balances the gated branches against the free ones. Setup
+is repaired to 40 ps of margin after the tree and at global route.
 
 Throughput
 ----------
@@ -678,3 +966,10 @@ Change history
      - a power review found the gating nominal: two gates for 13,348
        flip-flops, so that every register of a pass was clocked in every
        cycle of it, whether it loaded or not
+   * - 1.3
+     - spare cells in the base layers, within 25 um of every functional
+       register, and the clock tree rebalanced (see run r08's record); RTL,
+       interface, outline and pins unchanged
+     - a fix found at integration, such as an inverted condition, one more
+       register bit or a changed reset value, must be possible in metal
+       alone

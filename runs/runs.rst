@@ -130,6 +130,37 @@ this table.
      - 0
      - 11,057
      - ``r07_clock_gating.rst``
+   * - trial layouts of release 1.3's netlist on scratch copies: the tree's
+       skew limit at 55 ps, the strip's gates guided into the strip, gates
+       moved after the tree or at global route (not kept)
+     - final stage (flow timing)
+     - +31.3 to +61.4
+     - 0
+     - not run
+     - 0
+     - not run
+     - not run
+     - ``r08_spare_cells.rst``
+   * - first clean rebuild of release 1.3 (commit ab259cb), SIGNOFF FAIL on
+       the lost-spare fault's patch alone
+     - sign-off
+     - +67.9
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 11,069
+     - ``r08_spare_cells.rst``
+   * - clean rebuild of release 1.3: spare cells in the base layers (commit
+       7813c0d), SIGNOFF PASS
+     - sign-off
+     - +67.9
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 11,069
+     - ``r08_spare_cells.rst``
 
 Area is the standard-cell area that sign-off measures, in the runs that
 reached sign-off. The synthesis rows give the netlist's whole area, SRAMs
