@@ -66,6 +66,10 @@ checks of r08:
 - ``rebuilt`` found the committed views, the spare table included, equal to
   the built ones, and ``faults`` saw each of the 16 planted faults caught.
 
+CI (``.ci/run`` from a fresh clone with ``HOME`` empty) passed at commit
+22946ab, the commit that records r08, in 8 minutes 45 seconds. The release is
+tagged ``release-1.3``.
+
 Contents
 ~~~~~~~~
 

@@ -560,6 +560,9 @@ unless a row names another run, and a row without evidence says so.
        corrects that patch
      - r08, commit 7813c0d
    * - CI on every landing
-     - ``.ci/run``
-     - no run is recorded in the run records
-     -
+     - ``.ci/run`` from a fresh clone with ``HOME`` empty (sign-off's lock,
+       design, bench, coverage and mutants, synthesis and placement, the
+       placed netlist's proof, early sign-off, the floorplan and pin checks,
+       the gate duty)
+     - passed in 8 minutes 45 seconds
+     - commit 22946ab
