@@ -362,8 +362,9 @@ ignored, and the register offset is ``apb_paddr[11:2]`` times four.
    * - 0x000
      - ID
      - RO
-     - 0x4C4B5001
-     - block identifier and version
+     - 0x4C4B5002
+     - [31:8] IDENT, 0x4C4B50 ("LKP" in ASCII); [7:0] VERSION, 0x02 (see
+       below)
    * - 0x004
      - CTRL
      - WO
@@ -390,7 +391,7 @@ ignored, and the register offset is ``apb_paddr[11:2]`` times four.
      - RO
      - 0
      - bit 0 BUSY, 1 DONE, 2 NOMATCH, 3 NONCANON, 4 FRAMING, 5 UNDERFLOW,
-       8 CORE_RESET
+       8 CORE_RESET, 9 REJECTED
    * - 0x018
      - NOMATCH_COUNT
      - RO
@@ -429,6 +430,39 @@ PSLVERR is raised, and the write has no effect, in these cases:
   (which reads as 0).
 
 A write of 0 to CTRL.START while no pass runs is accepted and does nothing.
+
+Rejected accesses
+^^^^^^^^^^^^^^^^^
+
+STATUS.REJECTED (bit 9) records that an access ended with PSLVERR, for a
+master or bridge that does not pass PSLVERR on to software. It is set by every
+case of the list above, reads and writes alike, and stays set until one of:
+
+- an accepted START, that is a write of CTRL with bit 0 set that ends without
+  PSLVERR (a write of 0 to CTRL.START does not clear it),
+- the APB reset (``presetn``), which clears it at the same edge as the other
+  registers.
+
+A core reset (``rst_n``) does not change REJECTED. A START written while the
+core is in reset is one of the accesses that REJECTED reports, and the
+sequencer reads STATUS after the core reset to see it; a core reset that
+cleared the bit would hide the very rejection it caused.
+
+The bit is set at the ``pclk`` edge at which PSLVERR rises, one cycle before
+the rejected transfer completes, so every later access sees it: a read of
+STATUS that follows the rejected transfer, even back to back, returns
+REJECTED = 1. No read of STATUS can fall in the same cycle as a rejected
+access, since the port carries one transfer at a time and a read of STATUS is
+never rejected; a write to STATUS is rejected (the register is read-only) and,
+as every write, returns PRDATA 0. A STATUS read that is in its access phase
+when the rejected bit would otherwise change cannot exist for the same reason,
+so REJECTED needs no rule for reads and changes that meet.
+
+The ID register tells software whether REJECTED exists. IDENT, bits 31 to 8,
+is 0x4C4B50, "LKP" in ASCII, in every release. VERSION, bits 7 to 0, counts the
+changes that software can see: 0x01 in releases 1.0 to 1.3, which have no
+REJECTED bit (bit 9 of STATUS reads 0 there), and 0x02 from release 1.4 on. A
+driver that finds VERSION below 0x02 must take PSLVERR from the bus alone.
 
 Status
 ^^^^^^
@@ -490,12 +524,13 @@ while either reset is asserted.
      - aborts the pass in flight, voids every grant and buffered beat, clears
        the core's status and counts, drives ``s_axis_tready``,
        ``m_axis_tvalid``, ``term_valid`` and ``s_axis_fetch`` low; the
-       registers keep their values
+       registers keep their values, STATUS.REJECTED included
    * - ``presetn``
      - 50 ns
      - at the third ``pclk`` edge after it falls, and is released at the third
        ``pclk`` edge after it rises
-     - sets PASS, BETA, GAMMA and the start toggle to their reset values and
+     - sets PASS, BETA, GAMMA, STATUS.REJECTED and the start toggle to their
+       reset values and
        drives PREADY and PSLVERR low; a pass in flight runs to its end with the
        setup it started with, and the core's status is seen once the reset
        ends
@@ -523,3 +558,29 @@ every gate is open and the flip-flops shift from ``scan_in`` to ``scan_out``
 along 16 chains at up to 100 MHz. With ``scan_en`` low each gate follows its own
 enable, in test mode too, so a capture cycle clocks only the registers whose
 enables are on. In functional use both pins are 0.
+
+Change history
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - ID
+     - Change
+     - Reason
+   * - 1.0 to 1.3
+     - 0x4C4B5001
+     - first interface; releases 1.1 to 1.3 changed the layout, the clock
+       gating and the spare cells, not the interface
+     -
+   * - 1.4
+     - 0x4C4B5002
+     - STATUS bit 9, REJECTED: set when an access ends with PSLVERR, cleared by
+       an accepted START and by the APB reset; VERSION in the ID register
+       raised to 0x02. Nothing else changes: streams, term port, the other
+       registers and fields, PREADY's wait state and every PSLVERR case stay
+       as in release 1.3.
+     - an APB2 master has no PSLVERR input and many bridges drop it, so a
+       driver that wrote BETA while a pass ran, or START during a core reset,
+       saw no error, and the next pass ran with the old setup

@@ -942,6 +942,33 @@ cycle for random runs and 3.9704 for disjoint runs, and 4.0 from the second
 pair on in both. The start-up loss is a fixed cost of each pass, which a
 longer level spreads thinner.
 
+Register revisions
+------------------
+
+The register map is in the interface document. Two rules of it belong to the
+plan, because they decide how a later fix is made.
+
+STATUS.REJECTED (release 1.4) is one ``pclk`` flip-flop in ``lkp_apb_regs``.
+It loads 1 from the same condition as the PSLVERR register, an access whose
+decode finds an error, and 0 from the condition that flips the start toggle,
+an accepted START; the APB reset clears it. Both conditions are already
+decoded for PSLVERR and the start toggle, so the bit costs one flip-flop and a
+few gates, and it reaches STATUS through the read-data register of bit 9 like
+every other field. In release 1.4 it is a spare flip-flop of release 1.3's
+layout, wired in metal; the run record lists the spare cells and nets used.
+
+The ID register's VERSION field counts the changes that software can see, and
+a release that changes a register, a field or an error case raises it by one.
+Synthesis folds the ID, a constant, into the read multiplexer, so there is no
+register to rewrite. In a metal-only fix each bit of VERSION that changes costs
+one spare gate in front of that bit's read-data register: a bit that goes from
+1 to 0 is ANDed with "no ID read" (the decoded offset 0 is a net of the read
+decode), and a bit that goes from 0 to 1 is ORed with "an ID read". Release
+1.4 moves VERSION from 0x01 to 0x02, bit 0 from 1 to 0 and bit 1 from 0 to 1,
+with two gates. The next metal-only fix takes VERSION to 0x03 by one more gate
+on bit 0, in the same way; a release with new base layers takes VERSION from
+the RTL constant ``ID_VALUE`` and needs no gate.
+
 Change history
 --------------
 
@@ -973,3 +1000,12 @@ Change history
      - a fix found at integration, such as an inverted condition, one more
        register bit or a changed reset value, must be possible in metal
        alone
+   * - 1.4
+     - STATUS bit 9, REJECTED, set when an access ends with PSLVERR and
+       cleared by an accepted START and by the APB reset, and VERSION 0x02 in
+       the ID register (0x4C4B5002); made by a metal-only ECO on release 1.3's
+       layout with its spare cells; streams, term port, the other registers
+       and fields, PREADY's wait state and the gating unchanged
+     - an APB2 master has no PSLVERR input and many bridges drop it, so a
+       driver that wrote BETA while a pass ran, or START during a core reset,
+       read no error, and the next pass ran with the old setup
