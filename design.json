@@ -71,7 +71,8 @@
       "+test=apb",
       "+test=reset_core +seed=3",
       "+test=reset_apb +seed=4",
-      "+test=test_mode +seed=5"
+      "+test=test_mode +seed=5",
+      "+test=rejected"
     ]
   },
   "spec": "doc/specification.rst",

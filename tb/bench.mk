@@ -14,7 +14,8 @@ BENCH_RULES := tb/gate_rules.sv
 BENCH_RULE_MODELS := $(filter-out tb/models/icg_cell.sv,$(BENCH_MODELS)) $(BENCH_RULES)
 
 # Runs of the bench, each with its plusargs
-BENCH_RUNS := workload stalls-1 stalls-2 errors build_edge merge_disjoint merge_level long_passes apb reset_core reset_apb test_mode
+BENCH_RUNS := workload stalls-1 stalls-2 errors build_edge merge_disjoint merge_level long_passes apb reset_core reset_apb test_mode \
+  rejected
 bench_args_workload := +test=workload
 bench_args_stalls-1 := +test=stalls +seed=1
 bench_args_stalls-2 := +test=stalls +seed=2
@@ -27,6 +28,11 @@ bench_args_apb := +test=apb
 bench_args_reset_core := +test=reset_core +seed=3
 bench_args_reset_apb := +test=reset_apb +seed=4
 bench_args_test_mode := +test=test_mode +seed=5
+bench_args_rejected := +test=rejected
+
+# Expect an earlier release's registers, for example BENCH_RELEASE=1.3 on release 1.3's RTL
+BENCH_RELEASE ?=
+BENCH_RELEASE_ARGS := $(if $(BENCH_RELEASE),+release=$(BENCH_RELEASE))
 
 # Start registers and memories at random values, as the gate-level runs do
 BENCH_BUILD_FLAGS := --binary --timing -Wno-fatal --timescale 1ns/1ps --x-assign unique --x-initial unique -j $(BENCH_JOBS)
@@ -55,8 +61,9 @@ define bench_verdict
 endef
 
 $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
-	@echo "bench run $*: $(bench_args_$*)"
-	@/usr/bin/time -o $(BENCH_DIR)/$*.time -f '%e' $(BENCH_BIN) $(BENCH_RUN_FLAGS) $(bench_args_$*) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/$*.log 2>&1 || true
+	@echo "bench run $*: $(bench_args_$*) $(BENCH_RELEASE_ARGS)"
+	@/usr/bin/time -o $(BENCH_DIR)/$*.time -f '%e' $(BENCH_BIN) $(BENCH_RUN_FLAGS) $(bench_args_$*) $(BENCH_RELEASE_ARGS) +period_ns=$(BENCH_PERIOD_NS) \
+	  > $(BENCH_DIR)/$*.log 2>&1 || true
 	@echo "bench run $* took $$(tail -n 1 $(BENCH_DIR)/$*.time) s"
 	@grep -E '^(FIGURE|BENCH|ERROR)' $(BENCH_DIR)/$*.log | head -n 20
 	$(call bench_verdict,$(BENCH_DIR)/$*.log)

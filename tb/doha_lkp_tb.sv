@@ -6,28 +6,6 @@ module doha_lkp_tb;
 
   import lkp_model_pkg::*;
 
-  // Register map
-  localparam bit [11:0] REG_ID = 12'h000;
-  localparam bit [11:0] REG_CTRL = 12'h004;
-  localparam bit [11:0] REG_PASS = 12'h008;
-  localparam bit [11:0] REG_BETA = 12'h00C;
-  localparam bit [11:0] REG_GAMMA = 12'h010;
-  localparam bit [11:0] REG_STATUS = 12'h014;
-  localparam bit [11:0] REG_NOMATCH_COUNT = 12'h018;
-  localparam bit [11:0] REG_NONCANON_COUNT = 12'h01C;
-  localparam bit [11:0] REG_SORT_VALUES = 12'h020;
-  localparam bit [11:0] REG_SORT_CYCLES = 12'h024;
-  localparam bit [31:0] ID_VALUE = 32'h4C4B_5001;
-
-  // Status bits
-  localparam int STATUS_BUSY = 0;
-  localparam int STATUS_DONE = 1;
-  localparam int STATUS_NOMATCH = 2;
-  localparam int STATUS_NONCANON = 3;
-  localparam int STATUS_FRAMING = 4;
-  localparam int STATUS_UNDERFLOW = 5;
-  localparam int STATUS_CORE_RESET = 8;
-
   // Pass kinds
   localparam int KIND_SORT = 0;
   localparam int KIND_MERGE = 1;
@@ -242,6 +220,8 @@ module doha_lkp_tb;
   longint cycle = 0;
   int error_count = 0;
   string test_name = "workload";
+  string release_name = "1.4";
+  register_model registers = new();
 
   // Report a failed check
   function automatic void fail(string message);
@@ -594,6 +574,7 @@ module doha_lkp_tb;
     if (presetn !== 1'b1) begin
       apb_reset_edges++;
       apb_release_edges = 0;
+      registers.apb_reset();
     end else begin
       apb_reset_edges = 0;
       if (apb_release_edges < 1000) apb_release_edges++;
@@ -732,6 +713,7 @@ module doha_lkp_tb;
       if (apb_strict && waits != 2) fail($sformatf("APB access to %03h ended after %0d access cycles, not 2", address, waits));
       if ($isunknown(apb_prdata) || $isunknown(apb_pslverr)) fail($sformatf("APB access to %03h returned X", address));
       if (write && read_data !== 32'd0) fail($sformatf("PRDATA is %08h on a write", read_data));
+      registers.access_end(write, address, write_data, slave_error);
     endtask
 
     task reg_write(bit [11:0] address, bit [31:0] value, bit expect_error = 1'b0, bit aligned = 1'b0);
@@ -754,6 +736,28 @@ module doha_lkp_tb;
       bit [31:0] value;
       reg_read(address, value);
       if (value !== expected) fail($sformatf("%s: register %03h reads %08h, expected %08h", what, address, value, expected));
+    endtask
+
+    // Read STATUS and check REJECTED against the model, with no idle cycle after the last access when aligned
+    task status_read(output bit [31:0] status, input string what, input bit aligned = 1'b0);
+      reg_read(REG_STATUS, status, 1'b0, aligned);
+      if (status[STATUS_REJECTED] !== registers.rejected)
+        fail($sformatf("%s: STATUS.REJECTED reads %0b, expected %0b", what, status[STATUS_REJECTED],
+                       registers.rejected));
+    endtask
+
+    // Drop REJECTED, which status_read has checked, to compare the core's fields
+    function bit [31:0] core_fields(bit [31:0] status);
+      status[STATUS_REJECTED] = 1'b0;
+      return status;
+    endfunction
+
+    task status_expect(bit [31:0] expected, string what);
+      bit [31:0] status;
+      status_read(status, what);
+      if (core_fields(status) !== expected)
+        fail($sformatf("%s: STATUS reads %08h, expected %08h with REJECTED %0b", what, status, expected,
+                       registers.rejected));
     endtask
 
     // Write START, where expect_error 2 takes either answer
@@ -781,7 +785,7 @@ module doha_lkp_tb;
     task wait_core_ready();
       bit [31:0] status;
       for (int poll = 0; poll < 40; poll++) begin
-        reg_read(REG_STATUS, status);
+        status_read(status, "waiting for the core to leave reset");
         if (!status[STATUS_CORE_RESET]) return;
       end
       fail("STATUS.CORE_RESET stays set after the core reset ended");
@@ -838,7 +842,7 @@ module doha_lkp_tb;
       configure_pass(plan);
       start_pass(0, 1'b0, accepted);
       if (check_busy) begin
-        reg_read(REG_STATUS, status);
+        status_read(status, {plan.name, " right after START"});
         if (!status[STATUS_BUSY]) fail($sformatf("%s: STATUS.BUSY is 0 right after START", plan.name));
       end
     endtask
@@ -853,7 +857,7 @@ module doha_lkp_tb;
       if (plan.kind == KIND_SORT) limit += 10 * longint'(plan.inputs[0].size());
       ended = 1'b0;
       while (cycle < limit) begin
-        reg_read(REG_STATUS, status);
+        status_read(status, {plan.name, " while waiting for BUSY to fall"});
         if (!status[STATUS_BUSY]) begin
           ended = 1'b1;
           return;
@@ -889,8 +893,10 @@ module doha_lkp_tb;
       expected_status[STATUS_NONCANON] = (plan.noncanon_count > 0);
       expected_status[STATUS_FRAMING] = plan.framing;
       expected_status[STATUS_UNDERFLOW] = plan.underflow;
-      reg_read(REG_STATUS, status);
-      if (status !== expected_status) fail($sformatf("%s: STATUS %08h, expected %08h", plan.name, status, expected_status));
+      status_read(status, {plan.name, " after the pass"});
+      if (core_fields(status) !== expected_status)
+        fail($sformatf("%s: STATUS %08h, expected %08h with REJECTED %0b", plan.name, status, expected_status,
+                       registers.rejected));
       reg_expect(REG_NOMATCH_COUNT, 32'(plan.nomatch_count), {plan.name, ": NOMATCH_COUNT"});
       reg_expect(REG_NONCANON_COUNT, 32'(plan.noncanon_count), {plan.name, ": NONCANON_COUNT"});
       reg_read(REG_SORT_VALUES, last_sort_values);
@@ -941,7 +947,7 @@ module doha_lkp_tb;
       bit [31:0] status;
       expect_idle = 1'b1;
       wait_pclk(pclk_cycles);
-      reg_read(REG_STATUS, status);
+      status_read(status, what);
       if (status[STATUS_BUSY]) fail($sformatf("%s: STATUS.BUSY is set with no pass started", what));
       @(negedge clk);
       expect_idle = 1'b0;
@@ -1531,19 +1537,20 @@ module doha_lkp_tb;
 
       // Check reset values
       $display("[%0t] %s: reset values", $realtime, test_name);
-      reg_expect(REG_ID, ID_VALUE, "ID");
+      reg_expect(REG_ID, registers.id_value(), "ID");
       reg_expect(REG_CTRL, 32'd0, "CTRL");
       reg_expect(REG_PASS, 32'd0, "PASS");
       reg_expect(REG_BETA, 32'd0, "BETA");
       reg_expect(REG_GAMMA, 32'd0, "GAMMA");
-      reg_expect(REG_STATUS, 32'd0, "STATUS");
+      status_expect(32'd0, "STATUS");
       reg_expect(REG_NOMATCH_COUNT, 32'd0, "NOMATCH_COUNT");
       reg_expect(REG_NONCANON_COUNT, 32'd0, "NONCANON_COUNT");
       reg_expect(REG_SORT_VALUES, 32'd0, "SORT_VALUES");
       reg_expect(REG_SORT_CYCLES, 32'd0, "SORT_CYCLES");
 
       // Ignore the low address bits
-      for (int offset = 1; offset < 4; offset++) reg_expect(REG_ID | 12'(offset), ID_VALUE, "ID at an unaligned address");
+      for (int offset = 1; offset < 4; offset++)
+        reg_expect(REG_ID | 12'(offset), registers.id_value(), "ID at an unaligned address");
 
       // Refuse unlisted offsets
       $display("[%0t] %s: unlisted offsets and read-only registers", $realtime, test_name);
@@ -1557,8 +1564,8 @@ module doha_lkp_tb;
 
       // Refuse writes to read-only registers
       foreach (read_only[index]) reg_write(read_only[index], 32'h0000_00FF, 1'b1);
-      reg_expect(REG_ID, ID_VALUE, "ID after a refused write");
-      reg_expect(REG_STATUS, 32'd0, "STATUS after a refused write");
+      reg_expect(REG_ID, registers.id_value(), "ID after a refused write");
+      status_expect(32'd0, "STATUS after a refused write");
 
       // Keep only the PASS fields
       $display("[%0t] %s: setup registers", $realtime, test_name);
@@ -1605,11 +1612,12 @@ module doha_lkp_tb;
       reg_expect(REG_PASS, plan.pass_word(), "PASS during the pass");
       reg_expect(REG_BETA, beta, "BETA during the pass");
       reg_expect(REG_GAMMA, gamma, "GAMMA during the pass");
-      reg_expect(REG_ID, ID_VALUE, "ID during the pass");
+      reg_expect(REG_ID, registers.id_value(), "ID during the pass");
       wait_pclk(20);
-      reg_read(REG_STATUS, value);
-      if (received_terms < expected_terms.size() && value !== 32'h0000_0001)
-        fail($sformatf("STATUS %08h during the pass, expected BUSY alone", value));
+      status_read(value, "STATUS during the pass");
+      if (received_terms < expected_terms.size() && core_fields(value) !== 32'h0000_0001)
+        fail($sformatf("STATUS %08h during the pass, expected BUSY alone with REJECTED %0b", value,
+                       registers.rejected));
       reg_expect(REG_NONCANON_COUNT, 32'd0, "NONCANON_COUNT during the pass");
       begin
         bit ended;
@@ -1623,7 +1631,7 @@ module doha_lkp_tb;
       plan = plan_merge("MERGE after SORT", sorted_runs(1 << 12, 11), 11);
       begin_pass(plan);
       wait_pclk(20);
-      reg_read(REG_STATUS, value);
+      status_read(value, "STATUS after the MERGE START");
       if (received_outputs[0] < expected_outputs[0].size() && value[STATUS_DONE])
         fail("STATUS.DONE still set 20 pclk cycles after START");
       reg_expect(REG_SORT_VALUES, 32'd0, "SORT_VALUES during MERGE");
@@ -1673,15 +1681,17 @@ module doha_lkp_tb;
       bit [31:0] status;
       wait_core_ready();
       wait_pclk(16);
-      reg_read(REG_STATUS, status);
-      if (status !== 32'd0) fail($sformatf("%s: STATUS %08h after the core reset, expected 0", what, status));
+      status_read(status, {what, " after the core reset"});
+      if (core_fields(status) !== 32'd0)
+        fail($sformatf("%s: STATUS %08h after the core reset, expected 0 with REJECTED %0b", what, status,
+                       registers.rejected));
       reg_expect(REG_NOMATCH_COUNT, 32'd0, {what, ": NOMATCH_COUNT"});
       reg_expect(REG_NONCANON_COUNT, 32'd0, {what, ": NONCANON_COUNT"});
       reg_expect(REG_PASS, registers_reset ? 32'd0 : pass_word, {what, ": PASS"});
       reg_expect(REG_BETA, registers_reset ? 32'd0 : beta, {what, ": BETA"});
       reg_expect(REG_GAMMA, registers_reset ? 32'd0 : gamma, {what, ": GAMMA"});
       wait_pclk(10);
-      reg_read(REG_STATUS, status);
+      status_read(status, {what, " once the core reset has settled"});
       if (status[STATUS_BUSY]) fail($sformatf("%s: a pass runs that nobody started", what));
       scoreboard_armed = 1'b0;
       sender_flush();
@@ -1753,15 +1763,17 @@ module doha_lkp_tb;
       wait_traffic(0, 20);
       rst_n = 1'b0;
       #60.0;
-      reg_read(REG_STATUS, status);
-      if (status !== 32'h0000_0100) fail($sformatf("STATUS %08h during a core reset, expected CORE_RESET alone", status));
+      status_read(status, "STATUS during a core reset");
+      if (core_fields(status) !== 32'h0000_0100)
+        fail($sformatf("STATUS %08h during a core reset, expected CORE_RESET alone with REJECTED %0b", status,
+                       registers.rejected));
       start_pass(1, 1'b0, accepted);
       #(200.0 - 60.0);
       rst_n = 1'b1;
 
       // Read STATUS in the first APB cycle after the reset
       @(posedge pclk);
-      reg_read(REG_STATUS, value, 1'b0, 1'b1);
+      status_read(value, "STATUS in the first APB cycle after the core reset", 1'b1);
       expect_core_cleared("long core reset", 1'b0, plan.pass_word(), 0, 0);
 
       // Reset the core alone in mid-traffic
@@ -1858,7 +1870,9 @@ module doha_lkp_tb;
       @(posedge pclk);
       reg_read(REG_ID, value, 1'b0, 1'b1);
       apb_strict = 1'b1;
-      if (value !== ID_VALUE) fail($sformatf("ID reads %08h in the first cycle after an APB reset", value));
+      if (value !== registers.id_value())
+        fail($sformatf("ID reads %08h in the first cycle after an APB reset, expected %08h", value,
+                       registers.id_value()));
 
       // Reset the APB side alone in mid-pass
       $display("[%0t] %s: APB reset in mid-pass", $realtime, test_name);
@@ -1877,7 +1891,8 @@ module doha_lkp_tb;
         end
       join
       apb_strict = 1'b1;
-      if (read_data !== ID_VALUE || slave_error) fail($sformatf("ID read across the APB reset gave %08h", read_data));
+      if (read_data !== registers.id_value() || slave_error)
+        fail($sformatf("ID read across the APB reset gave %08h, expected %08h", read_data, registers.id_value()));
 
       // Check the setup registers cleared
       reg_expect(REG_BETA, 32'd0, "BETA after the APB reset");
@@ -1886,6 +1901,152 @@ module doha_lkp_tb;
       wait_pass_end(plan, ended);
       if (ended) check_pass(plan);
       observe_idle(30, "after the APB reset");
+    endtask
+
+    // Run a pass, whose START clears REJECTED, and check the bit clear once the pass has ended
+    task clear_with_pass(string what);
+      pass_plan plan;
+      bit [31:0] status;
+      plan = plan_lookup_build({"BUILD ahead of ", what});
+      run_pass(plan);
+      status_read(status, {what, ", before it"});
+    endtask
+
+    // Read STATUS in the cycle after a refused access ends
+    task read_after_refusal(string what, output bit [31:0] status);
+      status_read(status, what, 1'b1);
+      $display("[%0t] %s: %s, STATUS %08h", $realtime, test_name, what, status);
+    endtask
+
+    task test_rejected();
+      pass_plan plan;
+      bit [31:0] status;
+      bit [31:0] value;
+      bit accepted;
+      bit ended;
+      real reset_time;
+      string what;
+      bit [11:0] busy_registers[5];
+      bit [31:0] busy_values[5];
+      bit [11:0] field_registers[4];
+      bit [31:0] field_values[4];
+      bit [31:0] bad_setups[4];
+      bit [11:0] read_only[6];
+      bit [11:0] unlisted[2];
+      busy_registers = '{REG_PASS, REG_BETA, REG_GAMMA, REG_CTRL, REG_CTRL};
+      busy_values = '{32'h0000_0B00, 32'd5, 32'd7, 32'd1, 32'd0};
+      field_registers = '{REG_BETA, REG_BETA, REG_GAMMA, REG_GAMMA};
+      field_values = '{FIELD_PRIME, 32'hFFFF_FFFF, FIELD_PRIME, 32'h8000_0000};
+      read_only = '{REG_ID, REG_STATUS, REG_NOMATCH_COUNT, REG_NONCANON_COUNT, REG_SORT_VALUES, REG_SORT_CYCLES};
+      unlisted = '{12'h028, 12'hFFC};
+
+      // SORT of length 10 and BUILD of length 23, MERGE of length 12 with runs of 10 and of 12
+      bad_setups = '{32'h0000_0A00, 32'h0000_1702, 32'h000A_0C01, 32'h000C_0C01};
+
+      if (!registers.has_rejected)
+        $display("[%0t] %s: release %s has no REJECTED bit, so bit 9 of STATUS must stay 0", $realtime, test_name,
+                 release_name);
+      reg_expect(REG_ID, registers.id_value(), "ID");
+      make_lookup(1 << 11);
+
+      // Refuse setup and CTRL writes while a pass runs
+      // Each pass's START clears what the write in the pass before set, and begin_pass reads STATUS right after it.
+      $display("[%0t] %s: writes while busy", $realtime, test_name);
+      foreach (busy_registers[index]) begin
+        what = $sformatf("write of %08h to %03h while busy", busy_values[index], busy_registers[index]);
+        plan = plan_lookup_build({"BUILD with a ", what});
+        begin_pass(plan);
+        reg_write(busy_registers[index], busy_values[index], 1'b1);
+        read_after_refusal(what, status);
+        if (!status[STATUS_BUSY]) fail($sformatf("%s: the pass ended before the write", what));
+        wait_pass_end(plan, ended);
+        if (ended) check_pass(plan);
+      end
+
+      // Refuse BETA and GAMMA at or above p
+      $display("[%0t] %s: field values at or above p", $realtime, test_name);
+      foreach (field_registers[index]) begin
+        what = $sformatf("write of %08h to %03h", field_values[index], field_registers[index]);
+        clear_with_pass(what);
+        reg_write(field_registers[index], field_values[index], 1'b1);
+        read_after_refusal(what, status);
+      end
+
+      // Refuse START with a bad setup
+      $display("[%0t] %s: START with bad setups", $realtime, test_name);
+      foreach (bad_setups[index]) begin
+        what = $sformatf("START with PASS %08h", bad_setups[index]);
+        clear_with_pass(what);
+        reg_write(REG_PASS, bad_setups[index]);
+        start_pass(1, 1'b0, accepted);
+        read_after_refusal(what, status);
+      end
+
+      // Refuse writes to read-only registers
+      $display("[%0t] %s: writes to read-only registers", $realtime, test_name);
+      foreach (read_only[index]) begin
+        what = $sformatf("write to read-only %03h", read_only[index]);
+        clear_with_pass(what);
+        reg_write(read_only[index], 32'h0000_02FF, 1'b1);
+        read_after_refusal(what, status);
+      end
+
+      // Refuse reads and writes of unlisted offsets
+      $display("[%0t] %s: unlisted offsets", $realtime, test_name);
+      foreach (unlisted[index]) begin
+        what = $sformatf("read of unlisted %03h", unlisted[index]);
+        clear_with_pass(what);
+        reg_read(unlisted[index], value, 1'b1);
+        if (value !== 32'd0) fail($sformatf("%s: reads %08h", what, value));
+        read_after_refusal(what, status);
+        what = $sformatf("write to unlisted %03h", unlisted[index]);
+        clear_with_pass(what);
+        reg_write(unlisted[index], 32'hFFFF_FFFF, 1'b1);
+        read_after_refusal(what, status);
+      end
+
+      // Keep REJECTED over a write of 0 to CTRL and over a core reset
+      $display("[%0t] %s: write of 0 to CTRL and core reset", $realtime, test_name);
+      plan = plan_lookup_build("BUILD setup left in PASS");
+      reg_write(REG_CTRL, 32'd0);
+      status_read(status, "write of 0 to CTRL", 1'b1);
+      observe_idle(10, "write of 0 to CTRL");
+      pulse_resets(1'b1, 1'b0);
+      expect_core_cleared("core reset with REJECTED set", 1'b0, plan.pass_word(), 0, 0);
+      status_read(status, "after a core reset");
+
+      // Refuse START while CORE_RESET reads 1, and show the refusal once the core has left reset
+      what = "START while CORE_RESET reads 1";
+      $display("[%0t] %s: %s", $realtime, test_name, what);
+      clear_with_pass(what);
+      reset_time = $realtime;
+      rst_n = 1'b0;
+      for (int poll = 0; poll < 10; poll++) begin
+        status_read(status, "waiting for CORE_RESET");
+        if (status[STATUS_CORE_RESET]) break;
+      end
+      if (!status[STATUS_CORE_RESET]) fail("STATUS.CORE_RESET stays 0 in a core reset");
+      start_pass(1, 1'b0, accepted);
+      read_after_refusal(what, status);
+      if (!status[STATUS_CORE_RESET]) fail($sformatf("%s: CORE_RESET reads 0 after the refused START", what));
+      if ($realtime < reset_time + RESET_LOW_NS) #(reset_time + RESET_LOW_NS - $realtime);
+      rst_n = 1'b1;
+      expect_core_cleared(what, 1'b0, plan.pass_word(), 0, 0);
+
+      // Clear REJECTED with an accepted START
+      $display("[%0t] %s: START clears REJECTED", $realtime, test_name);
+      plan = plan_lookup_build("BUILD whose START clears REJECTED");
+      run_pass(plan);
+
+      // Clear REJECTED with an APB reset
+      $display("[%0t] %s: APB reset clears REJECTED", $realtime, test_name);
+      what = "write to read-only 020 ahead of an APB reset";
+      reg_write(REG_SORT_VALUES, 32'd1, 1'b1);
+      read_after_refusal(what, status);
+      pulse_resets(1'b0, 1'b1);
+      status_read(status, "after an APB reset");
+      reg_expect(REG_PASS, 32'd0, "PASS after an APB reset");
+      reg_expect(REG_ID, registers.id_value(), "ID after an APB reset");
     endtask
 
     // Run every pass kind and each reset with the reset synchronizers bypassed and the clock gates open
@@ -1951,6 +2112,7 @@ module doha_lkp_tb;
         "apb": test_apb();
         "reset_core": test_reset_core();
         "reset_apb": test_reset_apb();
+        "rejected": test_rejected();
         default: fail($sformatf("unknown test %s", test_name));
       endcase
     endtask
@@ -1977,7 +2139,15 @@ module doha_lkp_tb;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 12);
-    $display("[%0t] %s: seed %0d", $realtime, test_name, seed);
+
+    // Expect release 1.4's registers unless an earlier release is named
+    void'($value$plusargs("release=%s", release_name));
+    case (release_name)
+      "1.4": registers.has_rejected = 1'b1;
+      "1.3": registers.has_rejected = 1'b0;
+      default: fail($sformatf("unknown release %s, expected 1.3 or 1.4", release_name));
+    endcase
+    $display("[%0t] %s: seed %0d, registers of release %s", $realtime, test_name, seed, release_name);
 
     // Idle inputs
     rst_n = 1'b0;

@@ -291,6 +291,53 @@ package lkp_model_pkg;
     return count;
   endfunction
 
+  // Registers
+
+  localparam bit [11:0] REG_ID = 12'h000;
+  localparam bit [11:0] REG_CTRL = 12'h004;
+  localparam bit [11:0] REG_PASS = 12'h008;
+  localparam bit [11:0] REG_BETA = 12'h00C;
+  localparam bit [11:0] REG_GAMMA = 12'h010;
+  localparam bit [11:0] REG_STATUS = 12'h014;
+  localparam bit [11:0] REG_NOMATCH_COUNT = 12'h018;
+  localparam bit [11:0] REG_NONCANON_COUNT = 12'h01C;
+  localparam bit [11:0] REG_SORT_VALUES = 12'h020;
+  localparam bit [11:0] REG_SORT_CYCLES = 12'h024;
+
+  localparam bit [31:0] ID_RELEASE_1_3 = 32'h4C4B_5001;
+  localparam bit [31:0] ID_RELEASE_1_4 = 32'h4C4B_5002;
+
+  // Status bits
+  localparam int STATUS_BUSY = 0;
+  localparam int STATUS_DONE = 1;
+  localparam int STATUS_NOMATCH = 2;
+  localparam int STATUS_NONCANON = 3;
+  localparam int STATUS_FRAMING = 4;
+  localparam int STATUS_UNDERFLOW = 5;
+  localparam int STATUS_CORE_RESET = 8;
+  localparam int STATUS_REJECTED = 9;
+
+  // APB side of the registers
+  // Release 1.3 has no REJECTED bit and reads bit 9 of STATUS as 0, so the model holds it at 0 there.
+  class register_model;
+    bit has_rejected = 1'b1;
+    bit rejected = 1'b0;
+
+    function bit [31:0] id_value();
+      return has_rejected ? ID_RELEASE_1_4 : ID_RELEASE_1_3;
+    endfunction
+
+    // Set REJECTED on PSLVERR and clear it on an accepted START
+    function void access_end(bit write, bit [11:0] address, bit [31:0] write_data, bit slave_error);
+      if (slave_error) rejected = has_rejected;
+      else if (write && address[11:2] == REG_CTRL[11:2] && write_data[0]) rejected = 1'b0;
+    endfunction
+
+    function void apb_reset();
+      rejected = 1'b0;
+    endfunction
+  endclass
+
   // Pass windows
 
   // The bench sets these at each core clock edge from the pins alone, and the clock gate rules read them
