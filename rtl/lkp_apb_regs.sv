@@ -32,7 +32,7 @@ module lkp_apb_regs (
 );
 
   localparam logic [31:0] PRIME = 32'h7800_0001;
-  localparam logic [31:0] ID_VALUE = 32'h4C4B_5001;
+  localparam logic [31:0] ID_VALUE = 32'h4C4B_5002;
   localparam int STATUS_WIDTH = 135;
 
   localparam logic [9:0] OFFSET_ID = 10'd0;
@@ -69,6 +69,7 @@ module lkp_apb_regs (
   logic [31:0] gamma_q;
   logic        toggle_q;
   logic        pending_q;
+  logic        rejected_q;
 
   // Status from the core
   logic [STATUS_WIDTH-1:0] status_src;
@@ -171,7 +172,7 @@ module lkp_apb_regs (
   assign start_accept = accept && (addr_q == OFFSET_CTRL) && start_request;
 
   // Select read data
-  assign status_value = {23'd0, core_in_reset, 2'd0, rx_flags & {5{visible}}, busy};
+  assign status_value = {22'd0, rejected_q, core_in_reset, 2'd0, rx_flags & {5{visible}}, busy};
 
   always_comb begin
     case (addr_q)
@@ -253,6 +254,17 @@ module lkp_apb_regs (
       pending_q <= 1'b1;
     end else if (status_update && (rx_copy == toggle_q)) begin
       pending_q <= 1'b0;
+    end
+  end
+
+  // Remember a rejected access until an accepted START. A core reset keeps it, so that a START it refused is seen.
+  always_ff @(posedge pclk) begin
+    if (rst) begin
+      rejected_q <= 1'b0;
+    end else if (access && error) begin
+      rejected_q <= 1'b1;
+    end else if (start_accept) begin
+      rejected_q <= 1'b0;
     end
   end
 
