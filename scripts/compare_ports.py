@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # Port trace comparison
 
-import sys
+import argparse
+from collections import Counter
 from itertools import zip_longest
 
 # The data registers of the two output ports have no reset and hold don't-care data while valid is low, so their
@@ -14,6 +15,43 @@ QUALIFIERS = {
     "term_last": "term_valid",
     "term_den": "term_valid",
 }
+
+# Register offsets, in words of apb_paddr[11:2]
+ID_OFFSET = 0x000 >> 2
+STATUS_OFFSET = 0x014 >> 2
+
+
+class Allowance:
+    """The read data differences that the working tree may show against the release."""
+
+    def __init__(self, status_bit, id_values):
+        self.status_bit = status_bit
+        self.id_values = id_values
+        self.kinds = []
+        if status_bit is not None:
+            self.kinds.append(f"STATUS bit {status_bit}")
+        if id_values is not None:
+            self.kinds.append("ID")
+
+    def name(self, old, new):
+        """Name the allowed difference between two samples of the APB outputs, or return None."""
+        if old["apb_pready"] != "1" or old["apb_pwrite"] != "0" or old["apb_pslverr"] != "0":
+            return None
+        try:
+            offset = int(old["apb_paddr"], 16) >> 2
+            old_data = int(old["apb_prdata"], 16)
+            new_data = int(new["apb_prdata"], 16)
+        except ValueError:
+            return None
+
+        # Take a new status bit only as set in the working tree, since the release reads it as 0
+        if offset == STATUS_OFFSET and self.status_bit is not None:
+            mask = 1 << self.status_bit
+            if old_data ^ new_data == mask and new_data & mask:
+                return self.kinds[0]
+        if offset == ID_OFFSET and self.id_values == (old_data, new_data):
+            return "ID"
+        return None
 
 
 def read_trace(path):
@@ -33,8 +71,16 @@ def read_trace(path):
     return ports, lines
 
 
-def first_difference(names, release, working):
-    """Return (time, cycle, what differs) for the first line that differs, or None."""
+def describe_access(values):
+    """Describe the APB transfer of a sample."""
+    if values.get("apb_pready") != "1":
+        return "no transfer ends"
+    direction = "write" if values.get("apb_pwrite") == "1" else "read"
+    return f"{direction} of {values.get('apb_paddr')}"
+
+
+def first_difference(names, release, working, allowance, counts):
+    """Return (time, cycle, what differs) for the first line that differs, or None, and count allowed reads."""
     for old, new in zip_longest(release, working):
         if old == new:
             continue
@@ -44,29 +90,53 @@ def first_difference(names, release, working):
             return float(old[2]), old[1], "the working tree's trace has ended, the release's goes on"
         old_values = dict(zip(names, old[1:]))
         new_values = dict(zip(names, new[1:]))
+
+        # Find the ports that differ
+        differing = []
         for name in names:
-            old_value, new_value = old_values[name], new_values[name]
             qualifier = QUALIFIERS.get(name)
             if qualifier and old_values[qualifier] == "0" and new_values[qualifier] == "0":
                 continue
-            if old_value != new_value:
-                return float(old[2]), old[1], f"{name}: release {old_value}, working tree {new_value}"
+            if old_values[name] != new_values[name]:
+                differing.append(name)
+
+        # Judge read data last, since it is allowed to differ only where everything else is equal
+        others = [name for name in differing if name != "apb_prdata"]
+        if others:
+            name = others[0]
+            return float(old[2]), old[1], f"{name}: release {old_values[name]}, working tree {new_values[name]}"
+        if differing:
+            kind = allowance.name(old_values, new_values)
+            if kind is None:
+                return (float(old[2]), old[1], f"apb_prdata: release {old_values['apb_prdata']}, "
+                        f"working tree {new_values['apb_prdata']} ({describe_access(old_values)})")
+            counts[kind] += 1
     return None
 
 
-def compare_run(run, release_dir, working_dir):
-    """Compare one run and return the clk cycles it compared, or None on a difference."""
+def count_reads(names, lines):
+    """Count the reads that end in a trace of the APB clock."""
+    pready = names.index("apb_pready") + 1
+    pwrite = names.index("apb_pwrite") + 1
+    return sum(1 for fields in lines if fields[pready] == "1" and fields[pwrite] == "0")
+
+
+def compare_run(run, release_dir, working_dir, allowance):
+    """Compare one run and return (clk cycles, reads that differ by kind), or None on a difference."""
     try:
         names, release = read_trace(f"{release_dir}/{run}.trace")
         _, working = read_trace(f"{working_dir}/{run}.trace")
-    except (OSError, KeyError) as error:
+        reads = count_reads(names["pclk"], release["pclk"])
+    except (OSError, KeyError, ValueError) as error:
         print(f"compare-release: FAIL {run}: no usable trace ({error})")
         return None
 
     # Report the earliest difference of either clock
     found = []
+    counts = {}
     for clock in names:
-        difference = first_difference(names[clock], release[clock], working.get(clock, []))
+        counts[clock] = Counter()
+        difference = first_difference(names[clock], release[clock], working.get(clock, []), allowance, counts[clock])
         if difference:
             found.append(difference + (clock,))
     if found:
@@ -79,29 +149,49 @@ def compare_run(run, release_dir, working_dir):
     if cycles == 0:
         print(f"compare-release: FAIL {run}: the traces hold no clk cycle")
         return None
-    print(f"compare-release: {run} PASS, {cycles} cycles and {len(release['pclk'])} pclk cycles equal")
-    return cycles
+
+    # Count each read once, in the APB clock's trace, where it takes exactly one line
+    reads_differ = counts["pclk"]
+    kinds = ", ".join(f"{kind}: {reads_differ[kind]}" for kind in allowance.kinds)
+    print(f"compare-release: {run} PASS, {cycles} cycles and {len(release['pclk'])} pclk cycles compared, "
+          f"{sum(reads_differ.values())} of {reads} reads differ" + (f", {kinds}" if kinds else ""))
+    return cycles, reads_differ
+
+
+def id_pair(text):
+    old, new = text.split(":")
+    return int(old, 16), int(new, 16)
 
 
 def main():
-    if len(sys.argv) < 4:
-        sys.exit("usage: compare_ports.py RELEASE_DIR WORKING_DIR RUN...")
-    release_dir, working_dir, runs = sys.argv[1], sys.argv[2], sys.argv[3:]
+    parser = argparse.ArgumentParser(description="Compare the port traces of the release and the working tree.")
+    parser.add_argument("--status-bit", type=int, help="STATUS bit that reads 0 in the release and may read 1")
+    parser.add_argument("--id", type=id_pair, metavar="RELEASE:WORKING", help="ID values, in hex, of both sides")
+    parser.add_argument("release_dir")
+    parser.add_argument("working_dir")
+    parser.add_argument("runs", nargs="+", metavar="run")
+    arguments = parser.parse_args()
+    allowance = Allowance(arguments.status_bit, arguments.id)
 
     # Compare run by run
     total = 0
+    reads_differ = Counter()
     failed = []
-    for run in runs:
-        cycles = compare_run(run, release_dir, working_dir)
-        if cycles is None:
+    for run in arguments.runs:
+        result = compare_run(run, arguments.release_dir, arguments.working_dir, allowance)
+        if result is None:
             failed.append(run)
         else:
-            total += cycles
+            total += result[0]
+            reads_differ += result[1]
 
+    runs = len(arguments.runs)
     if failed:
-        print(f"compare-release: FAIL ({len(failed)} of {len(runs)} runs differ: {' '.join(failed)})")
-        sys.exit(1)
-    print(f"compare-release: PASS ({len(runs)} runs, {total} cycles)")
+        print(f"compare-release: FAIL ({len(failed)} of {runs} runs differ: {' '.join(failed)})")
+        raise SystemExit(1)
+    kinds = ", ".join(f"{kind}: {reads_differ[kind]}" for kind in allowance.kinds)
+    print(f"compare-release: PASS ({runs} runs, {total} cycles, {sum(reads_differ.values())} reads differ"
+          + (f", {kinds})" if kinds else ")"))
 
 
 if __name__ == "__main__":

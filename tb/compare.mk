@@ -8,8 +8,13 @@ include tb/bench.mk
 endif
 
 COMPARE_DIR ?= build/compare
-COMPARE_REF ?= 64b9c47d30d8c46ddfe23923553834f474a4beaa
 COMPARE_JOBS ?= 4
+
+# Compare with release 1.3, on which the bench expects that release's registers through the plusarg. The read data
+# may differ only where release 1.4 changed it, in STATUS.REJECTED (bit 9) and in the ID.
+COMPARE_REF ?= 0eb2f584a0e7a2d070fbaa84a94b42b3fdffeef7
+COMPARE_REF_ARGS ?= +release=1.3
+COMPARE_ALLOW ?= --status-bit 9 --id 4C4B5001:4C4B5002
 
 COMPARE_TRACE_SOURCES := tb/port_trace.sv
 COMPARE_DUTY_SOURCES := tb/gate_duty.sv tb/sram_duty.sv
@@ -26,7 +31,8 @@ compare-release:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -f tb/compare.mk -k -j $(COMPARE_JOBS) COMPARE_DIR=$(COMPARE_DIR) COMPARE_REF=$(COMPARE_REF) \
 	  compare-traces || status=1; \
-	python3 scripts/compare_ports.py $(COMPARE_RELEASE)/runs $(COMPARE_WORKING)/runs $(BENCH_RUNS) || status=1; \
+	python3 scripts/compare_ports.py $(COMPARE_ALLOW) $(COMPARE_RELEASE)/runs $(COMPARE_WORKING)/runs $(BENCH_RUNS) \
+	  || status=1; \
 	for log in $(foreach run,$(BENCH_RUNS),$(COMPARE_RELEASE)/runs/$(run).log $(COMPARE_WORKING)/runs/$(run).log); do \
 	  grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1 | grep -qx 'BENCH PASS' \
 	    || { echo "compare-release: FAIL, $$log does not end in BENCH PASS"; status=1; }; \
@@ -72,14 +78,18 @@ $(COMPARE_WORKING_BIN): $(COMPARE_WORKING)/rtl.list $(BENCH_RTL) $(BENCH_RULE_MO
 # Run one bench run with its trace
 define compare_run
 	@mkdir -p $(@D)
-	@echo "compare-release: $(1) run $*: $(bench_args_$*)"
+	@echo "compare-release: $(1) run $*: $(bench_args_$*) $(3)"
 	@rm -f $@ $@.part
-	@$(2) $(BENCH_RUN_FLAGS) $(bench_args_$*) +period_ns=$(BENCH_PERIOD_NS) +port_trace=$@.part > $(@:.trace=.log) 2>&1 || true
+	@$(2) $(BENCH_RUN_FLAGS) $(bench_args_$*) $(3) +period_ns=$(BENCH_PERIOD_NS) +port_trace=$@.part \
+	  > $(@:.trace=.log) 2>&1 || true
 	@mv $@.part $@
 endef
 
-$(COMPARE_RELEASE)/runs/%.trace: $(COMPARE_RELEASE_BIN) tb/bench.mk
-	$(call compare_run,release,$(COMPARE_RELEASE_BIN))
+# Run the release with the plusarg
+# The rejected run is run and compared on the release as well, because with the plusarg it expects bit 9 to stay 0
+# there and passes. Its comparison shows that both releases refuse the same accesses.
+$(COMPARE_RELEASE)/runs/%.trace: $(COMPARE_RELEASE_BIN) tb/bench.mk tb/compare.mk
+	$(call compare_run,release,$(COMPARE_RELEASE_BIN),$(COMPARE_REF_ARGS))
 
 $(COMPARE_WORKING)/runs/%.trace: $(COMPARE_WORKING_BIN) tb/bench.mk
 	$(call compare_run,working tree,$(COMPARE_WORKING_BIN))

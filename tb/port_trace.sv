@@ -14,6 +14,8 @@ module lkp_port_trace (
   input logic [31:0]  term_num,
   input logic [31:0]  term_den,
   input logic         term_last,
+  input logic [11:0]  apb_paddr,
+  input logic         apb_pwrite,
   input logic [31:0]  apb_prdata,
   input logic         apb_pready,
   input logic         apb_pslverr,
@@ -32,8 +34,9 @@ module lkp_port_trace (
       file = $fopen(path, "w");
       if (file == 0) $fatal(1, "port trace: cannot open %s", path);
       $fwrite(file, "# clk cycle time s_axis_tready s_axis_fetch m_axis_tvalid m_axis_tlast m_axis_tdest m_axis_tdata");
-      $fwrite(file, " term_valid term_last term_num term_den apb_prdata apb_pready apb_pslverr scan_out\n");
-      $fwrite(file, "# pclk cycle time apb_prdata apb_pready apb_pslverr\n");
+      $fwrite(file, " term_valid term_last term_num term_den apb_prdata apb_pready apb_pslverr scan_out");
+      $fwrite(file, " apb_paddr apb_pwrite\n");
+      $fwrite(file, "# pclk cycle time apb_prdata apb_pready apb_pslverr apb_paddr apb_pwrite\n");
     end
   end
 
@@ -44,20 +47,23 @@ module lkp_port_trace (
     if (rst_n === 1'b1 && presetn === 1'b1) released = 1'b1;
   end
 
-  // Write the outputs at each core clock edge
+  // Write the outputs at each core clock edge, followed by the APB address and direction. These tell read data apart
+  // by register, since the master holds them up to the edge at which it samples PREADY high.
   always @(posedge clk) begin
     if (file != 0 && released) begin
-      $fwrite(file, "clk %0d %0.3f %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", cycle, $realtime,
+      $fwrite(file, "clk %0d %0.3f %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", cycle, $realtime,
               s_axis_tready, s_axis_fetch, m_axis_tvalid, m_axis_tlast, m_axis_tdest, m_axis_tdata,
-              term_valid, term_last, term_num, term_den, apb_prdata, apb_pready, apb_pslverr, scan_out);
+              term_valid, term_last, term_num, term_den, apb_prdata, apb_pready, apb_pslverr, scan_out,
+              apb_paddr, apb_pwrite);
     end
     cycle++;
   end
 
-  // Write the APB outputs at each APB clock edge
+  // Write the APB outputs, address and direction at each APB clock edge
   always @(posedge pclk) begin
     if (file != 0 && released) begin
-      $fwrite(file, "pclk %0d %0.3f %h %h %h\n", apb_cycle, $realtime, apb_prdata, apb_pready, apb_pslverr);
+      $fwrite(file, "pclk %0d %0.3f %h %h %h %h %h\n", apb_cycle, $realtime, apb_prdata, apb_pready, apb_pslverr,
+              apb_paddr, apb_pwrite);
     end
     apb_cycle++;
   end
