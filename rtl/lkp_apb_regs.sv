@@ -261,10 +261,8 @@ module lkp_apb_regs (
   always_ff @(posedge pclk) begin
     if (rst) begin
       rejected_q <= 1'b0;
-    end else if (access && error) begin
-      rejected_q <= 1'b1;
-    end else if (start_accept) begin
-      rejected_q <= 1'b0;
+    end else begin
+      rejected_q <= (access && error) || (rejected_q && !start_accept);
     end
   end
 
