@@ -40,7 +40,7 @@ proc read_modes {} {
 # Open a stage at both corners
 # Setup is timed at SS and hold at FF, and the SRAMs keep their one view in both scenes.
 proc open_corners {name} {
-  read_db $::build/$name.odb
+  read_db [expr {[file exists $name] ? $name : "$::build/$name.odb"}]
   read_modes
   define_scene slow -mode func -liberty $::slow_libraries
   define_scene fast -mode func -liberty $::fast_libraries

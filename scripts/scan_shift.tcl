@@ -85,11 +85,19 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 }
 
 # Check that every functional scan flop lies on exactly one chain
-# The spare flip-flops stay off the chains until a fix uses them.
+# The spare flip-flops stay off the chains until a fix uses them. An unused one has its scan input on its group's tie
+# cell.
+proc unused_spare {inst} {
+  if {![string match spare_* [$inst getName]]} {
+    return 0
+  }
+  set driver [[[$inst findITerm SI] getNet] getFirstOutput]
+  return [expr {$driver ne "NULL" && [string match TIELO* [[[$driver getInst] getMaster] getName]]}]
+}
 set scan_flops 0
 set missed {}
 foreach inst [$block getInsts] {
-  if {[$inst findITerm SI] eq "NULL" || [string match spare_* [$inst getName]]} {
+  if {[$inst findITerm SI] eq "NULL" || [unused_spare $inst]} {
     continue
   }
   incr scan_flops
