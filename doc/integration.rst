@@ -498,40 +498,48 @@ register, how they are tied and how they are named.
 ``handoff/doha_lkp_spares.csv`` lists every spare with its name, cell, kind,
 region and lower-left corner in um, for orientation N.
 
-A fix is an ECO on the block's final layout (``7_pin_eco``), made in the same
-way as release 1.1's pin ECO (``flow/pin_eco.tcl``).
+A fix is an ECO on the block's released final layout, scripted as a stage of
+its own. Release 1.4's fix, ``flow/func_eco.tcl`` (``make func-eco``), is the
+example to copy.
 
-1. Read the final database with its constraints.
-2. Take each spare that the fix needs by kind and place from the table, the
-   nearest one to the logic it joins. Check that all its inputs are still on
-   its group's ``_tie_lo`` net, because the table does not record which
-   spares an earlier fix has used.
-3. Clear ``dont_touch`` on the spare and on the tie net. The database refuses
-   to connect or disconnect a pin of either while it is set.
-4. Start an incremental global route (``global_route -start_incremental``).
-5. Disconnect the spare's pins from the tie net and connect them to the
+1. Rebuild the released layout from its tag and compare its GDS, netlist and
+   SPEF with the SHA-256 in the release notes (``make base``), so that the fix
+   starts from the layout that was signed off.
+2. Read the final database with its constraints, and check the router's
+   findings and the wiring (opens, dead ends) before any change.
+3. Take each spare that the fix needs by kind, the free one whose pins lie
+   nearest to the nets that it joins. A spare is free while all its inputs
+   are on its group's ``_tie_lo`` net; the spare table marks the used ones.
+4. Clear ``dont_touch`` on the spare and on the tie net for the change and set
+   it again after. The database refuses to connect or disconnect a pin of
+   either while it is set.
+5. Start an incremental global route (``global_route -start_incremental``),
+   disconnect the spare's pins from the tie net and connect them to the
    functional nets, and move each functional pin that the fix feeds from a
-   spare onto the spare's output net. A spare flip-flop or clock gate takes
-   its clock, scan and enable pins as the specification describes.
-6. Set ``dont_touch`` on the tie net again, so that the spares still unused
-   stay protected.
-7. Destroy the wires of every touched net (``odb::dbWire_destroy``), end the
-   incremental global route (``global_route -end_incremental``) and route the
-   nets in detail (``detailed_route``).
-8. Run the router's check (``drt::check_drc``) and the spare check
-   (``check_spares`` in ``flow/setup.tcl``), extract the parasitics, and run
-   sign-off.
+   spare onto the spare's output net. A spare flip-flop takes its clock from
+   the nearest leaf net of its clock's tree and joins that clock's scan chain
+   by taking over one link, with the enable of the link's next flop.
+6. Destroy the wires of each net that lost a pin (its old wire still reaches
+   that pin). A net that only gained pins keeps its wire and gets a branch to
+   each new pin. Keep the new wire on M2 to M4 where the net allows it, end
+   the incremental global route and route in detail (``detailed_route``).
+7. Check that the router's findings are those of the start layout and that
+   the wiring has no new fault, put back the start wires of any net that the
+   ECO did not change but the router touched, and run the spare check
+   (``check_spares`` in ``flow/setup.tcl``).
+8. Extract, write the views, and run sign-off with ``[frozen]`` starting
+   from the released final layout.
 
-Only wiring and vias change, on M1 to M7 and V1 to V7. No cell is added,
-removed, moved or resized, and the base layers stay as they were. Sign-off's
-``frozen`` check compares the result with the released final layout, as it did
-for release 1.1, and its figures must show no cell added, removed, resized or
-moved. It keeps ``base_layers`` (the same cells in the same places, fill
-included), ``placement``, ``ports``, ``pins``, ``pin_order`` and ``outline``,
-and the layers M8, M9 and V8. A fix changes the function, so ``logic`` and
-``netlist`` can't be kept. Neither can ``clock_tree`` where a spare flip-flop
-or gate joins the tree. The equivalence checks then prove the fixed layout
-against the corrected RTL.
+Only wiring and vias change. No cell is added, removed, moved or resized, and
+the base layers stay as they were. Sign-off's ``frozen`` check compares the
+result with the released final layout and must show no cell added, removed,
+resized or moved. It keeps ``base_layers`` (the same cells in the same
+places, fill included), ``placement``, ``ports``, ``pins``, ``pin_order``,
+``outline`` and the layers above the ones the fix routes on. A fix changes
+the function, so ``logic`` and ``netlist`` can't be kept. A spare flip-flop or
+gate joins the clock tree, and ``clock_tree`` then lists it as its one
+exception. The equivalence checks prove the fixed layout against the
+resynthesized, corrected RTL.
 
 After a fix you receive these views.
 
@@ -548,16 +556,39 @@ After a fix you receive these views.
      - new
    * - abstract (``doha_lkp.lef``)
      - new, with the same size, pins, notch and symmetry, and with the
-       obstruction shapes of the rerouted nets redrawn on M2 to M7
+       obstruction shapes redrawn on the layers where the fix routed
    * - chain table (``doha_lkp_chains.csv``)
      - regenerated if a spare flip-flop joins a chain, and otherwise the same
    * - spare table (``doha_lkp_spares.csv``)
-     - the same, because no spare moves
+     - regenerated, with the used spares marked and their output nets named
+   * - constraints (``.sdc``)
+     - the same
 
-The abstract's obstructions on M2 to M7 are drawn from the block's own wires,
-which is why a fix changes them. The top routes nothing over the block, so
-the changed shapes inside the outline do not change the top's routing.
-``make handoff`` checks the new abstract's pins at the notch as it checks
-every abstract.
+The abstract's obstructions are drawn from the block's own wires, which is
+why a fix changes them. The top routes nothing over the block, so the changed
+shapes inside the outline do not change the top's routing. ``make handoff``
+checks the new abstract's pins at the notch as it checks every abstract.
+
+Taking release 1.4
+^^^^^^^^^^^^^^^^^^
+
+Release 1.4 is such a fix on release 1.3: STATUS.REJECTED and the ID's VERSION
+0x02, in nine spare cells of the east region beside the APB registers. A top
+that holds release 1.3 takes it as a metal-only revision.
+
+- Masks: the layers that ``make eco-report`` lists as changed (the release
+  notes name them) are made anew; every base layer, and every metal and via
+  layer above them, stays as release 1.3 made it.
+- Views: swap the GDS, the netlist, both SPEF files, the four Liberty views,
+  the abstract, the chain table and the spare table. The constraint files and
+  the pins are unchanged, so the top's floorplan, pin access and constraints
+  stay.
+- Timing: re-time the top with the new views. The fix adds one register and
+  some gates on ``pclk`` paths with more than 9 ns of setup slack and does
+  not touch the ports' paths.
+- Scan: chain 15 (``pclk``) holds 298 flops in place of 297, and its
+  inversion changes, as the new chain table gives.
+- Software: read ID (offset 0x000). 0x4C4B5002 is release 1.4, whose STATUS
+  has REJECTED at bit 9. 0x4C4B5001 is release 1.3 or earlier.
 
 .. include:: pins.rst
