@@ -207,6 +207,12 @@ set rejected_n [new_net eco_rejected_n]
 set flop [use_spare "REJECTED register" flop [list D $rejected_next QN $rejected_n] \
   [list $error_next $start_accept $rdata9_next_n]]
 
+# Name the register of the RTL that the spare flip-flop holds, for the equivalence proof
+set registers [open $reports/${stage}_registers.tsv w]
+puts $registers "# spare flip-flop and the register of the synthesized RTL that it holds"
+puts $registers "[$flop getName]\tu_apb_regs.rejected_q\$_DFF_P_"
+close $registers
+
 # Clock it from the nearest leaf net of the pclk tree
 set clock_pin [$flop findITerm CLK]
 set best ""
