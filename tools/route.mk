@@ -158,8 +158,11 @@ $(HANDOFF_DIR)/manifest.txt: $(STAMPS)/handoff.sha | $(BUILD)/$(FINAL_STAGE).gds
 
 # Prove the final, routed netlist equal to the RTL
 # Taps have no logic, so the check leaves them out.
+# Release 1.4's netlist is the ECO on release 1.3's layout, so its proof takes the synthesized netlist of the new RTL,
+# which make equiv proves equal to the RTL, and the table of the registers that spare flip-flops hold.
 equiv-final: $(BUILD)/$(FINAL_STAGE).odb
-	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/$(FINAL_STAGE).v EQUIV_IGNORED_CELLS=TAPCELL_ASAP7_75t_L EQUIV_DIR=$(BUILD)/equiv_final
+	$(MAKE) equiv-gates EQUIV_GATES_NETLIST=$(BUILD)/$(FINAL_STAGE).v EQUIV_IGNORED_CELLS=TAPCELL_ASAP7_75t_L \
+	  EQUIV_GATES_RENAMES=$(BUILD)/reports/$(FINAL_STAGE)_registers.tsv EQUIV_GATES_DIR=$(BUILD)/equiv_final
 
 # Run the project's own checks on the final layout, then sign it off
 # The own checks run first, because sign-off's planted faults copy the build and rerun them there. Both parts run,
