@@ -71,8 +71,7 @@
       "+test=apb",
       "+test=reset_core +seed=3",
       "+test=reset_apb +seed=4",
-      "+test=test_mode +seed=5",
-      "+test=rejected"
+      "+test=test_mode +seed=5"
     ]
   },
   "spec": "doc/specification.rst",

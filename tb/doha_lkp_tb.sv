@@ -2109,7 +2109,10 @@ module doha_lkp_tb;
         "merge_disjoint": test_merge_disjoint();
         "merge_level": test_merge_level();
         "long_passes": test_long_passes();
-        "apb": test_apb();
+        "apb": begin
+          test_apb();
+          test_rejected();
+        end
         "reset_core": test_reset_core();
         "reset_apb": test_reset_apb();
         "rejected": test_rejected();
