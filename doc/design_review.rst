@@ -3,9 +3,9 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 reading only, for ordinary operation, limits and mode changes, and budgets. A
-second reading of the plan added cases S1 to S6. Each row gives the failing
-case, its severity, the fix (or why there is none) and the test or run that
-covers it. Bench runs are named by their plusargs.
+second reading of the plan added cases S1 to S6, and release 1.4 added S7.
+Each row gives the failing case, its severity, the fix (or why there is none)
+and the test or run that covers it. Bench runs are named by their plusargs.
 
 .. list-table::
    :header-rows: 1
@@ -172,3 +172,19 @@ covers it. Bench runs are named by their plusargs.
      - In SORT the block grants the next tile's first bursts before its bank is
        free. Beats wait at TREADY, which can't deadlock with one tag.
      - ``test=workload`` with a 64-cycle sender
+   * - S7
+     - Behind an APB2 master, which has no PSLVERR input, or a bridge that
+       drops it, a refused access is unseen: BETA written while a pass runs,
+       or START written during a core reset, reads back no error, and the next
+       pass runs with the old setup.
+     - medium
+     - Release 1.4 adds STATUS.REJECTED, set by every access that ends with
+       PSLVERR and cleared by an accepted START and by the APB reset, and
+       raises the ID's VERSION to 0x02 so that a driver can tell whether the
+       bit exists. It is made in metal alone on release 1.3's layout.
+     - ``test=apb`` (the directed sequence of every PSLVERR case, with
+       REJECTED read after each and cleared by START and by the APB reset),
+       every STATUS read of every run, ``make compare-release`` against
+       release 1.3, ``tests/mutants/rejected.sh``, and the equivalence proofs
+       of the ECO netlist (run r09)
+

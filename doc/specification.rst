@@ -619,7 +619,10 @@ Reach
 Every functional register has a group within 25 um (Manhattan distance), so
 a spare of every kind lies within 25 um of it. ``make check-spares`` measures
 this on the final layout, between the cells' lower-left corners, and fails if
-a register lies farther away.
+a register lies farther away. The rule holds for the base layers, so the
+check counts every spare, used or free. Once a fix has used spares, it also
+reports the reach of the free ones, which is what the next fix has: a kind
+that a fix used up nearby can then lie beyond 25 um, and the check names it.
 
 The reach comes from the cost of new wire at SS. An x1 cell slows by about
 5 ps for each fF of load. For example, the rise delay of ``INVx1_ASAP7_75t_L``
@@ -772,7 +775,9 @@ the cells of one kind in the group from 0. The tie cell is
 kind and place from its name.
 
 ``handoff/doha_lkp_spares.csv`` lists every spare and tie cell with its name,
-cell, kind, region and lower-left corner (``x_um``, ``y_um``).
+cell, kind, region, lower-left corner (``x_um``, ``y_um``) and use. A spare
+is used once one of its pins is on a net other than its group's tie net;
+``used`` then reads ``yes`` and ``output_net`` names the net that it drives.
 ``scripts/spare_table.py`` generates it from the final layout, and sign-off's
 ``rebuilt`` check compares the committed table with the one just built.
 
