@@ -1,6 +1,192 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 adds STATUS.REJECTED and raises the ID's VERSION to 0x02, made in
+metal alone on release 1.3's layout. Base layers, outline, pins, constraints,
+the streams, the term port and every other register and field are release
+1.3's.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+An APB2 master has no PSLVERR input, and many bridges drop it, so a driver
+behind one saw no error when it wrote BETA while a pass ran or START during a
+core reset, and the next pass ran with the old setup. STATUS bit 9, REJECTED,
+is now set by every access that ends with PSLVERR, and an accepted START or the
+APB reset clears it; a core reset keeps it, since a START refused during a
+core reset is one of the accesses it reports. The ID reads 0x4C4B5002 in
+place of 0x4C4B5001, so that software can tell whether the bit exists. The
+interface document's section "Rejected accesses" and both change histories
+give the details.
+
+The RTL change is one register and one field in ``rtl/lkp_apb_regs.sv``. Its
+synthesis is the reference of the equivalence proofs and is not laid out. The
+ECO stage ``flow/func_eco.tcl`` makes the change on release 1.3's final layout,
+which ``make base`` rebuilds from the tag ``release-1.3`` and holds to the
+SHA-256 below, from nine spare cells of the east region: the spare
+flip-flop that holds REJECTED, on the ``pclk`` tree's nearest leaf net and in
+``pclk``'s scan chain, and eight gates (NOR2, AO22, NOR2, INV, OAI21, NAND2,
+INV and AO22) for its next state, STATUS bit 9 and ID bits 0 and 1. No cell
+was added, removed, moved or resized. The nets whose pins changed were routed
+again, and no other net changed. Run r09 (``runs/r09_func_eco.rst``) gives
+each spare, connection and net.
+
+Checks
+~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 86aa9d0,
+with an empty build folder, ended in SIGNOFF PASS: 31 checks passed,
+``antenna`` and ``levels`` had nothing to judge, and ``record`` wrote
+``runs/signoff.csv`` anew (run r09, ``runs/r09_func_eco.rst``, 49 minutes,
+make exit 0). Among the checks of r09:
+
+- ``make base`` found release 1.3's rebuilt GDS, netlist and both SPEF equal
+  to the SHA-256 of its release notes, byte for byte (no file holds a date);
+- ``frozen``, against release 1.3's final DEF, found no cell added, removed,
+  resized or moved, ports, placement, base layers, outline, pins and pin
+  order unchanged, M6 to M9 and V5 to V8 unchanged, and the clock tree
+  changed only by its one listed sink; 26 nets rerouted, those whose pins
+  changed;
+- ``equiv`` and ``rtl`` passed on the ECO netlist, ``make equiv`` proved the
+  new RTL's synthesis equal to the RTL, and ``make equiv-final`` proved the
+  ECO netlist equal to that synthesis, register by register;
+- ``bench`` and ``gatesim`` passed with the new checks of REJECTED and the ID,
+  which fail on release 1.3's RTL; ``make compare-release`` found every
+  stream, term and scan output, PREADY and PSLVERR equal to release 1.3's on
+  all twelve runs (660,976 cycles), the read data differing in STATUS bit 9
+  (360 reads) and the ID (10 reads) alone;
+- ``make scan-shift`` flushed every chain of the ECO netlist clean with the
+  regenerated chain table, chain 15 now of 298 flops;
+- ``slack`` found setup at SS +67.9 ps and hold at FF +3.4 ps, release 1.3's
+  figures on the same paths; ``drc``, ``lvs`` and ``routing`` passed;
+- ``rebuilt`` found the committed views equal to the built ones, and
+  ``faults`` saw each of the 17 planted faults caught, among them
+  ``changed_base`` (a rebuilt hash changed) and ``lost_spare`` (a spare taken
+  out in the ECO stage).
+
+Contents
+~~~~~~~~
+
+The views of release 1.3, written again from the ECO layout by ``make
+handoff``. The constraint files and the abstract's size, pins and notch are
+unchanged; the abstract's obstructions on M3, M4 and M5, the four Liberty
+views, the chain table (chain 15 holds 298 flops) and the spare table (the
+nine used spares marked) changed. The large views stay in the build folder;
+these are their sizes and SHA-256 in run r09:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``doha_lkp.gds``
+     - 146,915,254
+     - ``610ac82807ed27eb66da61599dad301366eda134158a87a997e7cf4ab04f781c``
+   * - ``doha_lkp.v``
+     - 12,869,157
+     - ``33f4c8d8333992d4f52bc3ad5e3c0c84692391eafe97a798a07855daa8bd48ee``
+   * - ``doha_lkp_slow_max.spef``
+     - 100,869,369
+     - ``5be8438405e6023cff8b380a0a48c22e0203d8c4c680bd904e59cdbd883ed6fd``
+   * - ``doha_lkp_fast_min.spef``
+     - 100,869,369
+     - ``5be8438405e6023cff8b380a0a48c22e0203d8c4c680bd904e59cdbd883ed6fd``
+
+Masks that change
+~~~~~~~~~~~~~~~~~
+
+Comparing release 1.3's GDS with this one layer by layer (``make
+eco-report``), eight layers differ, all in the APB registers' corner between
+x = 175 and 194 um and y = 8 and 32 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - GDS layer
+     - XOR area (um2)
+   * - M2
+     - 20/0
+     - 0.7605
+   * - V1
+     - 21/0
+     - 0.0324
+   * - V2
+     - 25/0
+     - 0.0431
+   * - M3
+     - 30/0
+     - 2.4969
+   * - V3
+     - 35/0
+     - 0.0294
+   * - M4
+     - 40/0
+     - 2.2644
+   * - V4
+     - 45/0
+     - 0.0023
+   * - M5
+     - 50/0
+     - 0.0391
+
+Every base layer (well, fin, gate, active, implants, LIG, LISD, V0), M1 (six
+new shapes inside existing metal), V5 to V8 and M6 to M9 are unchanged, so a
+metal-only revision needs the eight masks above.
+
+Main figures
+~~~~~~~~~~~~
+
+From run r09, against release 1.3's run r08:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.3
+     - Release 1.4
+   * - setup slack at SS, functional and shift (ps)
+     - +67.9, +732
+     - +67.9, +731.5
+   * - hold slack at FF (ps)
+     - +3.4
+     - +3.4
+   * - standard-cell power on the workload, TT (mW)
+     - 16.04
+     - 16.04
+   * - clock latency, skew, port skew, slew at TT (ps)
+     - 244.3, 40.6, 23.5, 35.8
+     - 244.3, 40.6, 23.5, 35.8
+   * - static IR drop, worst rail
+     - 1.10%
+     - 1.10%
+   * - spares used, free
+     - 0, 1,512
+     - 9, 1,503
+   * - scan flops on chains
+     - 13,340
+     - 13,341
+   * - mutants caught (sign-off)
+     - 29 of 30, 20 of 20
+     - 29 of 30, 20 of 20
+
+Open items
+~~~~~~~~~~
+
+- The abstract's obstructions changed on M3 to M5 inside the outline, so a
+  top takes the new LEF although its size and pins are release 1.3's.
+- After this fix the nearest free AO22 lies 27.4 um from one register of the
+  east region, beyond the 25 um reach that the base layers meet with every
+  spare counted.
+- Release 1.3's open items stand: the spread of register arrivals at SS
+  (39.4 ps against the aim of 35 ps, release 1.3's layout unchanged), the
+  starting utilization (44.43% against 46%, in ``signoff/pending``), the
+  fill unit's surviving mutant, and release 1.2's items.
+
 Release 1.3
 -----------
 

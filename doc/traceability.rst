@@ -10,8 +10,12 @@ release 1.0, run r06, commit 2205a8a, that of release 1.1, and run r07, commit
 2d2ae4c, that of release 1.2. Run r08, commit 7813c0d, is the clean rebuild of
 release 1.3, in which ``make signoff`` built the layout with its spare cells
 from a fresh clone into an empty build folder, ran the pin ECO on it, ran the
-own checks and judged the result by sign-off. The figures below are r08's
-unless a row names another run, and a row without evidence says so.
+own checks and judged the result by sign-off. Run r09, commit 86aa9d0, is the
+clean run of release 1.4, a metal-only ECO on release 1.3's layout, rebuilt
+from its tag; it ran every own check and every sign-off check again on the ECO
+layout, and all passed. The figures below are r08's, release 1.3's, unless a
+row names another run, and the last section gives release 1.4's requirement
+and the figures that r09 changed. A row without evidence says so.
 
 .. list-table::
    :header-rows: 1
@@ -566,3 +570,71 @@ unless a row names another run, and a row without evidence says so.
        the gate duty)
      - passed in 8 minutes 45 seconds
      - commit 22946ab
+   * - **Release 1.4: rejected accesses, in metal alone**
+     -
+     -
+     -
+   * - STATUS.REJECTED set by every access that ends with PSLVERR, cleared by
+       an accepted START and by the APB reset, kept by a core reset; ID
+       0x4C4B5002
+     - ``test=apb`` (every PSLVERR case, REJECTED read after each, cleared by
+       START and by the APB reset, kept by a write of 0 to START and by a core
+       reset, a back-to-back STATUS read), the STATUS and ID checks of every
+       run, sign-off ``bench`` and ``gatesim``, and
+       ``tests/mutants/rejected.sh``
+     - 12 of 12 runs pass on the RTL and 24 of 24 in sign-off on the ECO
+       netlist; the new checks fail on release 1.3's RTL; 9 of 10 hand
+       mutants caught, the tenth equivalent
+     - r09
+   * - Nothing else changes
+     - ``make compare-release`` against release 1.3's RTL on every run
+     - 12 runs, 660,976 cycles: streams, term port, scan, PREADY and PSLVERR
+       equal; read data differ in STATUS bit 9 (360 reads) and the ID (10)
+       alone
+     - r09, own checks
+   * - Release 1.3's layout as the start, as signed off
+     - ``make base`` (``scripts/check_base.py`` against the SHA-256 in
+       ``doc/releases.rst``), and sign-off ``faults`` (``changed_base``)
+     - GDS, netlist and both SPEF equal byte for byte, and the changed hash
+       caught
+     - r09
+   * - Metal alone: no cell added, removed, moved or resized
+     - sign-off ``frozen`` (ports, placement, base layers, clock tree but the
+       new sink, outline, pins, pin order, M6 to M9 and V5 to V8, against
+       release 1.3's final DEF), and ``make eco-report``
+     - 0 cells added, removed, resized or moved; 16 of 16 items unchanged but the listed sink; 26 nets rerouted (those whose pins changed); masks M2 to M5 and V1 to V4 differ
+     - r09
+   * - Spares taken by kind and place, the nearest to the nets joined
+     - ``flow/func_eco.tcl`` (``reports/8_func_eco_spares.tsv``),
+       ``check_spares``, and sign-off ``faults`` (``lost_spare`` in the ECO
+       stage)
+     - nine spares of three groups in the east region, all 1,512 in place,
+       and the lost spare caught
+     - r09
+   * - The new flip-flop on the ``pclk`` tree and chain
+     - sign-off ``clocks`` and ``frozen`` (``clock_tree``), ``make
+       scan-shift`` on the ECO netlist with the regenerated chain table
+     - clocked from ``clknet_leaf_4_pclk``; chain 15 of 298 flops flushed
+       clean
+     - r09, own checks
+   * - The ECO netlist equal to the new RTL's synthesis
+     - ``make equiv`` (RTL against synthesis) and ``make equiv-final`` (ECO
+       netlist against synthesis, register by register), sign-off ``equiv``
+       and ``rtl``
+     - equivalent (exit 0), and the gate-to-gate proof seen failing on a
+       moved ID gate input
+     - r09, own checks
+   * - Used spares in the spare table, reach of the spares left
+     - ``make check-spares``, sign-off ``rebuilt``
+     - 9 used and marked; 21.2 um at the farthest with every spare, 27.4 um
+       to the nearest free AO22 in the east region
+     - r09, own checks
+   * - Mask layers that change
+     - ``make eco-report`` (``scripts/mask_diff.py``, layer by layer)
+     - M2, V1, V2, M3, V3, M4, V4 and M5
+     - r09
+   * - A clean rebuild of release 1.4 passes sign-off
+     - ``make signoff`` from a fresh clone
+     - SIGNOFF PASS, 31 checks passed, ``antenna`` and ``levels`` with nothing to judge, make exit 0
+     - r09, commit 86aa9d0
+

@@ -161,6 +161,27 @@ this table.
      - 0
      - 11,069
      - ``r08_spare_cells.rst``
+   * - release 1.4 trials of the ECO on a rebuilt release 1.3: the first
+       rerouted 67 term nets with a patch at each pin's end, which the
+       abstract showed over the pins; the stage now puts their wires back
+     - ECO and hand-off
+     - +61.4 (flow)
+     - 0
+     - +6.2 (flow)
+     -
+     - 0 new
+     -
+     - ``r09_func_eco.rst``
+   * - clean rebuild of release 1.4: release 1.3 rebuilt from its tag and the
+       metal-only ECO of STATUS.REJECTED on it (commit 86aa9d0), SIGNOFF PASS
+     - sign-off
+     - +67.9
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 11,069
+     - ``r09_func_eco.rst``
 
 Area is the standard-cell area that sign-off measures, in the runs that
 reached sign-off. The synthesis rows give the netlist's whole area, SRAMs
