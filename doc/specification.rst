@@ -966,12 +966,12 @@ The ID register's VERSION field counts the changes that software can see, and
 a release that changes a register, a field or an error case raises it by one.
 Synthesis folds the ID, a constant, into the read multiplexer, so there is no
 register to rewrite. In a metal-only fix each bit of VERSION that changes costs
-one spare gate in front of that bit's read-data register: a bit that goes from
+one or two spare gates in front of that bit's read-data register: a bit that goes from
 1 to 0 is ANDed with "no ID read" (the decoded offset 0 is a net of the read
 decode), and a bit that goes from 0 to 1 is ORed with "an ID read". Release
-1.4 moves VERSION from 0x01 to 0x02, bit 0 from 1 to 0 and bit 1 from 0 to 1,
-with two gates. The next metal-only fix takes VERSION to 0x03 by one more gate
-on bit 0, in the same way; a release with new base layers takes VERSION from
+1.4 moves VERSION from 0x01 to 0x02, bit 0 from 1 to 0 (a NAND2 and an
+inverter) and bit 1 from 0 to 1 (an AO22). The next metal-only fix takes
+VERSION to 0x03 by one more gate on bit 0, in the same way; a release with new base layers takes VERSION from
 the RTL constant ``ID_VALUE`` and needs no gate.
 
 Change history

@@ -583,8 +583,8 @@ and the figures that r09 changed. A row without evidence says so.
        run, sign-off ``bench`` and ``gatesim``, and
        ``tests/mutants/rejected.sh``
      - 12 of 12 runs pass on the RTL and 24 of 24 in sign-off on the ECO
-       netlist; the new checks fail on release 1.3's RTL; 9 of 10 hand
-       mutants caught, the tenth equivalent
+       netlist; the new checks fail on release 1.3's RTL; 8 of 9 hand
+       mutants caught, the ninth equivalent
      - r09
    * - Nothing else changes
      - ``make compare-release`` against release 1.3's RTL on every run

@@ -48,9 +48,9 @@ holds a date: the GDS is written without time stamps and the SPEF's
   check_base: all 4 views of release 1.3 rebuilt byte for byte
 
 The ECO started from that build's ``7_pin_eco.odb``, the database from which
-those views were written. A trial rebuild earlier in the session gave the same
-four hashes, and the trial ECO on it gave the same hand-off views, byte for
-byte, as this run.
+those views were written. Two trial rebuilds before this run gave the same four
+hashes, and the trial ECO on one of them gave the same hand-off views as this
+run, byte for byte.
 
 The change in gates
 -------------------
@@ -359,9 +359,9 @@ passed there. The directed sequence was a run of its own at first; sign-off's
 (``+test=rejected`` makes it alone).
 
 Sign-off drew no mutant into the new logic, so ``tests/mutants/rejected.sh``
-ran ten hand-written ones on the committed RTL through every bench run
-(``build/mutants/rejected/summary.txt``, in the working build of the
-session, not in this run):
+ran nine hand-written ones on the committed RTL of commit b427cfe through
+every bench run (``build/mutants/rejected/summary.txt`` of a working build,
+not of this run):
 
 .. list-table::
    :header-rows: 1
@@ -450,4 +450,5 @@ Not checked or open
 - V4 and M5 change in a 0.6 by 5.7 um box, where two nets that already ran on
   M5 took their branch; binding them to M2 to M4 would have routed them anew
   and changed more of M5.
-- The hand-written mutants ran in the working build, not in this run.
+- The hand-written mutants ran in a working build at commit b427cfe, not in
+  this run.
