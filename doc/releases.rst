@@ -67,6 +67,12 @@ make exit 0). Among the checks of r09:
   ``changed_base`` (a rebuilt hash changed) and ``lost_spare`` (a spare taken
   out in the ECO stage).
 
+CI (``.ci/run`` from a fresh clone with ``HOME`` empty) passed at commit
+cc8de3a, the commit that records r09, in 13 minutes 43 seconds; it now
+rebuilds release 1.3, makes the ECO, proves the ECO netlist and runs
+sign-off's ``frozen`` check and the release comparison. The release is tagged
+``release-1.4``.
+
 Contents
 ~~~~~~~~
 

@@ -565,11 +565,13 @@ and the figures that r09 changed. A row without evidence says so.
      - r08, commit 7813c0d
    * - CI on every landing
      - ``.ci/run`` from a fresh clone with ``HOME`` empty (sign-off's lock,
-       design, bench, coverage and mutants, synthesis and placement, the
-       placed netlist's proof, early sign-off, the floorplan and pin checks,
-       the gate duty)
-     - passed in 8 minutes 45 seconds
-     - commit 22946ab
+       design, bench, coverage and mutants, release 1.3 rebuilt from its tag
+       and held to its SHA-256, the ECO, the ECO netlist's proof, sign-off's
+       ``frozen``, the release comparison, the floorplan and pin checks, the
+       gate duty)
+     - passed in 13 minutes 43 seconds (release 1.3's CI: 8 minutes 45
+       seconds at commit 22946ab)
+     - commit cc8de3a
    * - **Release 1.4: rejected accesses, in metal alone**
      -
      -
