@@ -19,12 +19,14 @@ export FLOW_DIR := flow
 FINAL_STAGE := 8_func_eco
 export FINAL_STAGE
 
-# Release 1.3, rebuilt from its tag in a folder of its own
-# Its make runs with none of this build's settings, so that it repeats release 1.3's run. CPUS and SYNTH_CPUS give
-# the same thread counts, and the rebuilt views must equal the SHA-256 that doc/releases.rst records for it.
+# Release 1.3, rebuilt from its commit in a folder of its own
+# The commit is named by its full hash, which doc/releases.rst records with the tag release-1.3: a clone need not
+# hold the tags, only main's history. Its make runs with none of this build's settings, so that it repeats release
+# 1.3's run. CPUS and SYNTH_CPUS give the same thread counts, and the rebuilt views must equal the SHA-256 that
+# doc/releases.rst records for it.
 BASE_RELEASE := 1.3
-BASE_TAG := release-$(BASE_RELEASE)
-BASE_SRC := build/$(BASE_TAG)
+BASE_COMMIT := 0eb2f584a0e7a2d070fbaa84a94b42b3fdffeef7
+BASE_SRC := build/release-$(BASE_RELEASE)
 BASE := $(BASE_SRC)/build/$(DESIGN)
 SYNTH_CPUS ?= 8-11
 BASE_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u NETLIST -u SDC -u DESIGN -u PLATFORM_DIR -u BUILD_DIR -u FLOW_DIR \
@@ -41,14 +43,17 @@ floorplan: $(BUILD)/2_floorplan.odb
 
 place: $(BUILD)/3_place.odb $(BUILD)/flow_checks.ok
 
-# Export the release's files when the tag's tree changes
+# Export the release's files when the commit's tree changes
+# A clone without that commit (a shallow one) stops here with the reason, never with an empty export.
 .PHONY: base base-build
 
 $(BASE_SRC)/tree.txt: FORCE
 	@mkdir -p $(@D)
-	@git rev-parse $(BASE_TAG)^{tree} > $@.new
+	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "base: release $(BASE_RELEASE)'s commit $(BASE_COMMIT)" \
+	  "is not in this clone's history (shallow: $$(git rev-parse --is-shallow-repository)); fetch it first" >&2; exit 1; }
+	@git rev-parse $(BASE_COMMIT)^{tree} > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else \
-	  git archive $(BASE_TAG) | tar -x -C $(@D) && mv $@.new $@ && echo "base: $(BASE_TAG) exported to $(@D)"; fi
+	  git archive $(BASE_COMMIT) | tar -x -C $(@D) && mv $@.new $@ && echo "base: release $(BASE_RELEASE) ($(BASE_COMMIT)) exported to $(@D)"; fi
 
 # Build the release's layout and views with its own make
 base-build: $(BASE_SRC)/tree.txt
