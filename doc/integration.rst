@@ -502,7 +502,8 @@ A fix is an ECO on the block's released final layout, scripted as a stage of
 its own. Release 1.4's fix, ``flow/func_eco.tcl`` (``make func-eco``), is the
 example to copy.
 
-1. Rebuild the released layout from its tag and compare its GDS, netlist and
+1. Rebuild the released layout from its commit (by the full hash, since a
+   clone need not hold tags) and compare its GDS, netlist and
    SPEF with the SHA-256 in the release notes (``make base``), so that the fix
    starts from the layout that was signed off.
 2. Read the final database with its constraints, and check the router's

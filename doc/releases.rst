@@ -25,7 +25,8 @@ give the details.
 The RTL change is one register and one field in ``rtl/lkp_apb_regs.sv``. Its
 synthesis is the reference of the equivalence proofs and is not laid out. The
 ECO stage ``flow/func_eco.tcl`` makes the change on release 1.3's final layout,
-which ``make base`` rebuilds from the tag ``release-1.3`` and holds to the
+which ``make base`` rebuilds from its commit 0eb2f58 (tag ``release-1.3``)
+and holds to the
 SHA-256 below, from nine spare cells of the east region: the spare
 flip-flop that holds REJECTED, on the ``pclk`` tree's nearest leaf net and in
 ``pclk``'s scan chain, and eight gates (NOR2, AO22, NOR2, INV, OAI21, NAND2,
@@ -67,11 +68,15 @@ make exit 0). Among the checks of r09:
   ``changed_base`` (a rebuilt hash changed) and ``lost_spare`` (a spare taken
   out in the ECO stage).
 
-CI (``.ci/run`` from a fresh clone with ``HOME`` empty) passed at commit
-cc8de3a, the commit that records r09, in 13 minutes 43 seconds; it now
-rebuilds release 1.3, makes the ECO, proves the ECO netlist and runs
-sign-off's ``frozen`` check and the release comparison. The release is tagged
-``release-1.4``.
+CI (``.ci/run`` from a fresh clone with ``HOME`` empty) now rebuilds release
+1.3, makes the ECO, proves the ECO netlist and runs sign-off's ``frozen``
+check and the release comparison. It passed at commit cc8de3a in a clone that
+held the tags; the project's CI at 2cbbd35, whose clone of main held none,
+stopped at the export of release 1.3, which the build then named by its tag.
+From commit 4082c32 the build names release 1.3 by its commit's full hash
+(no change to layout or design), and CI in a clone without tags passed there
+in about 13 minutes. The release is tagged ``release-1.4`` at the commit that
+records this.
 
 Contents
 ~~~~~~~~

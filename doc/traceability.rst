@@ -565,7 +565,7 @@ and the figures that r09 changed. A row without evidence says so.
      - r08, commit 7813c0d
    * - CI on every landing
      - ``.ci/run`` from a fresh clone with ``HOME`` empty (sign-off's lock,
-       design, bench, coverage and mutants, release 1.3 rebuilt from its tag
+       design, bench, coverage and mutants, release 1.3 rebuilt from its commit
        and held to its SHA-256, the ECO, the ECO netlist's proof, sign-off's
        ``frozen``, the release comparison, the floorplan and pin checks, the
        gate duty)
