@@ -15,22 +15,14 @@ export DESIGN PLATFORM_DIR NETLIST SDC
 export BUILD_DIR := $(BUILD)
 export FLOW_DIR := flow
 
-# The signed-off layout: release 1.4's metal-only ECO on release 1.3's layout
-FINAL_STAGE := 8_func_eco
+# The signed-off layout: the term pins' ECO on the final layout
+FINAL_STAGE := 7_pin_eco
 export FINAL_STAGE
 
-# Release 1.3, rebuilt from its commit in a folder of its own
-# The commit is named by its full hash, which doc/releases.rst records with the tag release-1.3: a clone need not
-# hold the tags, only main's history. Its make runs with none of this build's settings, so that it repeats release
-# 1.3's run. CPUS and SYNTH_CPUS give the same thread counts, and the rebuilt views must equal the SHA-256 that
-# doc/releases.rst records for it.
-BASE_RELEASE := 1.3
-BASE_COMMIT := 0eb2f584a0e7a2d070fbaa84a94b42b3fdffeef7
-BASE_SRC := build/release-$(BASE_RELEASE)
-BASE := $(BASE_SRC)/build/$(DESIGN)
-SYNTH_CPUS ?= 8-11
-BASE_ENV := env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL -u NETLIST -u SDC -u DESIGN -u PLATFORM_DIR -u BUILD_DIR -u FLOW_DIR \
-  -u FINAL_STAGE -u SCAN_PINS_FREE -u CTS_ARGS -u ECO_SPEF_DIR
+# Release 1.4, whose pins the floorplan moves to this outline, and whose abstract the pin check reads
+# The commit is named by its full hash, which doc/releases.rst records with the tag release-1.4: a clone need not hold
+# the tags, only main's history.
+RELEASE_1_4_COMMIT := 3a575eef784646c455cfb167c543dea71ec53dcd
 
 # Leave scan_en and test_mode free in layout, so that repair also sees the shift paths
 export SCAN_PINS_FREE := 1
@@ -42,33 +34,6 @@ all: place check-floorplan picture
 floorplan: $(BUILD)/2_floorplan.odb
 
 place: $(BUILD)/3_place.odb $(BUILD)/flow_checks.ok
-
-# Export the release's files when the commit's tree changes
-# A clone without that commit (a shallow one) stops here with the reason, never with an empty export.
-.PHONY: base base-build
-
-$(BASE_SRC)/tree.txt: FORCE
-	@mkdir -p $(@D)
-	@git cat-file -e $(BASE_COMMIT)^{commit} 2>/dev/null || { echo "base: release $(BASE_RELEASE)'s commit $(BASE_COMMIT)" \
-	  "is not in this clone's history (shallow: $$(git rev-parse --is-shallow-repository)); fetch it first" >&2; exit 1; }
-	@git rev-parse $(BASE_COMMIT)^{tree} > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else \
-	  git archive $(BASE_COMMIT) | tar -x -C $(@D) && mv $@.new $@ && echo "base: release $(BASE_RELEASE) ($(BASE_COMMIT)) exported to $(@D)"; fi
-
-# Build the release's layout and views with its own make
-base-build: $(BASE_SRC)/tree.txt
-	$(BASE_ENV) make --no-print-directory -C $(BASE_SRC) handoff CPUS=$(CPUS) SYNTH_CPUS=$(SYNTH_CPUS)
-
-# Stop unless the rebuilt GDS, netlist and SPEF equal the release's
-# The result is rewritten only when it changes, so that the ECO stage behind it follows its content.
-base: $(BUILD)/base_check.txt
-
-$(BUILD)/base_check.txt: base-build
-	@mkdir -p $(@D)
-	@python3 scripts/check_base.py doc/releases.rst $(BASE_RELEASE) $(BASE)/handoff/manifest.txt > $@.new \
-	  || { cat $@.new; rm -f $@.new; exit 1; }
-	@cat $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage behind it follows content, not dates.
@@ -103,27 +68,11 @@ doc-spares-picture: $(BUILD)/$(FINAL_STAGE).odb
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd def_file=$(BUILD)/$(FINAL_STAGE).def -rd picture=doc/spares.png \
 	  -rd platform=$(PLATFORM_DIR) -r scripts/spare_picture.py
 
-# Draw the notch's inner corner and one term_den pin before and after release 1.1's pin ECO
-# M4 carries term_den and M5 the other term pins. The pictures are committed with the run's record.
-NOTCH_CORNER := 173.6 106.2 180.2 112.8
-NOTCH_PIN := 173.9 117.5 176.1 119.5
-
-notch-pictures:
-	@mkdir -p $(BUILD)/logs $(BUILD)/pictures
-	@for stage in 6_final 7_pin_eco; do \
-	  for view in corner:"$(NOTCH_CORNER)" pin:"$(NOTCH_PIN)"; do \
-	    name=$${view%%:*}; area=$${view#*:}; \
-	    DEF=$(BASE)/$$stage.def PICTURE=$(BUILD)/pictures/notch_$${name}_$$stage.png LAYERS="M4 M5" AREA="$$area" \
-	      RESOLUTION=0.004 QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl \
-	      > $(BUILD)/logs/notch_$${name}_$$stage.log 2>&1 || { tail -20 $(BUILD)/logs/notch_$${name}_$$stage.log; exit 1; }; \
-	    echo "picture: $(BUILD)/pictures/notch_$${name}_$$stage.png"; \
-	  done; \
-	done
-
 # Floorplan and scan check
-# A metal-only release keeps release 1.3's placement, so the check reads that. It reads the file as it is, so that a
-# planted fault in it is not rebuilt first.
-PLACE_DEF ?= $(BASE)/3_place.def
+# The check reads the files as they are, so that a planted fault in one is not rebuilt first. It counts the starting
+# utilization from the floorplan's DEF.
+PLACE_DEF ?= $(BUILD)/3_place.def
+export FLOORPLAN_DEF ?= $(BUILD)/2_1_floorplan.def
 
 check-floorplan:
 	@mkdir -p $(BUILD)/logs
@@ -149,29 +98,34 @@ check-floorplan-selftest:
 	done
 
 # Map the congestion of a global route for the spare stage
-# flow/congested.csv is committed. It comes from release 1.2's clock-tree layout (4_cts.def of run r07), and a
-# new map replaces it only on request.
+# flow/congested.csv is committed. It comes from release 2.0's clock-tree layout (4_cts.def of run r10), and a new map
+# replaces it only on request. The heat map needs a session with the GUI, drawn off screen.
 CONGESTION_DEF ?= $(BUILD)/4_cts.def
 
-.PHONY: congestion-map
+.PHONY: congestion-map congestion-picture
 congestion-map:
 	@mkdir -p $(BUILD)/logs
 	DEF=$(CONGESTION_DEF) MAP=$(BUILD)/congestion_map.csv QT_QPA_PLATFORM=offscreen \
-	  openroad -exit scripts/congestion_map.tcl > $(BUILD)/logs/congestion_map.log 2>&1 || { tail -20 $(BUILD)/logs/congestion_map.log; exit 1; }
+	  openroad -gui -exit scripts/congestion_map.tcl > $(BUILD)/logs/congestion_map.log 2>&1 || { tail -20 $(BUILD)/logs/congestion_map.log; exit 1; }
 	python3 scripts/congestion_map.py $(BUILD)/congestion_map.csv $(CONGESTION_DEF) flow/congested.csv
 
-# Report what the ECO changed against release 1.3's layout
-# Every net that the ECO made, rewired or rerouted with its length by layer, and the GDS layers that differ, which
-# are the masks that the metal-only revision needs.
-.PHONY: eco-report
-PYTHON_EXE ?= python3
+# Draw the congestion of a global route, and compare the demand in the sort and merge network with release 1.3's
+# CONGESTION_REF_DEF names release 1.3's clock-tree layout; the comparison reads both maps.
+CONGESTION_REF_DEF ?=
+CONGESTION_DIR := $(BUILD)/congestion
 
-eco-report:
-	@mkdir -p $(BUILD)/reports
-	python3 scripts/eco_nets.py $(BASE)/7_pin_eco.def $(BUILD)/$(FINAL_STAGE).def --table $(BUILD)/reports/eco_nets.csv \
-	  | tee $(BUILD)/reports/eco_nets.txt
-	$(PYTHON_EXE) scripts/mask_diff.py $(BASE)/7_pin_eco.gds $(BUILD)/$(FINAL_STAGE).gds --top $(DESIGN) \
-	  --out $(BUILD)/reports/mask_diff.txt
+congestion-picture:
+	@mkdir -p $(CONGESTION_DIR)
+	DEF=$(CONGESTION_DEF) MAP=$(CONGESTION_DIR)/map.csv PICTURE=$(CONGESTION_DIR)/congestion.png QT_QPA_PLATFORM=offscreen \
+	  openroad -gui -exit scripts/congestion_map.tcl > $(CONGESTION_DIR)/map.log 2>&1 || { tail -20 $(CONGESTION_DIR)/map.log; exit 1; }
+	@grep -A 12 'Final congestion report' $(CONGESTION_DIR)/map.log
+	@if [ -n "$(CONGESTION_REF_DEF)" ]; then \
+	  DEF=$(CONGESTION_REF_DEF) MAP=$(CONGESTION_DIR)/map_ref.csv QT_QPA_PLATFORM=offscreen \
+	    openroad -gui -exit scripts/congestion_map.tcl > $(CONGESTION_DIR)/map_ref.log 2>&1 || { tail -20 $(CONGESTION_DIR)/map_ref.log; exit 1; }; \
+	  grep -A 12 'Final congestion report' $(CONGESTION_DIR)/map_ref.log; \
+	  python3 scripts/network_demand.py $(CONGESTION_DIR)/map.csv $(CONGESTION_DEF) $(CONGESTION_DIR)/map_ref.csv $(CONGESTION_REF_DEF) \
+	    | tee $(CONGESTION_DIR)/network_demand.txt; \
+	fi
 
 # Copy the hand-off text views into the repository
 # The layout, netlist and parasitics stay in the build folder, where the manifest records their sizes and hashes.
@@ -190,9 +144,36 @@ handoff-commit: $(BUILD)/handoff/manifest.txt
 check-notch-pins:
 	python3 scripts/notch_pins.py $(BUILD)/handoff/$(DESIGN).lef
 
-# Check the built abstract's pins against release 1.1's
-check-pin-positions:
-	python3 scripts/pin_positions.py check $(BUILD)/handoff/$(DESIGN).lef flow/pins.csv
+# Check the built abstract's pins (or PIN_LEF's) against release 2.0's table and against release 1.4's abstract
+# The table is written from the built abstract by make pin-table. Release 1.4's signal pins, moved to this outline by
+# the floorplan's rule, must equal the built ones, with the same names and directions.
+RELEASE_1_4_LEF := build/release-1.4/$(DESIGN).lef
+RELEASE_1_4_OUTLINE := 270.108 180.090 175.554 108.000
+OUTLINE := $(shell sed -n 's/^set fixed {\(.*\)}$$/\1/p' flow/floorplan.tcl)
+
+$(RELEASE_1_4_LEF): FORCE
+	@mkdir -p $(@D)
+	@git cat-file -e $(RELEASE_1_4_COMMIT)^{commit} 2>/dev/null || { echo "release 1.4's commit $(RELEASE_1_4_COMMIT)" \
+	  "is not in this clone's history (shallow: $$(git rev-parse --is-shallow-repository)); fetch it first" >&2; exit 1; }
+	@git show $(RELEASE_1_4_COMMIT):handoff/$(DESIGN).lef > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+PIN_LEF ?= $(BUILD)/handoff/$(DESIGN).lef
+
+.PHONY: check-pin-table check-pin-relation
+
+check-pin-positions: check-pin-table check-pin-relation
+
+check-pin-table:
+	python3 scripts/pin_positions.py check $(PIN_LEF) flow/pins.csv
+
+check-pin-relation: $(RELEASE_1_4_LEF)
+	python3 scripts/pin_derive.py relate $(RELEASE_1_4_LEF) $(PIN_LEF) --old $(RELEASE_1_4_OUTLINE) --new $(OUTLINE)
+
+# Write release 2.0's pin table from the built abstract
+.PHONY: pin-table
+pin-table:
+	python3 scripts/pin_positions.py write $(BUILD)/handoff/$(DESIGN).lef flow/pins.csv
 
 # Tabulate the pins of the committed abstract
 doc-pins: handoff/$(DESIGN).lef

@@ -51,13 +51,12 @@ set limits [limit_violations]
 puts [format "ECO: before, setup %.1f ps, hold %.1f ps, %d slew, load or fanout violations" $setup $hold $limits]
 
 # Repair, place and route the changes
-# Hold is repaired up to a margin of 5 ps, as at global routing, because detailed routing can spend what that left.
-set hold_margin 5.0
-if {$setup < 0 || $hold < $hold_margin || $limits > 0} {
+# Hold is repaired up to the flow's margin, as at global routing, because detailed routing can spend what that left.
+if {$setup < 0 || $hold < $::hold_margin || $limits > 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  repair_timing -hold -hold_margin $hold_margin
+  repair_timing -hold -hold_margin $::hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

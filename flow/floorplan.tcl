@@ -38,27 +38,69 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
 }
 
-# Fix the outline
-# The die, core and notch stay at the figures frozen with the RTL, so that an ECO or a new netlist cannot move them.
-set width 270.108
-set height 180.090
-set notch_x 175.554
-set notch_y 108.000
+# Derive the outline
+# The L's core is the box W x H less a margin all round, less the notch of 0.35 W x 0.4 H. With W = 1.5 H its area is
+# 1.29 H^2 - 5 m H + 4 m^2, solved here for H at 46% starting utilization. H goes to a whole number of rows, and the
+# notch to rows and sites as in release 1.0. W then takes the site nearest 1.5 H (within 0.5%) that brings the core
+# nearest the wanted area, since a row's step in H alone moves the figure by up to 0.07 points.
+set aim 46.0
 set margin 1.08
-set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin) - ($width - $notch_x) * ($height - $notch_y)}]
+set row_height 0.27
+set site_width 0.054
+set core_target [expr {($cell_area + $macro_area) / ($aim / 100.0)}]
+set a 1.29
+set b [expr {-5.0 * $margin}]
+set c [expr {4.0 * $margin * $margin - $core_target}]
+set solved [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set height [expr {2 * $margin + $row_height * round(($solved - 2 * $margin) / $row_height)}]
+set notch_y [expr {2 * $margin + $row_height * round((0.6 * $height - 2 * $margin) / $row_height)}]
+proc l_core {width height notch_x notch_y} {
+  expr {($width - 2 * $::margin) * ($height - 2 * $::margin) - ($width - $notch_x) * ($height - $notch_y)}
+}
+set best {}
+set first [expr {int(floor((0.995 * 1.5 * $height - 2 * $margin) / $site_width))}]
+set last [expr {int(ceil((1.005 * 1.5 * $height - 2 * $margin) / $site_width))}]
+for {set sites $first} {$sites <= $last} {incr sites} {
+  set w [expr {2 * $margin + $site_width * $sites}]
+  set nx [expr {2 * $margin + $site_width * round((0.65 * $w - 2 * $margin) / $site_width)}]
+  set miss [expr {abs([l_core $w $height $nx $notch_y] - $core_target)}]
+  if {$best eq "" || $miss < [lindex $best 0]} {
+    set best [list $miss $w $nx]
+  }
+}
+lassign $best - derived_width derived_notch_x
+set derived [list [format %.3f $derived_width] [format %.3f $height] [format %.3f $derived_notch_x] [format %.3f $notch_y]]
+puts [format "Outline: cells %.1f um2 (%d flops at scan-flop area), macros %.1f um2" $cell_area $flop_count $macro_area]
+puts [format "Outline: core of the L wanted = (%.1f + %.1f) / %.2f = %.1f um2" $cell_area $macro_area [expr {$aim / 100.0}] \
+  $core_target]
+puts [format "Outline: 1.29 H^2 - %.2f H + %.4f = %.1f gives H = %.3f um, %.3f um on whole rows" [expr {-$b}] \
+  [expr {4.0 * $margin * $margin}] $core_target $solved $height]
+puts [format "Outline: derived W x H = %s x %s um, notch from x = %s, y = %s" {*}$derived]
+
+# Fix the outline
+# Release 2.0's outline was derived from the scan-inserted netlist of release 1.4's RTL (the specification's
+# floorplan section gives its SHA-256) and is fixed with it, so that a later netlist cannot move it. The derivation is
+# printed beside it. A netlist whose starting utilization leaves 45.9 to 46.1% on it stops the floorplan.
+set fixed {265.626 177.120 172.638 106.380}
+if {[llength $fixed] == 4} {
+  lassign $fixed width height notch_x notch_y
+  set agrees [expr {$fixed eq $derived ? "equals the derived one" : "differs from the derived one"}]
+  puts [format "Outline: fixed W x H = %.3f x %.3f um, notch from x = %.3f, y = %.3f, %s" {*}$fixed $agrees]
+} else {
+  lassign $derived width height notch_x notch_y
+  puts "Outline: no fixed outline; the derived one is used"
+}
+set core_area [l_core $width $height $notch_x $notch_y]
 
 # Report the starting utilization of the L
-# The outline was derived for 46% of the L. A netlist that leaves it outside 44 to 48% needs a new outline, so the
-# floorplan stops there.
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-puts [format "Outline: cells %.1f um2 (%d flops at scan-flop area), macros %.1f um2" $cell_area $flop_count $macro_area]
-puts [format "Outline: W x H = %.3f x %.3f um, notch from x = %.3f, y = %.3f (%.3f W, %.3f H), fixed" \
-  $width $height $notch_x $notch_y [expr {$notch_x / $width}] [expr {$notch_y / $height}]]
+puts [format "Outline: W x H = %.3f x %.3f um (%.4f:1), notch %.3f W x %.3f H" $width $height [expr {$width / $height}] \
+  [expr {($width - $notch_x) / $width}] [expr {($height - $notch_y) / $height}]]
 puts [format "Outline: core of the L %.1f um2, die %.1f um2" $core_area [expr {$width * $height}]]
-puts [format "Outline: utilization (%.1f + %.1f) / %.1f = %.2f %%, aim 46 %%, allowed 44 to 48 %%" \
+puts [format "Outline: utilization (%.1f + %.1f) / %.1f = %.3f %%, aim 46 %%, allowed 45.9 to 46.1 %%" \
   $cell_area $macro_area $core_area $utilization]
-if {$utilization < 44.0 || $utilization > 48.0} {
-  error [format "starting utilization of the L is %.2f %%, outside 44 to 48 %%" $utilization]
+if {$utilization < 45.9 || $utilization > 46.1} {
+  error [format "starting utilization of the L is %.3f %%, outside 45.9 to 46.1 %%" $utilization]
 }
 
 # Make the die and rows
@@ -286,73 +328,17 @@ proc ports {args} {
   return [lsort -dictionary $found]
 }
 
-# Snap a coordinate to a layer's track grid
-proc on_track {value offset pitch} {
-  return [format %.3f [expr {$offset + $pitch * round(($value - $offset) / $pitch)}]]
-}
+# Move release 1.4's pins to this outline
+# Every signal pin keeps its edge, order, layer, size and pitch; each cluster of pins moves as one to the same fraction
+# of its edge, on its layers' tracks (scripts/pin_derive.py). Power pins come from the grid.
+set release_1_4_outline {270.108 180.090 175.554 108.000}
+set pin_table $build/pins_derived.csv
+puts [exec python3 scripts/pin_derive.py derive $::env(FLOW_DIR)/pins_1_4.csv $pin_table --old {*}$release_1_4_outline \
+  --new $width $height $notch_x $notch_y]
 
-# Place clocks and resets at the middle of the south edge
-set middle [expr {$width / 2.0}]
-foreach name {presetn pclk clk rst_n} offset {-3 -1.5 0 1.5} {
-  place_pin -pin_name $name -layer M5 -location [list [on_track [expr {$middle + $offset}] 0.012 0.048] 0] \
-    -force_to_die_boundary
-}
-
-# Place test pins beside them
-foreach name {test_mode scan_en} offset {-5 3} {
-  place_pin -pin_name $name -layer M5 -location [list [on_track [expr {$middle + $offset}] 0.012 0.048] 0] \
-    -force_to_die_boundary
-}
-
-# Place each chain's pins as a pair along the south edge
-# Chains 0 to 14 spread over the width in x order, chain 15 (pclk) goes at the east end with APB.
-for {set chain 0} {$chain < 16} {incr chain} {
-  if {$chain < 15} {
-    set x [expr {$width * ($chain + 0.5) / 15.0}]
-  } else {
-    set x [expr {$width - $margin - 4.0}]
-  }
-  if {abs($x - $middle) < 7.0} {
-    set x [expr {$middle + 7.0}]
-  }
-  place_pin -pin_name scan_in\[$chain\] -layer M5 -location [list [on_track [expr {$x - 0.5}] 0.012 0.048] 0] \
-    -force_to_die_boundary
-  place_pin -pin_name scan_out\[$chain\] -layer M5 -location [list [on_track [expr {$x + 0.5}] 0.012 0.048] 0] \
-    -force_to_die_boundary
-}
-
-# Place the term port on the notch's inner edges
-# Each pin lies just inside the L and keeps 0.1 um from the notch's routing blockage.
-set pin_length 0.6
-set pin_gap 0.1
-set corner_pins [ports term_valid term_ready term_last]
-foreach name $corner_pins index {1 2 3} {
-  set x [on_track [expr {$notch_x + 0.5 * $index}] 0.012 0.048]
-  place_pin -pin_name $name -layer M5 -location [list $x [expr {$notch_y - $pin_gap - $pin_length / 2}]] \
-    -pin_size [list 0.024 $pin_length]
-}
-set numerator [ports term_num]
-set step [expr {($width - $margin - $notch_x - 4.0) / [llength $numerator]}]
-foreach name $numerator {
-  set x [on_track [expr {$notch_x + 3.0 + $step * [lsearch -exact $numerator $name]}] 0.012 0.048]
-  place_pin -pin_name $name -layer M5 -location [list $x [expr {$notch_y - $pin_gap - $pin_length / 2}]] \
-    -pin_size [list 0.024 $pin_length]
-}
-set denominator [ports term_den]
-set step [expr {($height - $margin - $notch_y - 3.0) / [llength $denominator]}]
-foreach name $denominator {
-  set y [on_track [expr {$notch_y + 2.0 + $step * [lsearch -exact $denominator $name]}] 0.012 0.048]
-  place_pin -pin_name $name -layer M4 -location [list [expr {$notch_x - $pin_gap - $pin_length / 2}] $y] \
-    -pin_size [list $pin_length 0.024]
-}
-
-# Place the streams and APB where release 1.1 has them
-# The pin placer chose these places in release 1.0 (the streams on the west and south edges, APB on the
-# south edge east of the notch), and it moves them with any change of the netlist. The interface is frozen
-# since, so each pin takes its shape from the table of release 1.1's abstract.
-set dbu [$block getDbUnitsPerMicron]
+# Read the moved shapes
 set tech [ord::get_db_tech]
-set table [open $::env(FLOW_DIR)/pins.csv]
+set table [open $pin_table]
 set shapes [dict create]
 foreach line [split [read $table] \n] {
   if {$line eq "" || [string match #* $line] || [string match pin,* $line]} {
@@ -362,21 +348,38 @@ foreach line [split [read $table] \n] {
   dict lappend shapes $name [list $layer $x_min $y_min $x_max $y_max]
 }
 close $table
+
+# Place every signal pin
+# A term pin stops 0.1 um short of the notch's edge: the router reads the notch's blockage as metal, so a pin on the
+# edge would meet it. The pin ECO stage extends each term pin to its edge after routing.
+set pin_gap 0.1
 set placed 0
-foreach name [ports s_axis_ m_axis_ apb_] {
-  if {![dict exists $shapes $name]} {
-    error "pins.csv has no shape for $name"
+foreach port [$block getBTerms] {
+  set name [$port getName]
+  if {[$port getSigType] in {POWER GROUND}} {
+    continue
   }
-  set port [$block findBTerm $name]
+  if {![dict exists $shapes $name]} {
+    error "the moved pin table has no shape for $name"
+  }
   foreach shape [dict get $shapes $name] {
     lassign $shape layer x_min y_min x_max y_max
+    if {[string match term_* $name]} {
+      if {abs($y_max - $notch_y) < 1e-6} {
+        set y_max [expr {$y_max - $pin_gap}]
+      } elseif {abs($x_max - $notch_x) < 1e-6} {
+        set x_max [expr {$x_max - $pin_gap}]
+      } else {
+        error "term pin $name does not reach the notch's edge in the moved table"
+      }
+    }
     set pin [odb::dbBPin_create $port]
     odb::dbBox_create $pin [$tech findLayer $layer] [expr {round($x_min * $dbu)}] [expr {round($y_min * $dbu)}] \
       [expr {round($x_max * $dbu)}] [expr {round($y_max * $dbu)}]
     incr placed
   }
 }
-puts "Pins: $placed stream and APB pins placed from pins.csv"
+puts "Pins: $placed signal pin shapes placed from the moved table"
 
 # Fix every pin in place
 foreach port [$block getBTerms] {
@@ -392,4 +395,6 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_
 # Swap in scan flops
 source $::env(FLOW_DIR)/scan_swap.tcl
 
+# Save the floorplan, with a DEF from which the floorplan check counts the starting utilization
 write_db $build/2_1_floorplan.odb
+write_def $build/2_1_floorplan.def

@@ -22,6 +22,11 @@ foreach macro {fakeram_256x64 fakeram7_64x256} {
 # Keep repair off undersized cells, clock gates, latches and flops without a scan twin
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* SDFL* DFFL* DH* DL*}
 
+# Hold margin of every repair
+# Sign-off's hold at FF read 2.8 ps below the flow's last figure in release 1.4 (+3.4 against +6.2 ps), and the block
+# aims at +5 ps at sign-off in both modes, so the flow repairs hold to 10 ps.
+set hold_margin 10.0
+
 # Signal and clock layers
 set signal_layers M2-M7
 set clock_layers M4-M7

@@ -142,7 +142,9 @@ foreach net [$block getNets] {
 check [expr {[llength $inside] == 0}] "nothing in the notch ([llength $inside] found: [lrange $inside 0 4])"
 
 # Measure the utilization of the L
-# Taps, repair buffers and the scan-enable tree come on top of the 46% starting figure.
+# The starting figure is the floorplan's: the scan-inserted netlist as the floorplan stage wrote it (FLOORPLAN_DEF),
+# before placement's repair resizes or adds cells, with taps apart. It is counted from that DEF's components, with this
+# layout's core of the L. Taps, repair buffers, the scan-enable tree and the spare cells come on top of it.
 set core_area [expr {double([$core dx]) * [$core dy] - double([$core xMax] - $notch_x + [$core xMin]) * ([$core yMax] - $notch_y + [$core yMin])}]
 set used 0.0
 set netlist_used 0.0
@@ -157,11 +159,82 @@ foreach inst [$block getInsts] {
     set netlist_used [expr {$netlist_used + $area}]
   }
 }
+set um2 [expr {double($dbu) * $dbu}]
 puts [format "check: spare cells take %.1f um2, %.2f %% of the L, counted apart from the starting figure" \
-  [expr {$spare_used / $dbu / $dbu}] [expr {100.0 * $spare_used / $core_area}]]
-set starting [expr {100.0 * $netlist_used / $core_area}]
+  [expr {$spare_used / $um2}] [expr {100.0 * $spare_used / $core_area}]]
+puts [format "check: netlist cells and macros take %.1f um2 at placement, %.2f %% of the L, after its repair" \
+  [expr {$netlist_used / $um2}] [expr {100.0 * $netlist_used / $core_area}]]
+
+# Count the floorplan's cells and macros from its DEF
+set floorplan_cells 0.0
+set floorplan_macros 0.0
+set floorplan_components 0
+if {![info exists ::env(FLOORPLAN_DEF)] || ![file readable $::env(FLOORPLAN_DEF)]} {
+  check 0 "the floorplan's DEF is readable (FLOORPLAN_DEF)"
+} else {
+  set def [open $::env(FLOORPLAN_DEF)]
+  set in_components 0
+  while {[gets $def line] >= 0} {
+    if {[regexp {^COMPONENTS } $line]} {
+      set in_components 1
+    } elseif {[regexp {^END COMPONENTS} $line]} {
+      set in_components 0
+    } elseif {$in_components && [regexp {^\s*-\s+(\S+)\s+(\S+)} $line -> name master_name]} {
+      set master [[ord::get_db] findMaster $master_name]
+      if {$master eq "NULL"} {
+        check 0 "the floorplan's cell $name has a known master ($master_name)"
+        continue
+      }
+      incr floorplan_components
+      set area [expr {double([$master getWidth]) * [$master getHeight]}]
+      if {[$master isBlock]} {
+        set floorplan_macros [expr {$floorplan_macros + $area}]
+      } elseif {![string match TAPCELL* $master_name]} {
+        set floorplan_cells [expr {$floorplan_cells + $area}]
+      }
+    }
+  }
+  close $def
+}
+set starting [expr {100.0 * ($floorplan_cells + $floorplan_macros) / $core_area}]
 set placed [expr {100.0 * $used / $core_area}]
-check [expr {abs($starting - 46.0) <= 1.0}] [format "starting utilization of the L is 46 +- 1 %% (%.2f %%)" $starting] starting_utilization
+puts [format "check: the floorplan holds %d components: cells %.1f um2 (taps apart), macros %.1f um2" \
+  $floorplan_components [expr {$floorplan_cells / $um2}] [expr {$floorplan_macros / $um2}]]
+
+# Derive the outline again from the floorplan's netlist, by the specification's rule
+# 1.29 H^2 - 5 m H + 4 m^2 is the L's core at W = 1.5 H with a margin m, solved for 46%; H on whole rows, the notch
+# on rows and sites, W on the site nearest 1.5 H (within 0.5%) that brings the core nearest the wanted area.
+set margin [expr {double([$core xMin]) / $dbu}]
+set wanted [expr {($floorplan_cells + $floorplan_macros) / $um2 / 0.46}]
+set solved [expr {(5.0 * $margin + sqrt(25.0 * $margin * $margin - 4.0 * 1.29 * (4.0 * $margin * $margin - $wanted))) / (2.0 * 1.29)}]
+set derived_height [expr {2 * $margin + 0.27 * round(($solved - 2 * $margin) / 0.27)}]
+set derived_notch_y [expr {2 * $margin + 0.27 * round((0.6 * $derived_height - 2 * $margin) / 0.27)}]
+set best {}
+for {set sites [expr {int(floor((0.995 * 1.5 * $derived_height - 2 * $margin) / 0.054))}]} \
+    {$sites <= int(ceil((1.005 * 1.5 * $derived_height - 2 * $margin) / 0.054))} {incr sites} {
+  set w [expr {2 * $margin + 0.054 * $sites}]
+  set nx [expr {2 * $margin + 0.054 * round((0.65 * $w - 2 * $margin) / 0.054)}]
+  set l_core [expr {($w - 2 * $margin) * ($derived_height - 2 * $margin) - ($w - $nx) * ($derived_height - $derived_notch_y)}]
+  if {$best eq "" || abs($l_core - $wanted) < [lindex $best 0]} {
+    set best [list [expr {abs($l_core - $wanted)}] $w $nx]
+  }
+}
+lassign $best - derived_width derived_notch_x
+puts [format "check: derivation: core of the L wanted (%.1f + %.1f) / 0.46 = %.1f um2; H = %.3f um solved, %.3f on rows;\
+  W = %.3f um; notch from x = %.3f, y = %.3f" [expr {$floorplan_cells / $um2}] [expr {$floorplan_macros / $um2}] $wanted \
+  $solved $derived_height $derived_width $derived_notch_x $derived_notch_y]
+set layout_outline [list $width $height [expr {double($notch_x) / $dbu}] [expr {double($notch_y) / $dbu}]]
+set derived_outline [list $derived_width $derived_height $derived_notch_x $derived_notch_y]
+set same 1
+foreach a $layout_outline b $derived_outline {
+  if {abs($a - $b) > 0.0005} {
+    set same 0
+  }
+}
+check $same [format "outline is the one derived from the floorplan's netlist (%.3f x %.3f um, notch from %.3f, %.3f)" \
+  {*}$layout_outline]
+check [expr {abs($starting - 46.0) <= 0.1}] [format "starting utilization of the L is 46.0 +- 0.1 %% (%.3f %%)" $starting] \
+  starting_utilization
 check [expr {$placed >= 45.0 && $placed <= 52.0}] [format "placed utilization of the L is 45 to 52 %% (%.2f %%)" $placed]
 
 # Collect the macros
@@ -589,9 +662,19 @@ foreach supply {VDD VSS} {
 set setup [read [open $flow_dir/setup.tcl]]
 set floorplan [read [open $flow_dir/floorplan.tcl]]
 check [regexp -line {^set signal_layers M\d+-M7$} $setup] "flow routes signals up to M7"
-check [regexp {\$utilization < 44\.0 \|\| \$utilization > 48\.0} $floorplan] "flow stops where the starting utilization leaves 44 to 48 %"
-check [expr {abs($width - 270.108) < 0.0005 && abs($height - 180.090) < 0.0005}] \
-  [format "die is the frozen 270.108 x 180.090 um (%.3f x %.3f)" $width $height]
+check [regexp {\$utilization < 45\.9 \|\| \$utilization > 46\.1} $floorplan] "flow stops where the starting utilization leaves 45.9 to 46.1 %"
+if {[regexp -line {^set fixed \{([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)\}$} $floorplan -> fixed_w fixed_h fixed_nx fixed_ny]} {
+  set same 1
+  foreach a $layout_outline b [list $fixed_w $fixed_h $fixed_nx $fixed_ny] {
+    if {abs($a - $b) > 0.0005} {
+      set same 0
+    }
+  }
+  check $same [format "die and notch are release 2.0's fixed outline, %s x %s um, notch from %s, %s (%.3f x %.3f, %.3f, %.3f)" \
+    $fixed_w $fixed_h $fixed_nx $fixed_ny {*}$layout_outline]
+} else {
+  check 0 "the floorplan fixes an outline (set fixed {W H NX NY})"
+}
 
 # Report the verdict
 if {[llength $failures]} {

@@ -23,15 +23,12 @@ PITCH = {"M4": 0.048, "M5": 0.048}
 
 
 def floorplan_notch(path):
-    """Read the notch's corner as the floorplan fixes it."""
+    """Read the notch's corner from the outline that the floorplan fixes."""
     text = Path(path).read_text()
-    values = {}
-    for name in ("notch_x", "notch_y"):
-        match = re.search(rf"^set {name} ([0-9.]+)$", text, re.M)
-        if not match:
-            raise SystemExit(f"notch-pins: FAIL {path} does not set {name}")
-        values[name] = float(match.group(1))
-    return values["notch_x"], values["notch_y"]
+    match = re.search(r"^set fixed \{([0-9.]+) ([0-9.]+) ([0-9.]+) ([0-9.]+)\}$", text, re.M)
+    if not match:
+        raise SystemExit(f"notch-pins: FAIL {path} fixes no outline (set fixed {{W H NX NY}})")
+    return float(match.group(3)), float(match.group(4))
 
 
 def overlaps(a, b):
