@@ -90,18 +90,17 @@ slvt-share-selftest:
 	$(call must_fail,slvt_low_limit,$(CHECKS_ENV) SLVT_LIMIT=1 $(SLVT_SHARE),^slvt-share: FAIL SLVT share .* above 1.0 %)
 	$(call must_fail,slvt_no_layout,$(CHECKS_ENV) $(MISSING) $(SLVT_SHARE),^slvt-share: FAIL no layout)
 
-# Timing of the term port on release 1.3's layout and on the final one
+# Timing of the term port before and after the pin ECO
 # One session for each layout, mode and corner; four run at a time.
-TERM_LAYOUTS ?= $(BASE)/7_pin_eco $(BUILD)/$(FINAL_STAGE)
-TERM_STAGES = $(notdir $(TERM_LAYOUTS))
+TERM_STAGES ?= 6_final $(FINAL_STAGE)
 TERM_DIR = $(CHECKS_DIR)/term_timing
 
 term-timing:
 	@mkdir -p $(TERM_DIR)
 	@rm -f $(TERM_DIR)/*.txt $(TERM_DIR)/*.log
 	@status=0; running=0; \
-	for layout in $(TERM_LAYOUTS); do stage=$$(basename $$layout); for mode in func shift; do for corner in slow typical fast; do \
-	  PLATFORM_DIR=$(PLATFORM_DIR) DEF=$$layout.def SPEF=$$layout.spef MODE=$$mode CORNER=$$corner JOBS=2 \
+	for stage in $(TERM_STAGES); do for mode in func shift; do for corner in slow typical fast; do \
+	  PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(BUILD)/$$stage.def SPEF=$(BUILD)/$$stage.spef MODE=$$mode CORNER=$$corner JOBS=2 \
 	    OUT=$(TERM_DIR)/$${stage}_$${mode}_$${corner}.txt openroad -exit scripts/term_timing.tcl \
 	    > $(TERM_DIR)/$${stage}_$${mode}_$${corner}.log 2>&1 & \
 	  running=$$((running + 1)); if [ $$running -ge 4 ]; then wait -n || status=1; running=$$((running - 1)); fi; \

@@ -3,19 +3,17 @@
 include = "signoff/doha_lkp.limits.toml"
 design = "design.json"
 
-# synth is release 1.4's RTL synthesized, the reference of the ECO; it is not laid out
 [files]
 synth = "build/doha_lkp/synth/doha_lkp.v"
-def = "build/doha_lkp/8_func_eco.def"
-gds = "build/doha_lkp/8_func_eco.gds"
+def = "build/doha_lkp/7_pin_eco.def"
+gds = "build/doha_lkp/7_pin_eco.gds"
 
-# release 1.4 is a metal-only ECO on release 1.3's signed-off layout, rebuilt from its tag with equal SHA-256
+# release 2.0's last stage, the term pins' ECO, against the routed layout it starts from
 [frozen]
-start = "build/release-1.3/build/doha_lkp/7_pin_eco.def"
-keep = ["ports", "placement", "base_layers", "clock_tree", "outline", "pins", "pin_order"]
-layers = ["M6", "M7", "M8", "M9", "V5", "V6", "V7", "V8"]
-except = ["spare_east_x175_y031_flop_1"]
-reason = "release 1.3's final layout (its pin ECO) is the start: the ECO wires nine of its spare cells in metal and adds, moves, resizes or removes no cell, so ports, pins, outline, placement and base layers stay, and the wires above M5; the clock tree gains one sink, the spare flip-flop that holds STATUS.REJECTED, which the ECO clocks from the nearest leaf net of the pclk tree"
+start = "build/doha_lkp/6_final.def"
+keep = ["ports", "logic", "netlist", "placement", "base_layers", "clock_tree", "outline", "pin_order"]
+layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
+reason = "compares this layout's routed final stage (6_final) with its pin ECO stage (7_pin_eco), which only extends the 67 term pins to the notch's edges: every cell, wire, via and fill of 6_final stays"
 
 # own behavioral models: a write replaces the word
 [[macro]]
@@ -126,31 +124,31 @@ reason = "the status bundle is held while the synchronized acknowledge toggle lo
 # planted faults for the project's own checks
 [[fault]]
 name = "rotated_macro"
-build = "python3 tests/faults/rotate_macro.py build/release-1.3/build/doha_lkp/3_place.def"
+build = "python3 tests/faults/rotate_macro.py build/doha_lkp/3_place.def"
 command = "make check-floorplan"
 says = "is N or FN (R90)"
-needs = ["build/release-1.3/build/doha_lkp/3_place.def"]
+needs = ["build/doha_lkp/3_place.def", "build/doha_lkp/2_1_floorplan.def"]
 
 [[fault]]
 name = "wide_outline"
 patch = "tests/faults/wide_outline.patch"
 command = "make -o build/doha_lkp/synth/doha_lkp.v BUILD=build/fault_outline NETLIST=build/doha_lkp/synth/doha_lkp.v build/fault_outline/2_1_floorplan.odb"
-says = "outside 44 to 48 %"
+says = "outside 45.9 to 46.1 %"
 needs = ["build/doha_lkp/synth/doha_lkp.v"]
 
 [[fault]]
 name = "cut_scan_link"
-build = "python3 tests/faults/cut_scan_link.py build/doha_lkp/8_func_eco.def"
-command = "make scan-shift CHECKS_DEF=build/doha_lkp/8_func_eco.def"
+build = "python3 tests/faults/cut_scan_link.py build/doha_lkp/7_pin_eco.def"
+command = "make scan-shift CHECKS_DEF=build/doha_lkp/7_pin_eco.def"
 says = "scan-shift: FAIL"
-needs = ["build/doha_lkp/8_func_eco.def"]
+needs = ["build/doha_lkp/7_pin_eco.def"]
 
 [[fault]]
 name = "all_slvt"
-build = "tests/faults/to_slvt.sh build/doha_lkp/8_func_eco.def"
-command = "make slvt-share CHECKS_DEF=build/doha_lkp/8_func_eco.def"
+build = "tests/faults/to_slvt.sh build/doha_lkp/7_pin_eco.def"
+command = "make slvt-share CHECKS_DEF=build/doha_lkp/7_pin_eco.def"
 says = "slvt-share: FAIL SLVT share"
-needs = ["build/doha_lkp/8_func_eco.def"]
+needs = ["build/doha_lkp/7_pin_eco.def"]
 
 [[fault]]
 name = "unreset_tvalid"
@@ -184,14 +182,14 @@ fails = "rebuilt"
 
 [[fault]]
 name = "sort_nets_without_parasitics"
-build = "python3 tests/faults/drop_sort_parasitics.py build/doha_lkp/8_func_eco.spef"
+build = "python3 tests/faults/drop_sort_parasitics.py build/doha_lkp/7_pin_eco.spef"
 command = "make network-report"
 says = "with a cell driver lack parasitics"
-needs = ["build/doha_lkp/8_func_eco.def", "build/doha_lkp/8_func_eco.spef"]
+needs = ["build/doha_lkp/7_pin_eco.def", "build/doha_lkp/7_pin_eco.spef"]
 
 [[fault]]
 name = "notch_pins_set_back"
-build = "cp tests/faults/notch_pins_1_0.lef build/doha_lkp/handoff/doha_lkp.lef"
+build = "python3 tests/faults/set_back_term_pins.py build/doha_lkp/handoff/doha_lkp.lef"
 command = "make check-notch-pins"
 says = "stops 0.100 um short of the notch's west edge"
 needs = ["build/doha_lkp/handoff/doha_lkp.lef"]
@@ -204,32 +202,32 @@ says = "pin-positions: FAIL, 1 of 712 pins differ"
 needs = ["build/doha_lkp/handoff/doha_lkp.lef"]
 
 [[fault]]
+name = "moved_pin_against_release_1_4"
+build = "python3 tests/faults/move_pin.py build/doha_lkp/handoff/doha_lkp.lef"
+command = "make check-pin-relation"
+says = "pin-derive: FAIL, 1 findings"
+needs = ["build/doha_lkp/handoff/doha_lkp.lef"]
+
+[[fault]]
 name = "pins_into_notch"
 patch = "tests/faults/pins_into_notch.patch"
 command = "make pin-eco-check"
 says = "violations other than the pins' ends"
-needs = ["build/release-1.3/build/doha_lkp/6_final.odb", "build/release-1.3/build/doha_lkp/reports/spares.tsv"]
+needs = ["build/doha_lkp/6_final.odb"]
 
 [[fault]]
 name = "lost_spare"
 patch = "tests/faults/lost_spare.patch"
-command = "make func-eco-check"
+command = "make pin-eco-check"
 says = "spare cells: 1 missing or changed"
-needs = ["build/release-1.3/build/doha_lkp/7_pin_eco.odb", "build/release-1.3/build/doha_lkp/reports/spares.tsv"]
+needs = ["build/doha_lkp/6_final.odb", "build/doha_lkp/reports/spares.tsv"]
 
 [[fault]]
 name = "spares_out_of_reach"
-build = "python3 tests/faults/drop_spares.py build/doha_lkp/8_func_eco.def network"
-command = "make check-spares CHECKS_DEF=build/doha_lkp/8_func_eco.def"
+build = "python3 tests/faults/drop_spares.py build/doha_lkp/7_pin_eco.def network"
+command = "make check-spares CHECKS_DEF=build/doha_lkp/7_pin_eco.def"
 says = "spare_table: FAIL, registers lie beyond the reach"
-needs = ["build/doha_lkp/8_func_eco.def"]
-
-[[fault]]
-name = "changed_base"
-build = "sed -i 's/ 73eb37f1/ 73eb37f2/' build/release-1.3/build/doha_lkp/handoff/manifest.txt"
-command = "python3 scripts/check_base.py doc/releases.rst 1.3 build/release-1.3/build/doha_lkp/handoff/manifest.txt"
-says = "check_base: FAIL, doha_lkp.gds differs"
-needs = ["build/release-1.3/build/doha_lkp/handoff/manifest.txt"]
+needs = ["build/doha_lkp/7_pin_eco.def"]
 
 [[fault]]
 name = "stale_spare_table"

@@ -10,11 +10,13 @@ endif
 COMPARE_DIR ?= build/compare
 COMPARE_JOBS ?= 4
 
-# Compare with release 1.3, on which the bench expects that release's registers through the plusarg. The read data
-# may differ only where release 1.4 changed it, in STATUS.REJECTED (bit 9) and in the ID.
-COMPARE_REF ?= 0eb2f584a0e7a2d070fbaa84a94b42b3fdffeef7
-COMPARE_REF_ARGS ?= +release=1.3
-COMPARE_ALLOW ?= --status-bit 9 --id 4C4B5001:4C4B5002
+# Compare with release 1.4 (commit 3a575ee, tag release-1.4), whose registers release 2.0 keeps: every output must be
+# equal cycle by cycle, the read data included, so nothing is allowed to differ. An earlier release takes the plusarg
+# and the allowances, for example release 1.3 with COMPARE_REF_ARGS=+release=1.3 and
+# COMPARE_ALLOW="--status-bit 9 --id 4C4B5001:4C4B5002".
+COMPARE_REF ?= 3a575eef784646c455cfb167c543dea71ec53dcd
+COMPARE_REF_ARGS ?=
+COMPARE_ALLOW ?=
 
 COMPARE_TRACE_SOURCES := tb/port_trace.sv
 COMPARE_DUTY_SOURCES := tb/gate_duty.sv tb/sram_duty.sv
@@ -85,9 +87,7 @@ define compare_run
 	@mv $@.part $@
 endef
 
-# Run the release with the plusarg
-# The rejected run is run and compared on the release as well, because with the plusarg it expects bit 9 to stay 0
-# there and passes. Its comparison shows that both releases refuse the same accesses.
+# Run the release, with the plusarg that an earlier release's registers need
 $(COMPARE_RELEASE)/runs/%.trace: $(COMPARE_RELEASE_BIN) tb/bench.mk tb/compare.mk
 	$(call compare_run,release,$(COMPARE_RELEASE_BIN),$(COMPARE_REF_ARGS))
 
