@@ -11,11 +11,11 @@ define layout
 endef
 
 # Stage inputs
-INPUTS_2_1_floorplan = flow/setup.tcl flow/floorplan.tcl flow/pins.csv flow/scan_swap.tcl $(NETLIST) $(SDC) $(wildcard constraints/*.sdc)
+INPUTS_2_1_floorplan = flow/setup.tcl flow/floorplan.tcl flow/pins_1_4.csv scripts/pin_derive.py flow/scan_swap.tcl $(NETLIST) $(SDC) $(wildcard constraints/*.sdc)
 INPUTS_2_floorplan = flow/setup.tcl flow/pdn.tcl $(STAMPS)/2_1_floorplan.sha
 INPUTS_3_1_stitch = flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl $(STAMPS)/2_floorplan.sha
 INPUTS_3_2_global = flow/setup.tcl flow/place_global.tcl $(STAMPS)/3_1_stitch.sha
-INPUTS_3_3_spares = flow/setup.tcl flow/spares.tcl $(STAMPS)/3_2_global.sha
+INPUTS_3_3_spares = flow/setup.tcl flow/spares.tcl flow/congested.csv $(STAMPS)/3_2_global.sha
 INPUTS_3_place = flow/setup.tcl flow/place.tcl $(STAMPS)/3_3_spares.sha
 
 # Stages

@@ -10,15 +10,11 @@ ROUTE_TOOL := taskset -c $(CPUS) laypnr -exit
 CTS_ARGS ?= -max_skew 55 -max_slew 50
 export CTS_ARGS
 
-# Router hooks of the metal-only ECO
-ECO_HOOKS ?= tools/eco_route.tcl
-export ECO_HOOKS
-
 # Sign-off's extraction, which the ECO stage reads when it matches the routed layout
 ECO_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 export ECO_SPEF_DIR
 
-.PHONY: cts route finish gds eco pin-eco pin-eco-check func-eco func-eco-check handoff signoff equiv-final
+.PHONY: cts route finish gds eco pin-eco pin-eco-check handoff signoff equiv-final
 
 cts: $(BUILD)/4_cts.odb
 
@@ -29,8 +25,6 @@ finish: $(BUILD)/6_final.odb $(BUILD)/final.png
 gds: $(BUILD)/6_final.gds
 
 pin-eco: $(BUILD)/7_pin_eco.gds
-
-func-eco: $(BUILD)/8_func_eco.gds
 
 handoff: $(BUILD)/handoff/manifest.txt
 
@@ -53,10 +47,8 @@ INPUTS_6_gds = flow/gds.py $(STAMPS)/6_final.sha
 INPUTS_7_pin_eco = $(ROUTE_COMMON) flow/pin_eco.tcl $(STAMPS)/6_final.sha
 INPUTS_7_gds = flow/gds.py $(STAMPS)/7_pin_eco.sha
 INPUTS_final_picture = flow/picture.tcl $(STAMPS)/6_final.sha
-INPUTS_8_func_eco = $(ROUTE_COMMON) flow/func_eco.tcl $(ECO_HOOKS) $(BUILD)/base_check.txt
-INPUTS_8_gds = flow/gds.py $(STAMPS)/8_func_eco.sha
 INPUTS_handoff = $(ROUTE_COMMON) flow/handoff.tcl flow/chain_table.tcl scripts/pin_table.py scripts/liberty_arcs.py scripts/spare_table.py \
-  scripts/notch_pins.py scripts/pin_positions.py flow/pins.csv $(STAMPS)/8_gds.sha
+  scripts/notch_pins.py scripts/pin_positions.py flow/pins.csv $(STAMPS)/7_gds.sha
 
 # Stages
 $(BUILD)/4_cts.odb: $(STAMPS)/4_cts.sha | $(BUILD)/3_place.odb
@@ -91,29 +83,10 @@ $(BUILD)/7_pin_eco.odb: $(STAMPS)/7_pin_eco.sha | $(BUILD)/6_final.odb
 $(BUILD)/7_pin_eco.gds: $(STAMPS)/7_gds.sha | $(BUILD)/7_pin_eco.odb
 	$(call stream_gds,7_pin_eco)
 
-# Run the pin ECO again on release 1.3's final layout into a scratch stage, past no stamp, so that a planted fault in
-# it shows
+# Run the pin ECO again into a scratch stage, past no stamp, so that a planted fault in it shows
 pin-eco-check:
-	$(call route_stage,pin_eco,BUILD_DIR=$(BASE) ECO_START=6_final ECO_STAGE=check_pin_eco,_check)
-	@rm -f $(BASE)/check_pin_eco.*
-
-# Make release 1.4's register change on release 1.3's layout
-# A metal-only ECO from the spare cells. The stage starts only once release 1.3's rebuilt views equal its recorded
-# SHA-256, and it takes the spare table that release 1.3's spare stage wrote.
-$(BUILD)/8_func_eco.odb: $(STAMPS)/8_func_eco.sha
-	@mkdir -p $(BUILD)/reports
-	cp $(BASE)/reports/spares.tsv $(BUILD)/reports/spares.tsv
-	$(call route_stage,func_eco,ECO_START=$(BASE)/7_pin_eco.odb ECO_STAGE=8_func_eco)
-
-$(BUILD)/8_func_eco.gds: $(STAMPS)/8_gds.sha | $(BUILD)/8_func_eco.odb
-	$(call stream_gds,8_func_eco)
-
-# Run the functional ECO again into a scratch stage, past no stamp, so that a planted fault in it shows
-func-eco-check:
-	@mkdir -p $(BUILD)/reports
-	cp $(BASE)/reports/spares.tsv $(BUILD)/reports/spares.tsv
-	$(call route_stage,func_eco,ECO_START=$(BASE)/7_pin_eco.odb ECO_STAGE=check_func_eco,_check)
-	@rm -f $(BUILD)/check_func_eco.*
+	$(call route_stage,pin_eco,ECO_START=6_final ECO_STAGE=check_pin_eco,_check)
+	@rm -f $(BUILD)/check_pin_eco.*
 
 # Draw the final layout
 $(BUILD)/final.png: $(STAMPS)/final_picture.sha | $(BUILD)/6_final.odb
@@ -158,11 +131,8 @@ $(HANDOFF_DIR)/manifest.txt: $(STAMPS)/handoff.sha | $(BUILD)/$(FINAL_STAGE).gds
 
 # Prove the final, routed netlist equal to the RTL
 # Taps have no logic, so the check leaves them out.
-# Release 1.4's netlist is the ECO on release 1.3's layout, so its proof takes the synthesized netlist of the new RTL,
-# which make equiv proves equal to the RTL, and the table of the registers that spare flip-flops hold.
 equiv-final: $(BUILD)/$(FINAL_STAGE).odb
-	$(MAKE) equiv-gates EQUIV_GATES_NETLIST=$(BUILD)/$(FINAL_STAGE).v EQUIV_IGNORED_CELLS=TAPCELL_ASAP7_75t_L \
-	  EQUIV_GATES_RENAMES=$(BUILD)/reports/$(FINAL_STAGE)_registers.tsv EQUIV_GATES_DIR=$(BUILD)/equiv_final
+	$(MAKE) equiv EQUIV_NETLIST=$(BUILD)/$(FINAL_STAGE).v EQUIV_IGNORED_CELLS=TAPCELL_ASAP7_75t_L EQUIV_DIR=$(BUILD)/equiv_final
 
 # Run the project's own checks on the final layout, then sign it off
 # The own checks run first, because sign-off's planted faults copy the build and rerun them there. Both parts run,
@@ -174,7 +144,6 @@ signoff: $(BUILD)/$(FINAL_STAGE).gds $(BUILD)/handoff/manifest.txt
 	  $(MAKE) check-notch-pins term-timing || status=1; \
 	  $(MAKE) check-floorplan sim-xcheck sim-gates || status=1; \
 	  $(MAKE) compare-release gate-duty || status=1; \
-	  $(MAKE) equiv equiv-final || status=1; \
-	  $(MAKE) eco-report || status=1; \
+	  $(MAKE) equiv equiv-place equiv-final || status=1; \
 	  env -u SCAN_PINS_FREE signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	  exit $$status

@@ -31,7 +31,7 @@ synth_comma := ,
 synth_empty :=
 synth_space := $(synth_empty) $(synth_empty)
 
-.PHONY: synth equiv equiv-gates synth_always
+.PHONY: synth equiv synth_always
 synth_always:
 
 synth: $(SYNTH_NETLIST)
@@ -99,52 +99,3 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256
 	  echo "log_file: eqcheck.log"; } > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && taskset -c $(SYNTH_CPUS) eqcheck --config job.yaml
 	@touch $(EQUIV_DIR)/passed
-
-# Prove a layout netlist equal to the synthesized netlist, register by register
-# A metal-only ECO builds its logic from spare cells on a layout of an earlier synthesis, so that synthesis's inner
-# stages guide no proof against the RTL. The proof takes the synthesized netlist of the same RTL, which make equiv
-# proves equal to the RTL, as its reference, and pairs the registers by name. A spare flip-flop that holds a register
-# takes that register's name in a copy of the netlist, from the table that the ECO writes, and the copy must differ
-# in those lines alone.
-EQUIV_GATES_DIR ?= build/doha_lkp/equiv_gates
-EQUIV_GATES_NETLIST ?=
-EQUIV_GATES_RENAMES ?=
-
-equiv-gates: $(EQUIV_GATES_DIR)/passed
-
-$(EQUIV_GATES_DIR)/inputs.sha256: synth_always $(EQUIV_DIR)/passed $$(EQUIV_GATES_NETLIST) $$(EQUIV_GATES_RENAMES)
-	@test -n "$(EQUIV_GATES_NETLIST)" || { echo "equiv-gates: no EQUIV_GATES_NETLIST"; exit 1; }
-	$(call synth_stamp,$(shell eqcheck --version) threads $(SYNTH_THREADS) wall $(EQUIV_WALL_S) ignored $(EQUIV_IGNORED_CELLS) $(SYNTH_LIBS),$(SYNTH_NETLIST) $(EQUIV_GATES_NETLIST) $(EQUIV_GATES_RENAMES) scripts/rename_cells.py tools/strip_ports.tcl tools/synth.mk)
-
-$(EQUIV_GATES_DIR)/passed: $(EQUIV_GATES_DIR)/inputs.sha256
-	@echo "equiv-gates: $(EQUIV_GATES_NETLIST) against $(SYNTH_NETLIST), register by register"
-	@rm -rf $(EQUIV_GATES_DIR)/golden $(EQUIV_GATES_DIR)/net $(EQUIV_GATES_DIR)/passed $(EQUIV_GATES_DIR)/eqcheck.work.*
-	@mkdir -p $(EQUIV_GATES_DIR)/golden $(EQUIV_GATES_DIR)/net
-	@tclsh tools/strip_ports.tcl $(SYNTH_NETLIST) $(EQUIV_GATES_DIR)/golden/doha_lkp.v scan_out
-	@if [ -n "$(EQUIV_GATES_RENAMES)" ]; then \
-	  tclsh tools/strip_ports.tcl $(EQUIV_GATES_NETLIST) $(EQUIV_GATES_DIR)/net/stripped.v scan_out && \
-	  python3 scripts/rename_cells.py $(EQUIV_GATES_DIR)/net/stripped.v $(EQUIV_GATES_RENAMES) $(EQUIV_GATES_DIR)/net/doha_lkp.v && \
-	  changed=$$(diff $(EQUIV_GATES_DIR)/net/stripped.v $(EQUIV_GATES_DIR)/net/doha_lkp.v | grep -c '^>') && \
-	  renames=$$(grep -vc '^#' $(EQUIV_GATES_RENAMES)) && \
-	  { [ "$$changed" -eq "$$renames" ] || { echo "equiv-gates: FAIL, the copy differs in $$changed lines for $$renames names"; exit 1; }; } && \
-	  rm $(EQUIV_GATES_DIR)/net/stripped.v; \
-	else \
-	  tclsh tools/strip_ports.tcl $(EQUIV_GATES_NETLIST) $(EQUIV_GATES_DIR)/net/doha_lkp.v scan_out; \
-	fi
-	@{ echo "input_paths:"; \
-	  echo "  - golden/doha_lkp.v"; \
-	  echo "  - net/doha_lkp.v"; \
-	  echo "verilog_design1_top: doha_lkp"; \
-	  echo "verilog_design2_top: doha_lkp"; \
-	  echo "liberty_files: [$(subst $(synth_space),$(synth_comma) ,$(strip $(SYNTH_LIBS)))]"; \
-	  echo "registers: paired"; \
-	  echo "clock: [clk, pclk]"; \
-	  echo "control_rule: off"; \
-	  echo "constants: {scan_en: 0}"; \
-	  $(if $(strip $(EQUIV_IGNORED_CELLS)),echo "ignored_cells: [$(subst $(synth_space),$(synth_comma) ,$(strip $(EQUIV_IGNORED_CELLS)))]";) \
-	  echo "threads: $(SYNTH_THREADS)"; \
-	  echo "budget_wall_s: $(EQUIV_WALL_S)"; \
-	  echo "report_json: report.json"; \
-	  echo "log_file: eqcheck.log"; } > $(EQUIV_GATES_DIR)/job.yaml
-	cd $$(realpath $(EQUIV_GATES_DIR)) && taskset -c $(SYNTH_CPUS) eqcheck --config job.yaml
-	@touch $(EQUIV_GATES_DIR)/passed
