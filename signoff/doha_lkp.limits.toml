@@ -102,7 +102,9 @@ min = 0.99
 figure = "bench_fill_rows_per_cycle"
 min = 0.99
 
-# outline frozen at RTL freeze: the L's 1.5:1 bounding box (270.1 x 180.1 um), sized for 46% starting utilization
+# outline of the derivative: the L's 1.5:1 bounding box sized for 46% starting
+# utilization of the frozen netlist (about 47,000 um2; releases 1.0 to 1.4 keep a 48,644 um2
+# outline, filled to 44.4% since clock gating shrank the netlist)
 [[goal]]
 figure = "die_area_um2"
-max = 48650
+max = 47250
