@@ -116,9 +116,10 @@ CONGESTION_DIR := $(BUILD)/congestion
 
 congestion-picture:
 	@mkdir -p $(CONGESTION_DIR)
-	DEF=$(CONGESTION_DEF) MAP=$(CONGESTION_DIR)/map.csv PICTURE=$(CONGESTION_DIR)/congestion.png QT_QPA_PLATFORM=offscreen \
+	DEF=$(CONGESTION_DEF) MAP=$(CONGESTION_DIR)/map.csv QT_QPA_PLATFORM=offscreen \
 	  openroad -gui -exit scripts/congestion_map.tcl > $(CONGESTION_DIR)/map.log 2>&1 || { tail -20 $(CONGESTION_DIR)/map.log; exit 1; }
 	@grep -A 12 'Final congestion report' $(CONGESTION_DIR)/map.log
+	python3 scripts/congestion_png.py $(CONGESTION_DIR)/map.csv $(CONGESTION_DEF) $(CONGESTION_DIR)/congestion.png
 	@if [ -n "$(CONGESTION_REF_DEF)" ]; then \
 	  DEF=$(CONGESTION_REF_DEF) MAP=$(CONGESTION_DIR)/map_ref.csv QT_QPA_PLATFORM=offscreen \
 	    openroad -gui -exit scripts/congestion_map.tcl > $(CONGESTION_DIR)/map_ref.log 2>&1 || { tail -20 $(CONGESTION_DIR)/map_ref.log; exit 1; }; \

@@ -6,12 +6,16 @@ Usage: network_demand.py MAP DEF REF_MAP REF_DEF
 Each MAP is the gcell use that scripts/congestion_map.tcl writes (x0, y0, x1, y1 in um and the use in %), and each DEF
 the layout it routed. The network is the area between bank 0's east edge and bank 1's west edge, each 2 um halo
 left out, up to the banks' top. The script prints, for both layouts, the network's gcells, their mean use, the share
-at 90% and at 100% or more, and the highest use, and the same for the whole die.
+at 90% and at 100% or more, and the highest use, and the same for the die outside the macros and the notch.
 """
 
 import csv
 import re
 import sys
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from congestion_png import macros  # noqa: E402
 
 LEF_DIR = "/opt/orfs/flow/platforms/asap7/lef"
 HALO = 2.0
@@ -53,8 +57,8 @@ def banks(def_path):
     return west, bottom, east, top
 
 
-# Summarize the gcells of a map inside a box
-def summary(map_path, box):
+# Summarize the gcells of a map inside a box, and those outside the macros and the notch
+def summary(map_path, box, blocked):
     uses = []
     die = []
     with open(map_path) as handle:
@@ -67,7 +71,8 @@ def summary(map_path, box):
                 x0, y0, x1, y1, use = (float(value) for value in row)
             except ValueError:
                 fail(f"{map_path}: line {row} does not parse")
-            die.append(use)
+            if not any(x0 < b[2] and b[0] < x1 and y0 < b[3] and b[1] < y1 for b in blocked):
+                die.append(use)
             if box is not None and x0 >= box[0] and x1 <= box[2] and y0 >= box[1] and y1 <= box[3]:
                 uses.append(use)
     if not die:
@@ -90,11 +95,12 @@ def main():
     results = []
     for name, map_path, def_path in (("this layout", sys.argv[1], sys.argv[2]), ("reference", sys.argv[3], sys.argv[4])):
         box = banks(def_path)
-        network, die = summary(map_path, box)
+        _, macro_boxes, notch = macros(def_path)
+        network, die = summary(map_path, box, macro_boxes + [notch])
         print(f"network-demand: {name} ({def_path}): network x = {box[0]:.2f} to {box[2]:.2f} um, "
               f"y = {box[1]:.2f} to {box[3]:.2f} um ({(box[2] - box[0]) * (box[3] - box[1]):.0f} um2)")
         print(f"network-demand: {name}: network {describe(network)}")
-        print(f"network-demand: {name}: whole die {describe(die)}")
+        print(f"network-demand: {name}: the die outside the macros and the notch {describe(die)}")
         results.append((network, box))
     mean_new = sum(results[0][0]) / len(results[0][0])
     mean_ref = sum(results[1][0]) / len(results[1][0])
