@@ -287,6 +287,37 @@ proc clearance {inst side} {
   return [expr {double($free) / $::dbu}]
 }
 
+# Measure a macro's clearances to the core's edges, the notch and the nearest macro
+proc outline_clearances {inst} {
+  set box [$inst getBBox]
+  set west [expr {[$box xMin] - [$::core xMin]}]
+  set south [expr {[$box yMin] - [$::core yMin]}]
+  set north [expr {[$::core yMax] - [$box yMax]}]
+  set east [expr {[$::core xMax] - [$box xMax]}]
+  if {[$box xMax] > $::notch_x - [$::core xMin]} {
+    set north [expr {min($north, $::notch_y - [$::core yMin] - [$box yMax])}]
+  }
+  if {[$box yMax] > $::notch_y - [$::core yMin]} {
+    set east [expr {min($east, $::notch_x - [$::core xMin] - [$box xMax])}]
+  }
+  set nearest ""
+  foreach other $::macros {
+    if {$other eq $inst} {
+      continue
+    }
+    set other_box [$other getBBox]
+    set dx [expr {max(0, max([$other_box xMin] - [$box xMax], [$box xMin] - [$other_box xMax]))}]
+    set dy [expr {max(0, max([$other_box yMin] - [$box yMax], [$box yMin] - [$other_box yMax]))}]
+    set gap [expr {max($dx, $dy)}]
+    if {$nearest eq "" || $gap < $nearest} {
+      set nearest $gap
+    }
+  }
+  format "to the core's edge or the notch: west %.2f, south %.2f, east %.2f, north %.2f um; to the nearest macro %.2f um" \
+    [expr {double($west) / $::dbu}] [expr {double($south) / $::dbu}] [expr {double($east) / $::dbu}] \
+    [expr {double($north) / $::dbu}] [expr {double($nearest) / $::dbu}]
+}
+
 # Check macro orientation and pin edges
 # Bank pins face the network between the banks, prefetch pins face east, and each pin edge keeps a channel.
 set bank_xs {}
@@ -302,6 +333,9 @@ foreach inst $macros {
   set orient [$inst getOrient]
   check [expr {$orient in {R0 MY}}] "macro $name is N or FN ($orient)"
   set box [$inst getBBox]
+  puts [format "check: macro %s at (%.3f, %.3f) to (%.3f, %.3f) um, %s; %s" $name \
+    [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}] \
+    [expr {double([$box yMax]) / $dbu}] $orient [outline_clearances $inst]]
   if {[string match *u_prefetch_sram* $name]} {
     set wanted east
   } elseif {[string match *u_bank* $name]} {
