@@ -133,6 +133,13 @@ foreach entry $macro_clocks {
   puts [format "Clock tree: %s fed from %s beside the leaf %s" $name [$parent getName] [$best getName]]
 }
 
+# Even out the tree
+# The builder balances the gated subtrees only coarsely (release 2.0's register arrivals at SS spread over 53 ps
+# after it), so a hook evens the tree out before repair.
+if {[info exists ::env(CLOCK_TREE_HOOK)] && $::env(CLOCK_TREE_HOOK) ne ""} {
+  source $::env(CLOCK_TREE_HOOK)
+}
+
 # Time the tree
 read_constraints_on_tree
 estimate_parasitics -placement

@@ -314,20 +314,6 @@ set span [expr {$height - $margin - $arm_y}]
 set depth [expr {[area_of $denominator] / $guide_density / $span}]
 guide denominator $denominator [list [expr {$notch_x - $margin - $depth}] $arm_y [expr {$notch_x - $margin}] [expr {$height - $margin}]]
 
-# Collect the ports by prefix
-proc ports {args} {
-  set found {}
-  foreach port [$::block getBTerms] {
-    foreach prefix $args {
-      if {[string match $prefix* [$port getName]]} {
-        lappend found [$port getName]
-        break
-      }
-    }
-  }
-  return [lsort -dictionary $found]
-}
-
 # Move release 1.4's pins to this outline
 # Every signal pin keeps its edge, order, layer, size and pitch; each cluster of pins moves as one to the same fraction
 # of its edge, on its layers' tracks (scripts/pin_derive.py). Power pins come from the grid.
