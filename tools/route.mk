@@ -10,6 +10,10 @@ ROUTE_TOOL := taskset -c $(CPUS) laypnr -exit
 CTS_ARGS ?= -max_skew 55 -max_slew 50
 export CTS_ARGS
 
+# Even out the tree once it stands, with laypnr's own repair
+CLOCK_TREE_HOOK ?= tools/clock_tree.tcl
+export CLOCK_TREE_HOOK
+
 # Sign-off's extraction, which the ECO stage reads when it matches the routed layout
 ECO_SPEF_DIR ?= build/signoff/$(DESIGN)/parasitics
 export ECO_SPEF_DIR
@@ -39,7 +43,7 @@ endef
 
 # Stage inputs
 ROUTE_COMMON = flow/setup.tcl flow/corners.tcl tools/route.mk $(SDC) $(wildcard constraints/*.sdc)
-INPUTS_4_cts = $(ROUTE_COMMON) flow/cts.tcl $(STAMPS)/3_place.sha
+INPUTS_4_cts = $(ROUTE_COMMON) flow/cts.tcl $(CLOCK_TREE_HOOK) $(STAMPS)/3_place.sha
 INPUTS_5_route = $(ROUTE_COMMON) flow/route.tcl $(STAMPS)/4_cts.sha
 INPUTS_5_eco = $(ROUTE_COMMON) flow/eco.tcl $(STAMPS)/5_route.sha
 INPUTS_6_final = $(ROUTE_COMMON) flow/finish.tcl $(STAMPS)/5_eco.sha
