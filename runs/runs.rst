@@ -182,6 +182,27 @@ this table.
      - 0
      - 11,069
      - ``r09_func_eco.rst``
+   * - first layout of release 2.0 on the derived outline, the tree builder
+       alone (working build); sign-off ran in full, with the lock not yet
+       copied and one planted fault out of date
+     - sign-off
+     - +64.5
+     - 0
+     - +9.8
+     - 0
+     - 0
+     - 11,509
+     - ``r10_derived_outline.rst``
+   * - clean rebuild of release 2.0: the outline derived from the netlist at
+       46%, pins moved, the tree evened out (commit 2dd2f30), SIGNOFF PASS
+     - sign-off
+     - +70.6
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 11,424
+     - ``r10_derived_outline.rst``
 
 Area is the standard-cell area that sign-off measures, in the runs that
 reached sign-off. The synthesis rows give the netlist's whole area, SRAMs
