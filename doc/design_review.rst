@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 reading only, for ordinary operation, limits and mode changes, and budgets. A
-second reading of the plan added cases S1 to S6, and release 1.4 added S7.
+second reading of the plan added cases S1 to S6, release 1.4 added S7, and
+release 2.0 added S8 and S9.
 Each row gives the failing case, its severity, the fix (or why there is none)
 and the test or run that covers it. Bench runs are named by their plusargs.
 
@@ -187,4 +188,27 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        every STATUS read of every run, ``make compare-release`` against
        release 1.3, ``tests/mutants/rejected.sh``, and the equivalence proofs
        of the ECO netlist (run r09)
-
+   * - S8
+     - The outline was frozen with release 1.0's netlist. Release 1.2's clock
+       gates made the gated registers' hold multiplexers redundant, so the
+       netlist filled 44.43% of the L, not 46%, and each of the eight copies
+       carried about 1,600 um2 of unused outline.
+     - medium
+     - Release 2.0 derives the outline again from the scan-inserted netlist of
+       release 1.4's RTL at 46% and fixes it with that netlist, moves every
+       pin to the new edges with its edge, order, layer and pitch, and lays
+       the block out anew. RTL, interface and function are release 1.4's.
+     - the floorplan's derivation and ``make check-floorplan`` (46.0% within
+       0.1 point), ``make check-pin-positions`` against release 1.4's pins,
+       ``make compare-release`` against release 1.4 with no difference
+       allowed, and sign-off's ``goals`` (die area at most 47,250 um2), run
+       r10
+   * - S9
+     - Release 1.4's metal fix joined two nets at wires on M5, so V4 and M5
+       changed as well, eight masks where six would have served.
+     - low
+     - A metal fix joins an existing net where it runs lowest near the spare
+       and counts the masks before routing; the integration notes' section on
+       metal-only fixes states the rule. Release 2.0 is a base-layer release
+       and makes no metal fix.
+     - the integration notes; the next metal fix's mask report

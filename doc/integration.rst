@@ -14,9 +14,12 @@ the term pins to the notch's edges. Run r07, commit 2d2ae4c, is the same for
 release 1.2, which gates the registers' clocks at the grain of their load
 enables and keeps release 1.1's function, ports, outline and pins. Run r08,
 commit 7813c0d, is the clean rebuild of release 1.3, which keeps release 1.2's
-RTL, interface, outline and pins and adds 1,512 spare cells to the layout. The
-figures below are r08's unless another run is named, and the pin section
-describes the abstract of releases 1.1 to 1.3. Figures that rest on the SRAM
+RTL, interface, outline and pins and adds 1,512 spare cells to the layout. Run
+r09 is release 1.4, a metal-only fix on release 1.3. Run r10, commit 2dd2f30,
+is the clean build of release 2.0: release 1.4's RTL on a smaller outline
+derived from its netlist, with every pin moved to the new edges. The figures
+below are r10's unless another run is named, and the pin section describes
+release 2.0's abstract. Figures that rest on the SRAM
 macros' single typical view (their timing, power and IR share) are estimates.
 
 Views
@@ -63,9 +66,10 @@ Outline
 
 The outline is an L, a bounding box of W by H with W = 1.5 H whose northeast
 corner is notched by 0.35 W by 0.4 H. The batch-inversion block sits in the
-notch, against the two inner edges, where the term port lies. The outline is
-frozen with the RTL, and the locked limits hold the die area to at most
-48,650 um2.
+notch, against the two inner edges, where the term port lies. Release 2.0's
+outline is derived from the netlist at 46% starting utilization and fixed with
+it, and the locked limits hold the die area to at most 47,250 um2. Releases
+1.0 to 1.4 have the larger outline in the last column.
 Coordinates are in um, from the lower-left corner of the bounding box, with
 the block in orientation N.
 
@@ -73,19 +77,27 @@ the block in orientation N.
    :header-rows: 1
 
    * - Figure
-     - Value
+     - Release 2.0
+     - Releases 1.0 to 1.4
    * - bounding box, W by H
+     - 265.626 by 177.120 (47,047.7 um2)
      - 270.108 by 180.090 (48,643.7 um2)
    * - notch
+     - x from 172.638 to 265.626, y from 106.380 to 177.120 (92.988 by
+       70.740)
      - x from 175.554 to 270.108, y from 108.000 to 180.090 (94.554 by
        72.090)
    * - inner corner of the notch
+     - (172.638, 106.380)
      - (175.554, 108.000)
    * - the L, counterclockwise
+     - (0, 0), (265.626, 0), (265.626, 106.380), (172.638, 106.380),
+       (172.638, 177.120), (0, 177.120), enclosing 40,469.7 um2
      - (0, 0), (270.108, 0), (270.108, 108.000), (175.554, 108.000),
        (175.554, 180.090), (0, 180.090), enclosing 41,827.4 um2
    * - placement and routing area
      - the L inset by 1.08 um on every edge, the inner edges included
+     - the same
 
 Nothing of the block lies in the notch. The abstract has no obstruction there
 on any layer, but its size is the whole bounding box, so a placer takes the
@@ -152,17 +164,19 @@ x = 10.28 um, repeated every 21.6 um).
      - a multiple of 2.16 um
    * - FS
      - a multiple of 43.2 um
-     - 0.27 um plus a multiple of 2.16 um
+     - 1.08 um plus a multiple of 2.16 um
 
-The block is 5,002 sites wide and 667 rows high. Its signal pins lie on M4
+The block is 4,919 sites wide and 656 rows high. Its signal pins lie on M4
 (the west edge and the notch's vertical edge, on the 0.048 um track), on M5
 (0.048 um) and on M7 (0.064 um) along the south edge and the notch's
 horizontal edge. In x the M5 and M7 tracks and the sites repeat together every
 1.728 um, and the M9 strap pattern every 21.6 um, so both repeat every
 43.2 um. In y the M4 tracks repeat every 0.048 um, and an N copy must start on
 an even row so that its N rows meet the top's, which gives 2.16 um. FS reverses
-the order of the block's 667 rows, an odd number, so an FS copy starts on an
-odd row. On that grid the M4 pins still fall on track.
+the order of the block's 656 rows, an even number, and the mirrored M4 pins
+fall on track 0.024 um above a multiple of 0.048 um, so an FS copy starts on
+an even row 1.08 um above a multiple of 2.16 um. (Releases 1.0 to 1.4, with
+667 rows, start an FS copy 0.27 um above a multiple of 2.16 um.)
 
 FN and S are not used. A mirror about the y axis takes a pin at x to W - x.
 The M5 pins then need an origin x of 0.012 um modulo 0.048 um and the M7 pins
@@ -188,10 +202,10 @@ M5 (``term_num`` and the control pins) and M4 (``term_den``).
 The term pins reach the notch's edges. Each is 0.7 um long on its track and
 ends on its edge: ``term_den`` on M4 at the notch's west edge, the other term
 pins on M5 at its south edge. The block's own wires that join a pin end inside
-it, so in the abstract the obstructions on a pin's layer stop 0.079 um or more
-short of the edge (0.079 um at ``term_den`` bits 0, 11, 12 and 16, 0.097 um
-at bit 7, and 0.1 um elsewhere in r08), and nothing of the block lies between
-a pin and its edge or inside the notch. Abut the neighbour's pin of the same
+it, so in the abstract the obstructions on a pin's layer stop 0.091 um or more
+short of the edge (0.091 um at ``term_den`` bit 6, 0.096 um at ``term_num``
+bit 0, and 0.1 um elsewhere in r10), and nothing of the block lies between a pin and its edge or
+inside the notch. Abut the neighbour's pin of the same
 net at the edge, on the same layer and track. ``scripts/notch_pins.py``
 checks this on every abstract that ``make handoff`` writes, and
 ``make check-notch-pins`` runs it alone.
@@ -220,20 +234,23 @@ positions and at least as wide.
      - Straps
      - Extent in y (um)
    * - VSS
-     - 7.08 + 21.6 k, k = 0 to 12
-     - 13
-     - 1.071 to 179.019, or to 107.000 for the straps east of the notch's
+     - 7.08 + 21.6 k, k = 0 to 11
+     - 12
+     - 1.071 to 176.049, or to 105.380 for the straps east of the notch's
        inner corner
    * - VDD
      - 10.28 + 21.6 k, k = 0 to 11
      - 12
      - as for VSS
 
+Releases 1.0 to 1.4 have a 13th VSS strap at 266.28 um and straps up to
+179.019 um (107.000 um east of the notch).
+
 The requirements bound the static IR drop at 3% per rail, and the drops of
 the block and the top add. The block's own drop was computed with ideal
 supplies at its M9 pins, at the workload's power with each SRAM at 4.04 mW, so
 the top's grid may lose at most the rest between its supply and those pins
-(figures at 0.7 V, r08).
+(figures at 0.7 V, r10).
 
 .. list-table::
    :header-rows: 1
@@ -242,15 +259,15 @@ the top's grid may lose at most the rest between its supply and those pins
      - Drop inside the block
      - Left to the top
    * - VDD
-     - 1.10% (7.7 mV)
-     - 1.90% (13.3 mV)
+     - 1.08% (7.6 mV)
+     - 1.92% (13.4 mV)
    * - VSS
-     - 1.07% (7.5 mV)
-     - 1.93% (13.5 mV)
+     - 1.12% (7.8 mV)
+     - 1.88% (13.2 mV)
 
 The power comes from the workload bench run in functional mode at the typical
-corner (r08). Each copy draws about 81 mA at 0.7 V, and eight copies about
-452 mW.
+corner (r10). Each copy draws about 80 mA at 0.7 V, and eight copies about
+450 mW.
 
 .. list-table::
    :header-rows: 1
@@ -258,17 +275,17 @@ corner (r08). Each copy draws about 81 mA at 0.7 V, and eight copies about
    * - Part
      - Power (mW)
    * - clock tree and clock gates
-     - 4.9
+     - 4.6
    * - registers
      - 5.1
    * - other logic
-     - 6.0
+     - 6.1
    * - standard cells
-     - 16.0
+     - 15.8
    * - SRAMs, ten macros at 4.04 mW each (estimate)
      - 40.4
    * - total
-     - 56.5
+     - 56.2
 
 Clocks
 ------
@@ -284,11 +301,12 @@ tool to balance to.
 Most of the block's registers sit behind its 312 clock gates (12,756 of
 13,355 flip-flops), each enabled by the load condition of its group.
 ``scan_en`` opens every gate as well, so the chains shift through them. The
-tree is built through the gates. At SS the arrivals at the registers spread
-over 39.4 ps in the flow's timing of the final layout, and sign-off's clock
-skew is 40.6 ps, against about 50 ps in release 1.2 (r07) and 30 ps in
-release 1.1 (r06). The port registers, which the port budgets count against,
-stay within 23.5 ps of the mean.
+tree is built through the gates and evened out once it stands. At SS the
+arrivals at the registers spread over 35.5 ps in the flow's timing of the
+final layout, and sign-off's clock skew is 34.4 ps, against 40.6 ps in
+releases 1.3 and 1.4 (r08, r09), about 50 ps in release 1.2 (r07) and 30 ps
+in release 1.1 (r06). The port registers, which the port budgets count
+against, stay within 18.7 ps of the mean.
 
 .. list-table::
    :header-rows: 1
@@ -300,28 +318,28 @@ stay within 23.5 ps of the mean.
      - Port registers from the mean, at most (ps)
    * - ``clk``
      - SS
-     - 244.3
-     - 223.8, 263.2
-     - 23.3
+     - 244.4
+     - 223.6, 259.1
+     - 16.4
    * - ``clk``
      - FF
-     - 145.9
-     - 130.3, 165.8
-     - 23.5
+     - 144.2
+     - 131.6, 154.2
+     - 9.1
    * - ``pclk``
      - SS
-     - 94.2
-     - 88.9, 91.1
-     - 0.5
+     - 87.7
+     - 82.0, 85.7
+     - 2.5
    * - ``pclk``
      - FF
-     - 55.6
-     - 52.1, 54.6
-     - 0.8
+     - 51.8
+     - 47.9, 51.1
+     - 2.3
 
-These are the functional mode's figures of r08. The mean and the port
+These are the functional mode's figures of r10. The mean and the port
 registers come from sign-off, and the earliest and latest register from the
-flow's timing of the final layout. The flow's mean arrival is 2.2 to 4.5 ps
+flow's timing of the final layout. The flow's mean arrival is 1.6 to 3.2 ps
 earlier than sign-off's, which puts sign-off's ``pclk`` means above the
 flow's latest register. The block was closed with each clock pin driven by a
 ``BUFx4_ASAP7_75t_L``, as every input, which gives a rising slew of about
@@ -330,12 +348,12 @@ of about 43 ps and 22 ps into the 9.0 to 9.5 fF of the ``pclk`` pin. A
 slower edge lengthens the insertion delay as the Liberty views state, up to
 their limit of about 300 ps.
 
-Hold at FF has 6.1 ps left on the worst path inside the block, a scan link
-between the output stream's two skid registers of lane 0, each behind its own
-gate. Both ends of that path hang on the block's own tree, so the top does not
-change it. The block's worst hold path runs from ``s_axis_tdata[79]`` to a
-port register of the input stream with 3.4 ps left, and the hold margins at
-the ports are in the budget table below.
+Hold at FF has 10.2 ps left on the worst path of the block, a scan link inside
+the denominator multiplier (``full_product_q[39]`` to ``high_sum_q[52]``). Both
+ends of that path hang on the block's own tree, so the top does not change it.
+The flow repairs hold to 10 ps, and the hold margins at the ports, 12.1 ps at
+the least, are in the budget table below (release 1.4 left 3.4 ps at
+``s_axis_tdata[79]``).
 
 Port budgets
 ------------
@@ -347,7 +365,7 @@ period less the budget. The minimum delays assumed outside are 0 ps, so an
 input must not change before the edge at the block's registers, and a receiver
 must not need an output to hold past that edge. The margins are what sign-off
 left beyond those figures in functional mode, at SS for setup and at FF for
-hold (r08). Skew between the top's clock at a neighbor and the block's mean
+hold (r10). Skew between the top's clock at a neighbor and the block's mean
 arrival comes out of them.
 
 .. list-table::
@@ -361,28 +379,28 @@ arrival comes out of them.
    * - input stream
      - ``s_axis_*``
      - 500 ps
-     - 196.7, 182.1
-     - 3.4, 85.0
+     - 239.4, 144.3
+     - 12.1, 103.9
    * - output stream
      - ``m_axis_*``
      - 450 ps
-     - 168.1, 176.5
-     - 19.8, 41.8
+     - 136.8, 152.5
+     - 28.0, 46.8
    * - term port
      - ``term_*``
      - 350 ps
-     - 215.2, 261.8
-     - 17.1, 44.1
+     - 254.0, 154.8
+     - 21.6, 45.3
    * - APB
      - ``apb_*``
      - 4 ns of 10 ns
-     - 5,835, 5,782
-     - 8.0, 53.7
+     - 5,832, 5,789
+     - 14.0, 53.9
    * - scan pins in functional mode
      - ``scan_in``, ``scan_out``
      - 500 ps on chains 0 to 14, 4 ns on chain 15
-     - 224.3, 258.9
-     - 5.6, 43.8
+     - 269.6, 180.5
+     - 12.1, 49.1
 
 In shift mode every pin has 4 ns of its 10 ns period, and the resets are timed
 like data pins against both clocks. In functional mode ``test_mode`` and
@@ -483,8 +501,8 @@ eight copies end to end. Each scan flip-flop feeds the next from its inverting
 output, the only one the kit's scan flip-flop has, so a chain can deliver
 its data inverted. The chain table (``doha_lkp_chains.csv``) gives each
 chain's ports, clock, length, first and last flip-flop, the buffers and
-inverters in its links, and whether its output is inverted. In r08 chains 0,
-2, 4, 6, 8, 10, 12 and 15 invert, and the others do not. The shift-mode
+inverters in its links, and whether its output is inverted. In r10 chains 0,
+2, 4, 6, 8, 10 and 12 invert, and the others do not. The shift-mode
 Liberty views time the scan pins for the top's own chains.
 
 Metal-only fixes
@@ -499,8 +517,27 @@ register, how they are tied and how they are named.
 region and lower-left corner in um, for orientation N.
 
 A fix is an ECO on the block's released final layout, scripted as a stage of
-its own. Release 1.4's fix, ``flow/func_eco.tcl`` (``make func-eco``), is the
-example to copy.
+its own. Release 1.4's fix, ``flow/func_eco.tcl`` at release 1.4's commit
+3a575ee (``make func-eco`` there), is the example to copy. It was written for
+release 1.3's base layers. Release 2.0's build does not run it, and the stage
+stays buildable at release 1.4's commit. A fix on release 2.0's base layers
+takes the same stage with these changes.
+
+- The base it rebuilds and holds to its SHA-256 is release 2.0's commit, with
+  the SHA-256 that the release notes give for release 2.0.
+- The spares come from release 2.0's spare table (``handoff/doha_lkp_spares.csv``
+  and ``reports/spares.tsv`` of its build), since release 2.0 placed its own
+  groups in the smaller L. The stage picks spares by kind and distance, so
+  only the table changes.
+- The existing nets that the fix joins are found by function in release 2.0's
+  netlist (a register's D or Q pin, a decode, the read data ahead of its
+  register), because net names of a new synthesis and layout differ from
+  release 1.3's. The stage's lookups by function serve as they are, and each
+  found net must be checked against the RTL's intent before routing.
+- Release 1.4's own change is already in release 2.0's RTL, so the stage's
+  register and gates are replaced by the new fix's.
+
+A fix follows these steps.
 
 1. Rebuild the released layout from its commit (by the full hash, since a
    clone need not hold tags) and compare its GDS, netlist and
@@ -522,8 +559,13 @@ example to copy.
    by taking over one link, with the enable of the link's next flop.
 6. Destroy the wires of each net that lost a pin (its old wire still reaches
    that pin). A net that only gained pins keeps its wire and gets a branch to
-   each new pin. Keep the new wire on M2 to M4 where the net allows it, end
-   the incremental global route and route in detail (``detailed_route``).
+   each new pin. Join an existing net where it runs on the lowest layer near
+   the spare, and keep the new wire on M2 to M4, so that the masks above stay.
+   Count the masks that the fix will change before routing: a new pin that
+   joins a net at a wire on M5 takes V4 and M5 with it, as two pins of release
+   1.4's fix did, where joining those nets at their M4 wires near the spare
+   would have kept the fix to M2 to M4 and six masks. End the incremental
+   global route and route in detail (``detailed_route``).
 7. Check that the router's findings are those of the start layout and that
    the wiring has no new fault, put back the start wires of any net that the
    ECO did not change but the router touched, and run the spare check
@@ -569,6 +611,35 @@ The abstract's obstructions are drawn from the block's own wires, which is
 why a fix changes them. The top routes nothing over the block, so the changed
 shapes inside the outline do not change the top's routing. ``make handoff``
 checks the new abstract's pins at the notch as it checks every abstract.
+
+Taking release 2.0
+^^^^^^^^^^^^^^^^^^
+
+Release 2.0 is release 1.4's function on a smaller outline, with new base
+layers. It is not a metal revision: a top that holds release 1.4 takes it as a
+new block.
+
+- Footprint: the bounding box shrinks from 270.108 by 180.090 um to 265.626 by
+  177.120 um, 1,596.0 um2 less for each copy and 12,768 um2 for eight.
+- Notch: the batch-inversion block's corner shrinks from 94.554 by 72.090 um to
+  92.988 by 70.740 um, with the inner corner at (172.638, 106.380) um.
+- Pins: every pin stays on its edge, in its order, on its layer and at its
+  pitch; each group of pins moved along its edge by a multiple of 0.192 um
+  (0.192 to 4.416 um), so that it stays on the top's tracks. The term port
+  keeps its distance from the notch's inner corner, less 2.88 um on the
+  south-facing edge and 1.728 um on the west-facing edge. ``doc/pins.rst``
+  gives every pin's new place, and ``make check-pin-positions`` holds the
+  built abstract to the table and to release 1.4's pins so moved.
+- Views: take every view anew (GDS, abstract, netlist, both SPEF files, the
+  four Liberty views, constraints, chain table and spare table). The abstract
+  has the new size, notch and pins.
+- Unchanged: function, registers (ID 0x4C4B5002), port budgets, clocks,
+  resets, test pins and the chains' ports and clocks are release 1.4's. The
+  chains hold other flip-flops in another order, as the new chain table
+  gives.
+- Placement grid: N copies keep their grid; an FS copy now starts 1.08 um
+  above a multiple of 2.16 um, not 0.27 um above it, because the block has an
+  even number of rows.
 
 Taking release 1.4
 ^^^^^^^^^^^^^^^^^^

@@ -461,8 +461,10 @@ so REJECTED needs no rule for reads and changes that meet.
 The ID register tells software whether REJECTED exists. IDENT, bits 31 to 8,
 is 0x4C4B50, "LKP" in ASCII, in every release. VERSION, bits 7 to 0, counts the
 changes that software can see: 0x01 in releases 1.0 to 1.3, which have no
-REJECTED bit (bit 9 of STATUS reads 0 there), and 0x02 from release 1.4 on. A
-driver that finds VERSION below 0x02 must take PSLVERR from the bus alone.
+REJECTED bit (bit 9 of STATUS reads 0 there), and 0x02 from release 1.4 on.
+Release 2.0 moves the block to a smaller outline and changes nothing that
+software can see, so its ID stays 0x4C4B5002. A driver that finds VERSION
+below 0x02 must take PSLVERR from the bus alone.
 
 Status
 ^^^^^^
@@ -584,3 +586,11 @@ Change history
      - an APB2 master has no PSLVERR input and many bridges drop it, so a
        driver that wrote BETA while a pass ran, or START during a core reset,
        saw no error, and the next pass ran with the old setup
+   * - 2.0
+     - 0x4C4B5002
+     - none: release 2.0 is release 1.4's RTL on a smaller outline, with its
+       pins moved to the new edges in the same order, so every register,
+       field, reset value and timing of the ports stays as in release 1.4 and
+       VERSION stays 0x02
+     - the outline is derived again at 46% starting utilization of the
+       netlist, which release 1.2's clock gates had shrunk

@@ -1,6 +1,120 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 is release 1.4's RTL, interface and function on a smaller L. The
+outline, the notch and the pin positions change, so the block has new base
+layers and a new footprint. A top takes it as a new block, not as a metal
+revision.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.0 froze the outline with its netlist at 45.98% starting
+utilization. Release 1.2's clock gates made the gated registers' hold
+multiplexers redundant, and the netlist lost 634 um2, so releases 1.2 to 1.4
+filled the frozen outline to 44.43%, and each of the accelerator's eight
+copies carried about 1,600 um2 of outline that held nothing. Release 2.0
+derives the outline again from the scan-inserted netlist of release 1.4's RTL
+at the specification's 46%, by the rule of the specification's floorplan
+section, and fixes it with that netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 2.0
+   * - bounding box
+     - 270.108 x 180.090 um
+     - 265.626 x 177.120 um
+   * - notch's inner corner
+     - (175.554, 108.000) um
+     - (172.638, 106.380) um
+   * - notch
+     - 94.554 x 72.090 um
+     - 92.988 x 70.740 um
+   * - die area
+     - 48,643.7 um2
+     - 47,047.7 um2
+   * - core of the L
+     - 40,859.6 um2
+     - 39,518.0 um2
+   * - starting utilization
+     - 44.43%
+     - 46.000% (45.997% by the floorplan check)
+
+Each copy saves 1,596.0 um2 of die, and the eight copies 12,768 um2.
+
+The floorplan keeps the specification's arrangement and its halos and
+channels: the input strip, bank 0, the network, bank 1 and the numerator
+multiplier in the lower band, the prefetch SRAMs, the build and fill units and
+the denominator multiplier in the upper arm. The network between the banks
+narrows from 68.5 to 65.6 um. Every pin keeps its edge, order, layer and
+pitch. The floorplan moves each group of pins along its edge, on the die's
+edges to the same fraction of the new edge and on the notch's edges at the
+same distance from the inner corner, by a multiple of 0.192 um so that it
+stays on its tracks (``scripts/pin_derive.py``, from release 1.4's table in
+``flow/pins_1_4.csv``).
+
+The layout is built anew from the netlist. The flow repairs hold to 10 ps in
+place of 5 ps, because sign-off's hold at FF read 2.8 ps below the flow's in
+release 1.4, and the clock tree is evened out by a hook once it stands. Release
+1.4's rebuild of release 1.3 and its metal-only ECO stage leave the build; they
+stay buildable at release 1.4's commit 3a575ee.
+
+Nothing visible to software changes, so the ID stays 0x4C4B5002. ``make
+compare-release`` ran every bench run on release 1.4's RTL (commit 3a575ee)
+and on this one and found every output equal cycle by cycle, the APB read data
+included: 12 runs, 660,976 cycles, 0 reads differ.
+
+Checks
+~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 2dd2f30
+(made without tags), with an empty build folder, ended in SIGNOFF PASS:
+31 checks passed, ``antenna`` and ``levels`` had nothing to judge, and
+``record`` wrote ``runs/signoff.csv`` anew (run r10,
+``runs/r10_derived_outline.rst``, 48 minutes, make exit 0). Setup at SS
+is +70.6 ps in functional mode and +717.3 ps in shift mode, hold
+at FF +10.2 ps in both, standard-cell power 15.77 mW and the IR
+drop 1.12%. The views written by that run equal those of the working build
+that the committed views come from, byte for byte.
+
+Contents
+~~~~~~~~
+
+Every view is new. The large views stay in the build folder; these are their
+sizes and SHA-256 in run r10:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``doha_lkp.gds``
+     - 144,953,800
+     - ``72d6ec18f08c602b45ba999ebeb0e35d9358c3c5000b480d6f9ec1d9afcbb655``
+   * - ``doha_lkp.v``
+     - 13,267,436
+     - ``ef3d1f4a314df0246da1eb29022cb92b2657519c546233d5784ddbb39b947f4d``
+   * - ``doha_lkp_slow_max.spef``
+     - 100,345,002
+     - ``f57f4ce88e21bad89a333576a9026338f4dcb15586139ff6f3a99fb8fa21d54f``
+   * - ``doha_lkp_fast_min.spef``
+     - 100,345,002
+     - ``f57f4ce88e21bad89a333576a9026338f4dcb15586139ff6f3a99fb8fa21d54f``
+
+The text views in ``handoff/`` are the abstract with the new size, notch and
+pins, the four Liberty views, both SDC files, the chain table (chains 0 to 14
+of 869 or 870 flops on ``clk``, chain 15 of 298 on ``pclk``) and the spare
+table (86 groups, 1,548 cells, none used). ``doc/pins.rst`` gives every pin's
+new place. The integration notes' section "Taking release 2.0" lists what a
+top changes.
+
 Release 1.4
 -----------
 

@@ -635,8 +635,9 @@ own RC stays small at this length (about 5 ps for 50 um of M4).
 A fix that threads one spare into a path adds at most twice the reach of
 wire. Those 50 um cost about 50 ps at SS behind an x1 cell (5% of the
 period), or about 15 ps where the group's ``BUFx6f`` drives them. In the final
-layout of run r08, 91.2% of the 13,329 register data pins have 100 ps of setup
-slack or more at SS (``make endpoint-slack``), which such a fix can afford.
+layout of run r10, 88.8% of the 13,330 register data pins have 100 ps of setup
+slack or more at SS (``make endpoint-slack``, on the working build of the same
+commit; 91.2% in run r08), which such a fix can afford.
 
 Placement
 ~~~~~~~~~
@@ -666,7 +667,7 @@ prints every tile for which it finds no room.
 The number of groups in each region therefore follows from the reach and from
 where the logic lies, not from a utilization figure. The regions follow the
 floorplan. The lower band is the part below the top of bank 0's macros, and
-the last column gives the largest distance in the final layout of run r08,
+the last column gives the largest distance in the final layout of run r10,
 over the region's functional registers and every kind, from a register to the nearest spare of that kind.
 
 .. list-table::
@@ -679,7 +680,7 @@ over the region's functional registers and every kind, from a register to the ne
    * - ``strip``
      - the input strip's guided area, and the lower band west of bank 0
      - 4
-     - 21.2
+     - 21.5
    * - ``bank0``
      - the lower band across bank 0, its channel included
      - 0
@@ -687,46 +688,46 @@ over the region's functional registers and every kind, from a register to the ne
    * - ``network``
      - the lower band between the banks, where the sort network and the
        merger lie
-     - 18
-     - 20.0
+     - 19
+     - 20.1
    * - ``bank1``
      - the lower band across bank 1, its channel included
      - 4
      - 13.9
    * - ``east``
      - the lower band east of bank 1, outside the numerator area
-     - 11
+     - 12
      - 19.9
    * - ``numerator``
      - the numerator multiplier's guided area under the notch
      - 5
-     - 18.0
+     - 16.3
    * - ``denominator``
      - the denominator multiplier's guided area at the east end of the arm
-     - 5
-     - 18.9
+     - 4
+     - 18.5
    * - ``arm``
      - the upper arm with the prefetch SRAMs and the build and fill units,
        outside the denominator area
-     - 37
-     - 20.6
+     - 38
+     - 20.0
 
 Congested areas
 ~~~~~~~~~~~~~~~
 
 No group is placed where the routing is already full. ``flow/congested.csv``
 lists those places as squares of 5 um. It was generated from a global route of
-release 1.2's layout after the clock tree (run r07), by
-``scripts/congestion_map.tcl``, which writes the use of every gcell, and
-``scripts/congestion_map.py``, which keeps each square that holds four or more
-gcells at 90% use or more. Gcells in the macros and the notch are not counted.
+a first build of release 2.0's outline after the clock tree (made with the
+map of release 1.2's layout), by ``scripts/congestion_map.tcl``, which writes
+the use of every gcell, and ``scripts/congestion_map.py``, which keeps each
+square that holds four or more gcells at 90% use or more. Gcells in the macros
+and the notch are not counted.
 
-Of the 101,347 gcells counted, 524 were at 90% or more, and they fill 42
-squares. These lie at the top of the input strip, in the prefetch channel and
-its mouth, in the gap between bank 1's macro rows beside the network, and
-along the notch's west edge. The channels between the bank columns keep room
-in that map (their routed use in r07 was about 6% and 13% of the M2 to M7
-tracks), so spares may stand there.
+Of the 98,631 gcells counted, 1,615 were at 90% or more, and they fill 72
+squares (42 in release 1.2's map). These lie at the top of the input strip, in
+the prefetch channel and its mouth, in the gap between bank 1's macro rows
+beside the network, and along the notch's west edge. The channels between the
+bank columns keep room in that map, so spares may stand there.
 
 Ties and outputs
 ~~~~~~~~~~~~~~~~
@@ -788,17 +789,17 @@ Count, area and leakage
    :header-rows: 1
 
    * - Figure
-     - Final layout, run r08
+     - Final layout, run r10
    * - groups
-     - 84
+     - 86 (84 in release 1.3)
    * - cells, tie cells included
-     - 1,512
+     - 1,548
    * - area
-     - 210.7 um2
+     - 215.7 um2
    * - share of the L
-     - 0.52%
+     - 0.55%
    * - leakage, from sign-off's power table
-     - 2.21 uW
+     - 2.26 uW
 
 The starting utilization of the floorplan counts the netlist without the
 spares, whose area is stated apart here.
@@ -852,12 +853,69 @@ routed there.
 
 The core area of the L is set so that standard cells and macros fill 46% of it
 at the start, counting the scan-inserted netlist. The layout scripts compute W
-and H from the netlist's area and print the derivation. The figures of the
-frozen outline are in the run records. The outline was frozen with release
-1.0's netlist at 45.98%. Release 1.2's netlist fills 44.43% of it, because the
-clock gates made the gated registers' hold multiplexers redundant, and the
-miss is listed as open. The spare cells' area is counted apart from this
-figure, and the spares are never sized to reach 46%.
+and H from the netlist's area and print the derivation. The L's core is the
+box less a margin m of 1.08 um on every edge, less the notch, which at
+W = 1.5 H is 1.29 H\ :sup:`2` - 5 m H + 4 m\ :sup:`2`. H is solved for the
+wanted core area and taken to a whole number of 0.27 um rows, the notch's
+inner corner to rows and 0.054 um sites, and W to the site nearest 1.5 H
+(within 0.5%) that brings the core nearest the wanted area, because a row's
+step in H alone moves the utilization by up to 0.07 points. The spare cells'
+area is counted apart, and the spares are never sized to reach the figure.
+
+Releases 1.0 to 1.4 keep the outline that release 1.0 froze with its netlist
+at 45.98%, 270.108 by 180.090 um. Release 1.2's clock gates made the gated
+registers' hold multiplexers redundant, and its netlist filled 44.43% of that
+outline. Release 2.0 derives the outline again from the scan-inserted netlist
+of release 1.4's RTL and fixes it with that netlist. The floorplan uses the
+fixed outline, prints the derivation beside it, and stops where a netlist's
+starting utilization leaves 45.9 to 46.1%. The floorplan check derives the
+outline once more from the floorplan's own DEF and holds the starting
+utilization to 46.0% within 0.1 point.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 2.0
+     - Releases 1.0 to 1.4
+   * - netlist
+     - release 1.4's RTL synthesized (SHA-256 ``cb29edad...a8f7a``,
+       56,622 cells), flip-flops swapped for scan flip-flops at the floorplan
+     - release 1.0's
+   * - standard cells, at scan-flop area
+     - 9,448.1 um2 (13,356 flip-flops)
+     - 9,424.1 um2 in release 1.3
+   * - macros
+     - 8,730.1 um2
+     - 8,730.1 um2
+   * - core of the L wanted at 46%
+     - 39,517.8 um2
+     -
+   * - H solved, on whole rows
+     - 177.121 um, 177.120 um (656 rows)
+     - 180.090 um (667 rows)
+   * - W
+     - 265.626 um (1.4997 H, 4,919 sites)
+     - 270.108 um
+   * - notch's inner corner
+     - (172.638, 106.380) um, 0.350 W by 0.399 H
+     - (175.554, 108.000) um
+   * - core of the L
+     - 39,518.0 um2
+     - 40,859.6 um2
+   * - starting utilization
+     - 46.000% by the floorplan, 45.997% by the floorplan check (taps
+       apart)
+     - 44.43% (release 1.3)
+   * - die, the bounding box
+     - 47,047.7 um2
+     - 48,643.7 um2
+
+The netlist's full SHA-256 is
+``cb29edadc1b6efd69b392feaa5783357285ce244d351a33cba8af808844a8f7a``. A later
+netlist whose derivation differs keeps the fixed outline as long as its
+starting utilization stays within 45.9 to 46.1%, and the floorplan prints
+that the two differ.
 
 Data enters from the west, is sorted and merged in the centre, and leaves by the
 south edge or by the notch. From west to east the lower band (the full width,
@@ -865,7 +923,8 @@ south edge or by the notch. From west to east the lower band (the full width,
 0, the sort and merge network, bank 1, and the numerator multiplier under the
 notch. Each bank is two columns of two macros, about 47 um wide with a channel
 of about 10 um and 2 um halos. Both banks lie west of the notch's inner corner
-at 0.65 W. Every macro's pin edge faces the network or a channel that opens onto
+at 0.65 W, and the network between them is 65.6 um wide in release 2.0
+(68.5 um in releases 1.0 to 1.4). Every macro's pin edge faces the network or a channel that opens onto
 it. The macros' pins are on one edge in M4, so macros are only flipped (N or
 FN), never turned.
 
@@ -893,8 +952,11 @@ The clock root is the ``clk`` pin on the south edge. The tree is built with
 clock wires estimated on M5, and the SRAM clock pins are hung on the register
 tree after it is built, not on a separate macro tree. The tree builder gets a
 skew limit of 55 ps, above the 43 ps that it keeps back for legalizing and
-routing, so that it balances the gated branches against the free ones. Setup
-is repaired to 40 ps of margin after the tree and at global route.
+routing, so that it balances the gated branches against the free ones. From
+release 2.0 the tree is evened out once it stands, by a repair judged by skew
+alone. Setup is repaired to 40 ps of margin after the tree and at global
+route, and hold to 10 ps at every step from release 2.0 (5 ps before), so that
+sign-off keeps at least 5 ps at FF.
 
 Throughput
 ----------
@@ -1014,3 +1076,15 @@ Change history
      - an APB2 master has no PSLVERR input and many bridges drop it, so a
        driver that wrote BETA while a pass ran, or START during a core reset,
        read no error, and the next pass ran with the old setup
+   * - 2.0
+     - the outline derived again at 46% starting utilization from the
+       scan-inserted netlist of release 1.4's RTL and fixed with it: 265.626
+       by 177.120 um with the notch from (172.638, 106.380) um, 47,047.7 um2
+       in place of 48,643.7 um2; every pin moved to the new edges with its
+       edge, order, layer and pitch kept; a new layout, with hold repaired to
+       10 ps in the flow and the clock tree evened out after it is built;
+       RTL, interface, registers (ID 0x4C4B5002) and function those of
+       release 1.4
+     - release 1.2's clock gates shrank the netlist, so the frozen outline
+       was filled to 44.43% and each of the eight copies carried about
+       1,600 um2 of spare outline

@@ -13,9 +13,15 @@ from a fresh clone into an empty build folder, ran the pin ECO on it, ran the
 own checks and judged the result by sign-off. Run r09, commit 86aa9d0, is the
 clean run of release 1.4, a metal-only ECO on release 1.3's layout, rebuilt
 from its tag; it ran every own check and every sign-off check again on the ECO
-layout, and all passed. The figures below are r08's, release 1.3's, unless a
-row names another run, and the last section gives release 1.4's requirement
-and the figures that r09 changed. A row without evidence says so.
+layout, and all passed. Run r10, commit 2dd2f30, is the clean build of release
+2.0, release 1.4's RTL on an outline derived from its netlist, from a fresh
+clone without tags; every own check and every sign-off check passed. The
+figures below are r08's, release 1.3's, unless a row names another run. The
+section on release 1.4 gives its requirement and the figures that r09
+changed, and the last section gives release 2.0's targets and every figure
+that r10 changed on the new layout; where a row above and that section
+differ, release 2.0's figure is the last section's. A row without evidence
+says so.
 
 .. list-table::
    :header-rows: 1
@@ -301,12 +307,11 @@ and the figures that r09 changed. A row without evidence says so.
      - met with 5,835 ps left in, 5,782 ps out
      - r08
    * - Starting utilization 46%
-     - ``make check-floorplan`` (46 +- 1%)
-     - **Missed.** 44.43% at the floorplan and 44.42% as the check counts it,
-       with the spare cells apart, and 46.19% once placed. The miss is listed
-       open in ``signoff/pending`` under the key ``starting_utilization``, and
-       the check prints it without failing
-     - r08
+     - ``make check-floorplan`` (46.0 +- 0.1% from release 2.0)
+     - Missed in releases 1.2 to 1.4: 44.43% at the floorplan on the frozen
+       outline. Met in release 2.0: 46.000% at the floorplan and 45.997% as
+       the check counts it, held to 46.0 within 0.1 point (last section)
+     - r08, r10
    * - SLVT at most 28% of cells
      - ``make slvt-share``
      - 7.41% (5,271 of 71,132)
@@ -639,4 +644,105 @@ and the figures that r09 changed. A row without evidence says so.
      - ``make signoff`` from a fresh clone
      - SIGNOFF PASS, 31 checks passed, ``antenna`` and ``levels`` with nothing to judge, make exit 0
      - r09, commit 86aa9d0
-
+   * - **Release 2.0: the outline derived from the netlist**
+     -
+     -
+     -
+   * - Outline from the scan-inserted netlist at 46% starting utilization,
+       the L with a 1.5:1 bounding box and a notch of 0.35 W by 0.4 H
+     - the floorplan's derivation, and ``make check-floorplan`` (the outline
+       derived again from the floorplan's DEF, the die against the fixed
+       outline, the ratio and the notch)
+     - 265.626 by 177.120 um (1.4997:1), notch from (172.638, 106.380) um,
+       0.350 W by 0.399 H; the derivation equals the fixed outline
+     - r10, own checks
+   * - Starting utilization 46.0% within 0.1 point, spares apart
+     - ``make check-floorplan`` (counted from the floorplan's DEF), the
+       floorplan's own stop outside 45.9 to 46.1%, and sign-off ``faults``
+       (``wide_outline``)
+     - 46.000% by the floorplan, 45.997% by the check; 0.55% of the L in
+       spares; the wide outline caught
+     - r10, own checks
+   * - Die area at most 47,250 um2
+     - sign-off ``placement`` measures it, ``goals`` judges it
+     - 47,047.7 um2
+     - r10
+   * - Macros in the specification's arrangement, with their halos and
+       channels
+     - ``make check-floorplan`` (places, orientations, pin edges, clearances,
+       halos)
+     - ten macros as planned, 10.0 um or more at every pin edge, 3.98 um
+       between rows, 0 cells in halos, banks end at x = 169.55 um
+     - r10, own checks
+   * - Every pin on its edge, in its order, on its layer and at its pitch as
+       in release 1.4, moved with its edge; names and directions equal
+     - ``make check-pin-positions`` (the built abstract against
+       ``flow/pins.csv`` and against release 1.4's abstract moved by the
+       rule), sign-off ``faults`` (``moved_pin``,
+       ``moved_pin_against_release_1_4``)
+     - 712 of 712 pins equal the table; 710 of 710 signal pins equal release
+       1.4's moved, in 18 clusters; both moved pins caught
+     - r10, own checks
+   * - Term pins reach the notch's edges
+     - ``make check-notch-pins``, the pin ECO stage, sign-off ``frozen`` (the
+       pin ECO against the final layout) and ``faults``
+       (``notch_pins_set_back``, ``pins_into_notch``)
+     - 67 of 67; 25 of 25 items of ``frozen`` unchanged; both faults caught
+     - r10, own checks
+   * - Function equal to release 1.4's
+     - ``make compare-release`` against release 1.4's RTL (commit 3a575ee),
+       every output and the read data, no difference allowed
+     - 12 runs, 660,976 cycles, 0 reads differ
+     - r10, own checks
+   * - Detailed routing from a global route without overflow
+     - the route stage, which stops on overflow
+     - 0 overflow, 16.31% of the tracks in use; the network's mean gcell use
+       44.4% against release 1.3's 44.3%
+     - r10
+   * - Setup at SS with at least +55 ps in functional mode
+     - sign-off ``slack``
+     - +70.6 ps functional, +717.3 ps shift
+     - r10
+   * - Hold at FF with at least +5 ps in both modes
+     - sign-off ``slack``; the flow's hold margin of 10 ps
+     - +10.2 ps in both modes
+     - r10
+   * - Registers' clock arrival spread at SS, 35 ps aimed at
+     - the flow's final report, sign-off ``clocks``
+     - **Missed.** 35.5 ps in the flow, sign-off's skew 34.4 ps
+     - r10
+   * - Standard-cell power at most 16.7 mW, IR drop at most 3% per rail
+     - sign-off ``power`` and ``ir``
+     - 15.77 mW; VDD 1.08%, VSS 1.12%
+     - r10
+   * - Port-register skew and clock slew
+     - sign-off ``clocks``
+     - 18.7 ps, 33.9 ps
+     - r10
+   * - SLVT at most 28% of cells
+     - ``make slvt-share``
+     - 4.7%
+     - r10, own checks
+   * - Spares of every kind within 25 um of every register
+     - ``make check-spares``
+     - 86 groups, 1,548 cells, 21.5 um at the farthest
+     - r10, own checks
+   * - Scan of every functional flip-flop, chains flushed
+     - ``make scan-shift`` on the final netlist
+     - 16 chains, 13,341 scan flops, flushed clean
+     - r10, own checks
+   * - Final netlist equal to the RTL; bench on the netlist
+     - ``make equiv equiv-place equiv-final``, sign-off ``equiv``, ``rtl``,
+       ``gatesim``, ``make sim-gates`` and ``make sim-xcheck``
+     - equivalent; 24 of 24 runs in sign-off, every run in four states, no
+       unknown control output
+     - r10, own checks
+   * - Hand-off views regenerated and committed
+     - ``make handoff``, sign-off ``rebuilt``
+     - 9 of 9 equal
+     - r10
+   * - A clean rebuild of release 2.0 passes sign-off
+     - ``make signoff`` from a fresh clone without tags
+     - SIGNOFF PASS, 31 checks passed, ``antenna`` and ``levels`` with
+       nothing to judge, make exit 0
+     - r10, commit 2dd2f30
