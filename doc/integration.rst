@@ -626,8 +626,10 @@ new block.
 - Pins: every pin stays on its edge, in its order, on its layer and at its
   pitch; each group of pins moved along its edge by a multiple of 0.192 um
   (0.192 to 4.416 um), so that it stays on the top's tracks. The term port
-  keeps its distance from the notch's inner corner, less 2.88 um on the
-  south-facing edge and 1.728 um on the west-facing edge. ``doc/pins.rst``
+  moves with the notch's inner corner and keeps its distance from it to
+  within the track snap: 0.036 um farther on the south-facing edge (all
+  pins 2.880 um west) and 0.108 um nearer on the west-facing edge (all pins
+  1.728 um south). ``doc/pins.rst``
   gives every pin's new place, and ``make check-pin-positions`` holds the
   built abstract to the table and to release 1.4's pins so moved.
 - Views: take every view anew (GDS, abstract, netlist, both SPEF files, the

@@ -55,7 +55,7 @@ the denominator multiplier in the upper arm. The network between the banks
 narrows from 68.5 to 65.6 um. Every pin keeps its edge, order, layer and
 pitch. The floorplan moves each group of pins along its edge, on the die's
 edges to the same fraction of the new edge and on the notch's edges at the
-same distance from the inner corner, by a multiple of 0.192 um so that it
+same distance from the inner corner (to within the snap), by a multiple of 0.192 um so that it
 stays on its tracks (``scripts/pin_derive.py``, from release 1.4's table in
 ``flow/pins_1_4.csv``).
 

@@ -112,7 +112,9 @@ The floorplan moves every signal pin of release 1.4's table
 (``flow/pins_1_4.csv``) to the new edges with ``scripts/pin_derive.py``. Runs
 of pins less than 2.9 um apart move as one, so that each keeps its order and
 pitch, by a multiple of 0.192 um: on the die's edges to the same fraction of
-the edge, on the notch's edges at the same distance from the inner corner::
+the edge, on the notch's edges at the same distance from the inner corner, to within
+the snap (0.036 um farther on the south-facing edge, 0.108 um nearer on the
+west-facing one)::
 
   pin-derive: notch_south   35 pins term_last .. term_num[31]: 176.064-265.224 -> 173.184-262.344 um (move -2.880)
   pin-derive: notch_west    32 pins term_den[0] .. term_den[31]: 109.968-175.896 -> 108.240-174.168 um (move -1.728)
