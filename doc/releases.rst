@@ -83,6 +83,13 @@ at FF +10.2 ps in both, standard-cell power 15.77 mW and the IR
 drop 1.12%. The views written by that run equal those of the working build
 that the committed views come from, byte for byte.
 
+CI (``.ci/run``) runs the function checks, the flow through placement with
+its equivalence proof and early sign-off, the floorplan check, the release
+comparison with release 1.4, the pin checks of the committed abstract and the
+gate duty. In a clone of main made without tags, with ``HOME`` empty, it
+passed at commit 2201187 in 9 minutes 25 seconds. The release is tagged
+``release-2.0`` at the commit that records this.
+
 Contents
 ~~~~~~~~
 

@@ -746,3 +746,10 @@ says so.
      - SIGNOFF PASS, 31 checks passed, ``antenna`` and ``levels`` with
        nothing to judge, make exit 0
      - r10, commit 2dd2f30
+   * - CI in a clone without tags
+     - ``.ci/run`` with ``HOME`` empty (function checks, flow through
+       placement, ``equiv-place``, early sign-off, floorplan check and its
+       selftest, ``compare-release`` against release 1.4, pin checks of the
+       committed abstract, gate duty)
+     - passed in 9 minutes 25 seconds
+     - commit 2201187
