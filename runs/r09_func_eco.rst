@@ -405,7 +405,7 @@ Equivalence
 ``make equiv`` proved the synthesized netlist of the new RTL equal to the RTL
 (EQUIVALENT, exit 0). The ECO netlist comes from release 1.3's synthesis, so
 neither synthesis's inner stages guide a proof of it against the RTL: in
-trials, eqcheck ended INCONCLUSIVE ("no relation between the registers was
+trials, the equivalence check ended INCONCLUSIVE ("no relation between the registers was
 found") after 12 minutes with either. ``make equiv-final`` therefore proves
 the ECO netlist equal to the synthesized netlist, register by register, on a
 copy in which the REJECTED flop takes the RTL register's name from the ECO's
