@@ -7,7 +7,7 @@ SYNTH_CPUS ?= 8-11
 ifndef SYNTH_RTL
 SYNTH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 endif
-SYNTH_SDC := constraints/doha_lkp_func.sdc
+SYNTH_SDC ?= constraints/doha_lkp_synth.sdc
 
 # Slow-corner Liberty
 # LVT comes first, so that it gives the units and the flip-flops. RVT and SLVT add only logic, and the macros come last.
@@ -47,7 +47,7 @@ $(SYNTH_NETLIST): .SHELLFLAGS := -o pipefail -c
 $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	@echo "synth: $(words $(SYNTH_RTL)) sources, $(SYNTH_THREADS) threads on CPUs $(SYNTH_CPUS)"
 	@rm -rf $(SYNTH_NETLIST) $(SYNTH_DIR)/stages
-	@SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_THREADS=$(SYNTH_THREADS) SCAN_PINS_FREE=0 \
+	@SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_THREADS=$(SYNTH_THREADS) SCAN_PINS_FREE=0 \
 	  taskset -c $(SYNTH_CPUS) gatesyn tools/synth.tcl $(SYNTH_DIR) $(SYNTH_RTL) 2>&1 | tee $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/units.rpt $(SYNTH_DIR)/flavors.rpt
 

@@ -34,7 +34,7 @@ set_keep_hierarchy -all -across
 
 # Design
 read_rtl -top doha_lkp {*}$sources
-read_sdc -read_dir /opt/signoff constraints/doha_lkp_func.sdc
+read_sdc -read_dir /opt/signoff $env(SYNTH_SDC)
 
 # Margin
 # Build with a late derate 5% above sign-off's, to leave room for what placement and routing lose.
