@@ -13,19 +13,22 @@ ir_drop_pct = 3
 top_layer = "M7"
 top_supply_layer = "M9"
 
-# Each SRAM counts at 4 mW. Sign-off adds this to the macro's Liberty power,
-# which is 2.8 mW at one clock a cycle (2 x 1.345 pJ and 0.129 mW leakage).
+# Each SRAM counts at 4 mW at 1.0 GHz. Sign-off adds this to the macro's Liberty
+# power, which is 2.8 mW at one clock a cycle and 1.0 GHz (2 x 1.345 pJ and 0.129 mW
+# leakage); at the 1.1 GHz grade each SRAM thus counts at about 4.3 mW.
 [power.macro_mw]
 fakeram_256x64 = 1.2
 fakeram7_64x256 = 1.2
 
+# the 1.1 GHz speed grade: crossings bounded to one core period
 [timing]
-max_delay_ns = 1.0
+max_delay_ns = 0.909
 
+# core clock at the 1.1 GHz grade (the specification's 1.0 GHz, tightened)
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 1.0
+period_ns = 0.909
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]

@@ -72,7 +72,7 @@ modes = ["func"]
 input_ns = [0.0, 0.0]
 driver = "BUFx4_ASAP7_75t_L"
 
-# scan pins in functional mode: half the core period on clk, as the constraints give them
+# scan pins in functional mode: the input stream's 500 ps on clk, as the constraints give them
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
