@@ -13,11 +13,11 @@ CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS_DEF) ODB=$(CHECKS_ODB) JO
 MISSING = DEF=$(CHECKS_DIR)/selftest/missing.def ODB=
 
 .PHONY: checks term-timing checks-selftest scan-shift scan-shift-selftest network-report network-report-selftest \
-  slvt-share slvt-share-selftest check-spares endpoint-slack
+  slvt-share slvt-share-selftest check-spares endpoint-slack closure-report closure-report-selftest
 
-checks: scan-shift network-report slvt-share check-spares
+checks: scan-shift network-report slvt-share check-spares closure-report
 
-checks-selftest: scan-shift-selftest network-report-selftest slvt-share-selftest
+checks-selftest: scan-shift-selftest network-report-selftest slvt-share-selftest closure-report-selftest
 
 # Show that a check fails, and for the reason given
 # $(1) is the case name, $(2) the command, $(3) the line that the failure must print.
@@ -128,3 +128,20 @@ check-spares:
 endpoint-slack:
 	@mkdir -p $(CHECKS_DIR)
 	SCAN_PINS_FREE=0 $(LAYOUT) scripts/endpoint_slack.tcl 2>&1 | tee $(CHECKS_DIR)/endpoint_slack.log | grep '^endpoint-slack'
+
+# Setup slack by unit and band, the worst path of each unit taken apart, and the hold buffers by class and on the
+# worst 200 setup paths, at SS with the functional constraints
+# Sign-off's extraction is read where a sign-off run has left it, the flow's otherwise; the log names the one read.
+CLOSURE_SPEF ?= $(firstword $(wildcard build/signoff/$(DESIGN)/parasitics/SS.spef) $(CHECKS_SPEF))
+CLOSURE_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS_DEF) SDC=$(CHECKS_SDC) SPEF=$(CLOSURE_SPEF) SCAN_PINS_FREE=0 \
+  JOBS=$(CHECKS_JOBS) OUT_DIR=$(CHECKS_DIR)/closure
+CLOSURE_REPORT = openroad -exit scripts/closure_report.tcl
+
+closure-report:
+	@mkdir -p $(CHECKS_DIR)/closure
+	$(CLOSURE_ENV) $(CLOSURE_REPORT) 2>&1 | tee $(CHECKS_DIR)/closure/closure_report.log | grep '^closure-report'; \
+	  exit $${PIPESTATUS[0]}
+
+closure-report-selftest:
+	$(call must_fail,closure_no_layout,$(CLOSURE_ENV) $(MISSING) $(CLOSURE_REPORT),^closure-report: FAIL no layout)
+	$(call must_fail,closure_no_spef,$(CLOSURE_ENV) SPEF=$(CHECKS_DIR)/selftest/missing.spef $(CLOSURE_REPORT),^closure-report: FAIL no parasitics)
