@@ -24,6 +24,10 @@ export FINAL_STAGE
 # the tags, only main's history.
 RELEASE_1_4_COMMIT := 3a575eef784646c455cfb167c543dea71ec53dcd
 
+# Release 2.0, whose footprint and pins release 2.1 keeps, named by its commit's full hash (doc/releases.rst gives it
+# with the tag release-2.0)
+RELEASE_2_0_COMMIT := b533f3734a71f9699feb053b0afc46f292f1cacd
+
 # Leave scan_en and test_mode free in layout, so that repair also sees the shift paths
 export SCAN_PINS_FREE := 1
 
@@ -145,10 +149,14 @@ handoff-commit: $(BUILD)/handoff/manifest.txt
 check-notch-pins:
 	python3 scripts/notch_pins.py $(BUILD)/handoff/$(DESIGN).lef
 
-# Check the built abstract's pins (or PIN_LEF's) against release 2.0's table and against release 1.4's abstract
-# The table is written from the built abstract by make pin-table. Release 1.4's signal pins, moved to this outline by
-# the floorplan's rule, must equal the built ones, with the same names and directions.
+# Check the built abstract's pins (or PIN_LEF's) against release 2.0's table and abstract, and against release 1.4's
+# abstract
+# The table is written from release 2.0's abstract by make pin-table. Release 2.0's abstract, read from its commit, must
+# equal the built one in its macro lines (size, class, origin, symmetry) and in every pin, power pins included.
+# Release 1.4's signal pins, moved to this outline by the floorplan's rule, must equal the built ones, with the same
+# names and directions.
 RELEASE_1_4_LEF := build/release-1.4/$(DESIGN).lef
+RELEASE_2_0_LEF := build/release-2.0/$(DESIGN).lef
 RELEASE_1_4_OUTLINE := 270.108 180.090 175.554 108.000
 OUTLINE := $(shell sed -n 's/^set fixed {\(.*\)}$$/\1/p' flow/floorplan.tcl)
 
@@ -159,11 +167,36 @@ $(RELEASE_1_4_LEF): FORCE
 	@git show $(RELEASE_1_4_COMMIT):handoff/$(DESIGN).lef > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
+$(RELEASE_2_0_LEF): FORCE
+	@mkdir -p $(@D)
+	@git cat-file -e $(RELEASE_2_0_COMMIT)^{commit} 2>/dev/null || { echo "release 2.0's commit $(RELEASE_2_0_COMMIT)" \
+	  "is not in this clone's history (shallow: $$(git rev-parse --is-shallow-repository)); fetch it first" >&2; exit 1; }
+	@git show $(RELEASE_2_0_COMMIT):handoff/$(DESIGN).lef > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 PIN_LEF ?= $(BUILD)/handoff/$(DESIGN).lef
 
-.PHONY: check-pin-table check-pin-relation
+.PHONY: check-pin-table check-pin-relation check-pin-release check-pin-release-selftest
 
-check-pin-positions: check-pin-table check-pin-relation
+check-pin-positions: check-pin-table check-pin-release check-pin-relation
+
+check-pin-release: $(RELEASE_2_0_LEF)
+	python3 scripts/abstract_equal.py $(RELEASE_2_0_LEF) $(PIN_LEF)
+
+# Show the release check failing on a pin moved by one track and on a changed size
+check-pin-release-selftest: $(RELEASE_2_0_LEF)
+	@mkdir -p $(SELFTEST)
+	awk '/^  PIN s_axis_tdata\[0\]$$/ { hit = 1 } hit && /^ *RECT / { $$2 = sprintf("%.3f", $$2 + 0.048); $$4 = sprintf("%.3f", $$4 + 0.048); hit = 0 } { print }' \
+	  $(PIN_LEF) > $(SELFTEST)/moved_pin.lef
+	sed 's/^  SIZE .*/  SIZE 266.004 BY 177.12 ;/' $(PIN_LEF) > $(SELFTEST)/wider.lef
+	@for case in moved_pin:'pin s_axis_tdata.0. differs' wider:'macro line .SIZE 266.004'; do \
+	  name=$${case%%:*}; message=$${case#*:}; \
+	  if python3 scripts/abstract_equal.py $(RELEASE_2_0_LEF) $(SELFTEST)/$$name.lef > $(SELFTEST)/$$name.log 2>&1; then \
+	    echo "selftest: $$name passed the release check, but must fail"; exit 1; \
+	  fi; \
+	  grep "$$message" $(SELFTEST)/$$name.log || { echo "selftest: $$name failed for another reason"; cat $(SELFTEST)/$$name.log; exit 1; }; \
+	  echo "selftest: $$name fails as it must"; \
+	done
 
 check-pin-table:
 	python3 scripts/pin_positions.py check $(PIN_LEF) flow/pins.csv
@@ -171,7 +204,7 @@ check-pin-table:
 check-pin-relation: $(RELEASE_1_4_LEF)
 	python3 scripts/pin_derive.py relate $(RELEASE_1_4_LEF) $(PIN_LEF) --old $(RELEASE_1_4_OUTLINE) --new $(OUTLINE)
 
-# Write release 2.0's pin table from the built abstract
+# Write the pin table from the built abstract (release 2.0's table came so from its abstract; release 2.1 keeps it)
 .PHONY: pin-table
 pin-table:
 	python3 scripts/pin_positions.py write $(BUILD)/handoff/$(DESIGN).lef flow/pins.csv
