@@ -34,13 +34,34 @@ def cell_unit(instance):
     return "top level"
 
 
+# Name the threshold class of one cell
+def cell_flavor(cell):
+    if cell.startswith("fakeram"):
+        return "macros"
+    for suffix, flavor in (("_SL", "SLVT"), ("_L", "LVT"), ("_R", "RVT")):
+        if cell.endswith(suffix):
+            return flavor
+    return "other"
+
+
+FLAVORS = ("LVT", "RVT", "SLVT", "other")
+
+# Power and leakage of each threshold class, in mW, and its cells, from the last table read
+flavor_power = collections.defaultdict(float)
+flavor_leakage = collections.defaultdict(float)
+flavor_cells = collections.Counter()
+
+
 # Read one table
 def read_table(path):
     totals = collections.defaultdict(float)
     counts = collections.Counter()
+    flavor_power.clear()
+    flavor_leakage.clear()
+    flavor_cells.clear()
     with open(path) as table:
         header = table.readline().rstrip("\n").split("\t")
-        if header[:2] != ["instance", "cell"] or header[-1] != "total_w":
+        if header[:2] != ["instance", "cell"] or header[-1] != "total_w" or "leakage_w" not in header:
             sys.exit(f"power-units: {path}: unexpected header {header}")
         for number, line in enumerate(table, start=2):
             fields = line.rstrip("\n").split("\t")
@@ -52,6 +73,15 @@ def read_table(path):
             except ValueError:
                 sys.exit(f"power-units: {path}:{number}: power '{fields[-1]}' is not a number")
             kind = cell_class(instance, cell)
+            flavor = cell_flavor(cell)
+            if flavor != "macros" and not cell.startswith(("FILLER", "TAPCELL", "DECAP")):
+                try:
+                    leakage = float(fields[header.index("leakage_w")])
+                except ValueError:
+                    sys.exit(f"power-units: {path}:{number}: leakage is not a number")
+                flavor_power[flavor] += total * 1e3
+                flavor_leakage[flavor] += leakage * 1e3
+                flavor_cells[flavor] += 1
             unit = "macros" if kind == "macros" else cell_unit(instance)
             totals[(unit, kind)] += total * 1e3
             if total > 0.0 or kind == "registers":
@@ -85,6 +115,11 @@ def main():
     print(f"power-units: standard cells {cells:.3f} mW, macros {sums[-1]:.3f} mW, "
           f"{sum(count for (unit, kind), count in counts.items() if kind == 'registers')} registers, "
           f"{sum(count for (unit, kind), count in counts.items() if kind == 'clock gates')} clock gates")
+    # Print the standard cells by threshold class
+    for flavor in FLAVORS:
+        if flavor_cells[flavor] or flavor != "other":
+            print(f"power-units: {flavor:5s} {flavor_cells[flavor]:6d} cells, {flavor_power[flavor]:7.3f} mW, "
+                  f"leakage {flavor_leakage[flavor]:6.3f} mW")
     if len(tables) == 2:
         before = sum(value for (unit, kind), value in first.items() if kind != "macros")
         print(f"power-units: standard cells {before:.3f} -> {cells:.3f} mW ({100.0 * (cells - before) / before:+.1f}%)")
