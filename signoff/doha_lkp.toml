@@ -15,6 +15,10 @@ keep = ["ports", "logic", "netlist", "placement", "base_layers", "clock_tree", "
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "V1", "V2", "V3", "V4", "V5", "V6", "V7", "V8"]
 reason = "compares this layout's routed final stage (6_final) with its pin ECO stage (7_pin_eco), which only extends the 67 term pins to the notch's edges: every cell, wire, via and fill of 6_final stays"
 
+# power from the workload's run at the 1.1 GHz grade's period (the bench's clock is 1 ns unless +period_ns sets it)
+[power]
+workload = "+test=workload +period_ns=0.909"
+
 # own behavioral models: a write replaces the word
 [[macro]]
 name = "fakeram_256x64"
