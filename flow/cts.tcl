@@ -152,7 +152,7 @@ repair_design
 # Setup is repaired to 40 ps of margin, because the flow's timing reads about 13 ps below sign-off's and the
 # block aims at 55 ps at SS.
 repair_timing -setup -setup_margin 40
-repair_timing -hold -hold_margin $::hold_margin
+repair_hold
 
 # Legalize
 detailed_placement

@@ -56,7 +56,7 @@ if {$setup < 0 || $hold < $::hold_margin || $limits > 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup
-  repair_timing -hold -hold_margin $::hold_margin
+  repair_hold
   detailed_placement
   global_route -end_incremental
   detailed_route -output_drc $reports/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1

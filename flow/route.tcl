@@ -18,7 +18,7 @@ report_worst_slack -min -digits 1
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 40
-repair_timing -hold -hold_margin $::hold_margin
+repair_hold
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

@@ -27,6 +27,18 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* SDFL* DFFL* DH* DL*}
 # aims at +5 ps at sign-off in both modes, so the flow repairs hold to 10 ps.
 set hold_margin 10.0
 
+# Repair hold with the kit's hold cells
+# Release 2.0's hold repair took 11,577 buffers (BUFx2 and BUFx4), 9,164 of them on scan links. The kit's hold cells
+# HB1xp67 to HB4xp67 are smaller for the same delay: on release 2.1's layout at a 10 ps margin they took about as many
+# cells (11,795 against 11,433) for 180 um2 less area (design area 20,268 against 20,448 um2). They are freed for hold
+# repair alone and barred again after it, since the undersized cells stay off every other repair.
+proc repair_hold {} {
+  set delay_cells [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  unset_dont_use $delay_cells
+  repair_timing -hold -hold_margin $::hold_margin
+  set_dont_use $delay_cells
+}
+
 # Signal and clock layers
 set signal_layers M2-M7
 set clock_layers M4-M7
