@@ -23,9 +23,10 @@ foreach macro {fakeram_256x64 fakeram7_64x256} {
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG* SDFL* DFFL* DH* DL*}
 
 # Hold margin of every repair
-# Sign-off's hold at FF read 2.8 ps below the flow's last figure in release 1.4 (+3.4 against +6.2 ps), and the block
-# aims at +5 ps at sign-off in both modes, so the flow repairs hold to 10 ps.
-set hold_margin 10.0
+# The block aims at +5 ps at sign-off in both modes. Sign-off's hold at FF read 2.8 ps below the flow's last figure in
+# release 1.4 (+3.4 against +6.2 ps), and 0.2 ps below it on release 2.1's first layout (+9.9 against +10.1 ps, with a
+# margin of 10 ps), so a margin of 7 ps keeps 2 ps in hand for the fewest hold cells.
+set hold_margin 7.0
 
 # Repair hold with the kit's hold cells
 # Release 2.0's hold repair took 11,577 buffers (BUFx2 and BUFx4), 9,164 of them on scan links. The kit's hold cells
