@@ -2,7 +2,7 @@
 # doha_lkp functional mode
 
 # Clocks
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period 909 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 30 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
@@ -58,7 +58,7 @@ set_output_delay {*}$apb_outside -max 4000 [get_ports apb_* -filter "direction =
 set_output_delay {*}$apb_outside -min 0 [get_ports apb_* -filter "direction == output"]
 
 # Scan chains
-# Give chains 0 to 14 half the core period and chain 15 the APB figure. The scan pins have no functional budget, but they stay timed in this mode.
+# Give chains 0 to 14 the input stream's 500 ps and chain 15 the APB figure. The scan pins have no functional budget, but they stay timed in this mode.
 set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
 set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
 set_input_delay {*}$core_outside -max 500 $core_scan_in
@@ -77,16 +77,16 @@ set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en}]
 
 # Resets
 # Bound rst_n and presetn to one core period, because they are asynchronous and enter only the reset synchronizers' first stages.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Drop hold on rst_n and presetn, because the synchronizers take them at any time.
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Clock-domain crossings
 # Bound clk to pclk to one core period, because every such path ends in a synchronizer or a word that a synchronized handshake qualifies.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 # Drop hold from clk to pclk, because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Bound pclk to clk to one core period, because every such path ends in a synchronizer or in setup that the core samples only after a synchronized start.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Drop hold from pclk to clk, because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

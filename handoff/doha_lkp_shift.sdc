@@ -64,10 +64,10 @@ set_input_delay {*}$apb_outside -min 0 -add_delay [get_ports {rst_n presetn test
 # Clock-domain crossings
 # Bound clk registers to pclk to one core period, as in functional mode, because no chain crosses a domain and every functional crossing ends in a synchronizer or a qualified word.
 # Start from registers only, because the tester drives rst_n and presetn against both clocks at 4 ns of 10 ns.
-set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock clk] -to [get_clocks pclk]
 # Drop hold from clk to pclk, because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 # Bound pclk registers to clk to one core period, for the same reasons.
-set_max_delay 1000 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
+set_max_delay 909 -ignore_clock_latency -from [all_registers -clock pclk] -to [get_clocks clk]
 # Drop hold from pclk to clk, because the clocks are asynchronous.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
