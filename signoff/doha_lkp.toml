@@ -212,6 +212,14 @@ command = "make check-pin-relation"
 says = "pin-derive: FAIL, 1 findings"
 needs = ["build/doha_lkp/handoff/doha_lkp.lef"]
 
+# release 2.1 keeps release 2.0's footprint and pins: a pin moved by one track fails the check against its abstract
+[[fault]]
+name = "moved_pin_against_release_2_0"
+build = "python3 tests/faults/move_pin.py build/doha_lkp/handoff/doha_lkp.lef"
+command = "make check-pin-release"
+says = "abstract-equal: FAIL, 1 differences"
+needs = ["build/doha_lkp/handoff/doha_lkp.lef"]
+
 [[fault]]
 name = "pins_into_notch"
 patch = "tests/faults/pins_into_notch.patch"
