@@ -155,19 +155,20 @@ proc net_fanout {pin_name} {
   return [expr {$loads + [llength [get_ports -quiet -of_objects $net]]}]
 }
 
-# Take the worst path of each unit apart: cell and wire delay, the largest fanout, the cells by threshold class and the
-# clock skew between capture and launch
-set details [open $out_dir/slack_paths.txt w]
-foreach unit $units {
-  lassign [dict get $worst_of_unit $unit] endpoint slack
-  set target [get_pins -quiet $endpoint]
-  if {$target eq ""} {
-    set target [get_ports $endpoint]
-  }
-  report_checks -path_delay max -to $target -format json > $out_dir/slack_path.json
+# Take one path apart: cell and wire delay, the largest fanout, the cells by threshold class and the clock skew between
+# capture and launch
+# The path is the worst through the given report_checks options; the line is printed, and the path appended in full.
+proc path_breakdown {label options} {
+  global out_dir
+  report_checks -path_delay max {*}$options -format json > $out_dir/slack_path.json
   set channel [open $out_dir/slack_path.json]
-  set check [lindex [dict get [json::json2dict [read $channel]] checks] 0]
+  set checks [dict get [json::json2dict [read $channel]] checks]
   close $channel
+  if {[llength $checks] == 0} {
+    puts "closure-report: FAIL no path for $label"
+    exit 1
+  }
+  set check [lindex $checks 0]
   set points [dict get $check source_path]
   set launch [expr {[dict exists $check source_clock_path] && [llength [dict get $check source_clock_path]] ? \
     [dict get [lindex [dict get $check source_clock_path] end] arrival] : [dict get [lindex $points 0] arrival]}]
@@ -197,21 +198,64 @@ foreach unit $units {
     }
     set previous $arrival
   }
-  set skew [expr {$capture_clock eq "" ? "-" : [format %.1f [expr {($capture_clock - $launch + [dict get $check crpr]) * 1e12}]]}]
-  if {![dict exists $check source_clock_path] || [llength [dict get $check source_clock_path]] == 0} {
-    set skew "-"
+  set skew "-"
+  if {$capture_clock ne "" && [dict exists $check source_clock_path] && [llength [dict get $check source_clock_path]]} {
+    set skew [format %.1f [expr {($capture_clock - $launch + [dict get $check crpr]) * 1e12}]]
   }
   set line [format "%-16s slack %7.1f ps, cells %6.1f ps, wires %5.1f ps, %2d cells (LVT %d, RVT %d, SLVT %d, macro %d), largest fanout %d, capture minus launch clock %s ps, %s -> %s" \
-    $unit [expr {[dict get $check slack] * 1e12}] [expr {$cell * 1e12}] [expr {$wire * 1e12}] $cells \
+    $label [expr {[dict get $check slack] * 1e12}] [expr {$cell * 1e12}] [expr {$wire * 1e12}] $cells \
     [dict get $flavors LVT] [dict get $flavors RVT] [dict get $flavors SLVT] [dict get $flavors macro] $fanout $skew \
     [dict get $check startpoint] [dict get $check endpoint]]
   puts "closure-report: $line"
+  set details [open $out_dir/slack_paths.txt a]
   puts $details $line
   close $details
-  report_checks -path_delay max -to $target -fields {slew cap fanout} -digits 1 >> $out_dir/slack_paths.txt
-  set details [open $out_dir/slack_paths.txt a]
+  report_checks -path_delay max {*}$options -fields {slew cap fanout} -digits 1 >> $out_dir/slack_paths.txt
 }
-close $details
+
+# Take the worst path of each unit apart
+file delete $out_dir/slack_paths.txt
+foreach unit $units {
+  lassign [dict get $worst_of_unit $unit] endpoint slack
+  set target [get_pins -quiet $endpoint]
+  if {$target eq ""} {
+    set target [get_ports $endpoint]
+  }
+  path_breakdown $unit [list -to $target]
+}
+
+# Take the SRAMs' worst paths apart: into their inputs and out of their read data
+set macro_inputs {}
+set macro_outputs {}
+foreach inst [get_cells -hierarchical *] {
+  if {![string match fakeram* [get_property $inst ref_name]]} {
+    continue
+  }
+  foreach pin [get_pins -of_objects $inst] {
+    if {[get_property $pin is_clock]} {
+      continue
+    }
+    if {[get_property $pin direction] eq "input"} {
+      lappend macro_inputs $pin
+    } elseif {[get_property $pin direction] eq "output"} {
+      lappend macro_outputs $pin
+    }
+  }
+}
+if {[llength $macro_inputs] == 0 || [llength $macro_outputs] == 0} {
+  puts "closure-report: FAIL no SRAM pins found"
+  exit 1
+}
+path_breakdown "SRAM inputs" [list -to $macro_inputs]
+path_breakdown "SRAM outputs" [list -through $macro_outputs]
+
+# Take apart the merger's worst path into the SRAMs, its choice of the next run to the run buffers' addresses
+set merge_registers [lsearch -all -inline -glob [lmap cell [all_registers -cells] { get_full_name $cell }] u_merge.*]
+if {[llength $merge_registers] == 0} {
+  puts "closure-report: FAIL no register of the merger found"
+  exit 1
+}
+path_breakdown "merge to SRAMs" [list -from [get_cells $merge_registers] -to $macro_inputs]
 
 # Classify the hold buffers
 # Hold repair names its buffers hold*. A chain of them ends at its sinks: one that feeds scan inputs alone is a scan
