@@ -13,7 +13,7 @@ CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS_DEF) ODB=$(CHECKS_ODB) JO
 MISSING = DEF=$(CHECKS_DIR)/selftest/missing.def ODB=
 
 .PHONY: checks term-timing checks-selftest scan-shift scan-shift-selftest network-report network-report-selftest \
-  slvt-share slvt-share-selftest check-spares endpoint-slack closure-report closure-report-selftest
+  slvt-share slvt-share-selftest check-spares endpoint-slack closure-report closure-report-selftest clock-spread
 
 checks: scan-shift network-report slvt-share check-spares closure-report
 
@@ -145,3 +145,10 @@ closure-report:
 closure-report-selftest:
 	$(call must_fail,closure_no_layout,$(CLOSURE_ENV) $(MISSING) $(CLOSURE_REPORT),^closure-report: FAIL no layout)
 	$(call must_fail,closure_no_spef,$(CLOSURE_ENV) SPEF=$(CHECKS_DIR)/selftest/missing.spef $(CLOSURE_REPORT),^closure-report: FAIL no parasitics)
+
+# The registers' clock arrivals at SS grouped by the clock gate above them, on the final layout with the flow's
+# extraction
+clock-spread:
+	@mkdir -p $(CHECKS_DIR)
+	SCAN_PINS_FREE=0 $(LAYOUT) scripts/clock_spread.tcl 2>&1 | tee $(CHECKS_DIR)/clock_spread.log | grep '^clock-spread'; \
+	  exit $${PIPESTATUS[0]}
