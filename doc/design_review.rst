@@ -3,8 +3,8 @@ Design review
 
 The plan was reviewed against the requirements before design work began, by
 reading only, for ordinary operation, limits and mode changes, and budgets. A
-second reading of the plan added cases S1 to S6, release 1.4 added S7, and
-release 2.0 added S8 and S9.
+second reading of the plan added cases S1 to S6, release 1.4 added S7,
+release 2.0 added S8 and S9, and release 2.1 added S10 to S12.
 Each row gives the failing case, its severity, the fix (or why there is none)
 and the test or run that covers it. Bench runs are named by their plusargs.
 
@@ -212,3 +212,37 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        metal-only fixes states the rule. Release 2.0 is a base-layer release
        and makes no metal fix.
      - the integration notes; the next metal fix's mask report
+   * - S10
+     - Release 2.0's flow repaired hold to 10 ps at every step with BUFx2 and
+       BUFx4 and inserted 11,577 hold buffers, 14% of the placed cells, 9,164
+       of them on scan links. At 1.1 GHz a hold buffer on a near-critical path
+       costs setup: 93 of them lay on release 2.0's worst 200 setup paths
+       timed at 909 ps.
+     - medium
+     - Release 2.1 repairs hold with the kit's hold cells (HB1xp67 to
+       HB4xp67), freed for hold repair alone, and to a margin of 7 ps, which
+       keeps +5 ps at sign-off against the largest gap seen between the
+       flow's last hold figure and sign-off's on this release's layouts
+       (1.0 ps).
+     - ``make closure-report`` (hold cells by class and on the worst 200
+       setup paths) and sign-off ``slack`` (hold at FF in both modes), run
+       r11 and the attempts in its record
+   * - S11
+     - The spare stage's congestion map came from a first build of release
+       2.0's outline, not from its final layout, so spare groups could stand
+       in squares that the final routing crowds.
+     - low
+     - Release 2.1 takes the map from its own first layout at 909 ps (71
+       squares) and compares it with the map of a later layout of the
+       release.
+     - ``make congestion-map``; the comparison in run r11's record
+   * - S12
+     - The numerator multiplier, whose path was release 2.0's worst, stands
+       in a guide 92 by 13 um along the notch's south edge; a long, thin
+       shape could lengthen its paths, and a new guide could take its outputs
+       away from the term pins.
+     - low
+     - None needed: at 909 ps its worst path spent 2.6 ps of 851 ps in wires
+       on release 2.0's layout, so the guide stays as it is.
+     - ``make closure-report`` on release 2.0's layout at 909 ps (run r11's
+       record)

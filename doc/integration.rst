@@ -17,9 +17,11 @@ commit 7813c0d, is the clean rebuild of release 1.3, which keeps release 1.2's
 RTL, interface, outline and pins and adds 1,512 spare cells to the layout. Run
 r09 is release 1.4, a metal-only fix on release 1.3. Run r10, commit 2dd2f30,
 is the clean build of release 2.0: release 1.4's RTL on a smaller outline
-derived from its netlist, with every pin moved to the new edges. The figures
-below are r10's unless another run is named, and the pin section describes
-release 2.0's abstract. Figures that rest on the SRAM
+derived from its netlist, with every pin moved to the new edges. Run r11,
+commit 7adc7c9, is the clean build of release 2.1, release 2.0's RTL,
+footprint and pins closed with ``clk`` at 909 ps. The figures below are r11's
+unless another run is named, and the pin section describes the abstract of
+releases 2.0 and 2.1, which are equal. Figures that rest on the SRAM
 macros' single typical view (their timing, power and IR share) are estimates.
 
 Views
@@ -204,7 +206,8 @@ ends on its edge: ``term_den`` on M4 at the notch's west edge, the other term
 pins on M5 at its south edge. The block's own wires that join a pin end inside
 it, so in the abstract the obstructions on a pin's layer stop 0.091 um or more
 short of the edge (0.091 um at ``term_den`` bit 6, 0.096 um at ``term_num``
-bit 0, and 0.1 um elsewhere in r10), and nothing of the block lies between a pin and its edge or
+bit 0, and 0.1 um elsewhere in r10; in r11 ``scripts/notch_pins.py`` again
+found the last routing pitch of every pin free), and nothing of the block lies between a pin and its edge or
 inside the notch. Abut the neighbour's pin of the same
 net at the edge, on the same layer and track. ``scripts/notch_pins.py``
 checks this on every abstract that ``make handoff`` writes, and
@@ -248,9 +251,10 @@ Releases 1.0 to 1.4 have a 13th VSS strap at 266.28 um and straps up to
 
 The requirements bound the static IR drop at 3% per rail, and the drops of
 the block and the top add. The block's own drop was computed with ideal
-supplies at its M9 pins, at the workload's power with each SRAM at 4.04 mW, so
-the top's grid may lose at most the rest between its supply and those pins
-(figures at 0.7 V, r10).
+supplies at its M9 pins, at the workload's power at 909 ps with each SRAM at
+4.31 mW, so the top's grid may lose at most the rest between its supply and
+those pins (figures at 0.7 V, r11; release 2.0 at 1.0 GHz left 1.08% and
+1.12%).
 
 .. list-table::
    :header-rows: 1
@@ -259,15 +263,17 @@ the top's grid may lose at most the rest between its supply and those pins
      - Drop inside the block
      - Left to the top
    * - VDD
-     - 1.08% (7.6 mV)
-     - 1.92% (13.4 mV)
+     - 1.26% (8.8 mV)
+     - 1.74% (12.2 mV)
    * - VSS
-     - 1.12% (7.8 mV)
-     - 1.88% (13.2 mV)
+     - 1.49% (10.4 mV)
+     - 1.51% (10.6 mV)
 
 The power comes from the workload bench run in functional mode at the typical
-corner (r10). Each copy draws about 80 mA at 0.7 V, and eight copies about
-450 mW.
+corner with ``clk`` at 909 ps (r11). Each copy draws about 86 mA at 0.7 V,
+and eight copies about 484 mW. At 1.0 GHz release 2.0 drew 56.2 mW a copy
+(r10); the standard cells' energy per cycle is about the same (15.80 pJ
+against 15.77 pJ).
 
 .. list-table::
    :header-rows: 1
@@ -275,22 +281,23 @@ corner (r10). Each copy draws about 80 mA at 0.7 V, and eight copies about
    * - Part
      - Power (mW)
    * - clock tree and clock gates
-     - 4.6
-   * - registers
      - 5.1
+   * - registers
+     - 5.7
    * - other logic
-     - 6.1
+     - 6.6
    * - standard cells
-     - 15.8
-   * - SRAMs, ten macros at 4.04 mW each (estimate)
-     - 40.4
+     - 17.4
+   * - SRAMs, ten macros at 4.31 mW each (estimate)
+     - 43.1
    * - total
-     - 56.2
+     - 60.5
 
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz and ``pclk`` at 100 MHz, asynchronous to each other.
+``clk`` runs at 1.1 GHz (909 ps) from release 2.1, 1.0 GHz before, and
+``pclk`` at 100 MHz, asynchronous to each other.
 Both enter on M5 near the centre of the south edge and drive trees inside the
 block. The port budgets count from the mean clock arrival at the block's
 registers, so balance the top's clock at each neighbor's flip-flops to that
@@ -302,11 +309,12 @@ Most of the block's registers sit behind its 312 clock gates (12,756 of
 13,355 flip-flops), each enabled by the load condition of its group.
 ``scan_en`` opens every gate as well, so the chains shift through them. The
 tree is built through the gates and evened out once it stands. At SS the
-arrivals at the registers spread over 35.5 ps in the flow's timing of the
-final layout, and sign-off's clock skew is 34.4 ps, against 40.6 ps in
-releases 1.3 and 1.4 (r08, r09), about 50 ps in release 1.2 (r07) and 30 ps
-in release 1.1 (r06). The port registers, which the port budgets count
-against, stay within 18.7 ps of the mean.
+arrivals at the registers spread over 48.0 ps in the flow's timing of the
+final layout, and sign-off's clock skew is 45.5 ps, against 34.4 ps in
+release 2.0 (r10), 40.6 ps in releases 1.3 and 1.4 (r08, r09), about 50 ps in
+release 1.2 (r07) and 30 ps in release 1.1 (r06). The port registers, which
+the port budgets count against, stay within 19.0 ps of the mean (14.8 ps in
+functional mode).
 
 .. list-table::
    :header-rows: 1
@@ -318,28 +326,28 @@ against, stay within 18.7 ps of the mean.
      - Port registers from the mean, at most (ps)
    * - ``clk``
      - SS
-     - 244.4
-     - 223.6, 259.1
-     - 16.4
+     - 238.3
+     - 215.3, 263.3
+     - 14.8
    * - ``clk``
      - FF
-     - 144.2
-     - 131.6, 154.2
-     - 9.1
+     - 140.8
+     - 123.1, 155.0
+     - 12.2
    * - ``pclk``
      - SS
-     - 87.7
-     - 82.0, 85.7
-     - 2.5
+     - 91.5
+     - 86.2, 88.8
+     - 1.5
    * - ``pclk``
      - FF
-     - 51.8
-     - 47.9, 51.1
-     - 2.3
+     - 53.6
+     - 50.2, 52.8
+     - 1.3
 
-These are the functional mode's figures of r10. The mean and the port
+These are the functional mode's figures of r11. The mean and the port
 registers come from sign-off, and the earliest and latest register from the
-flow's timing of the final layout. The flow's mean arrival is 1.6 to 3.2 ps
+flow's timing of the final layout. The flow's mean arrival is 0.9 to 4.0 ps
 earlier than sign-off's, which puts sign-off's ``pclk`` means above the
 flow's latest register. The block was closed with each clock pin driven by a
 ``BUFx4_ASAP7_75t_L``, as every input, which gives a rising slew of about
@@ -348,12 +356,12 @@ of about 43 ps and 22 ps into the 9.0 to 9.5 fF of the ``pclk`` pin. A
 slower edge lengthens the insertion delay as the Liberty views state, up to
 their limit of about 300 ps.
 
-Hold at FF has 10.2 ps left on the worst path of the block, a scan link inside
-the denominator multiplier (``full_product_q[39]`` to ``high_sum_q[52]``). Both
-ends of that path hang on the block's own tree, so the top does not change it.
-The flow repairs hold to 10 ps, and the hold margins at the ports, 12.1 ps at
-the least, are in the budget table below (release 1.4 left 3.4 ps at
-``s_axis_tdata[79]``).
+Hold at FF has 8.6 ps left on the worst path of the block, a scan link inside
+the denominator multiplier (``full_product_q[8]`` to ``full_product_q[45]``).
+Both ends of that path hang on the block's own tree, so the top does not
+change it. The flow repairs hold to 7 ps, and the hold margins at the ports,
+10.0 ps at the least, are in the budget table below (release 2.0 left 12.1 ps,
+release 1.4 3.4 ps at ``s_axis_tdata[79]``).
 
 Port budgets
 ------------
@@ -365,7 +373,8 @@ period less the budget. The minimum delays assumed outside are 0 ps, so an
 input must not change before the edge at the block's registers, and a receiver
 must not need an output to hold past that edge. The margins are what sign-off
 left beyond those figures in functional mode, at SS for setup and at FF for
-hold (r10). Skew between the top's clock at a neighbor and the block's mean
+hold (r11, with ``clk`` at 909 ps; the budgets are the same delays as at 1.0
+GHz, so at 1.0 GHz each setup margin grows by 91 ps). Skew between the top's clock at a neighbor and the block's mean
 arrival comes out of them.
 
 .. list-table::
@@ -379,28 +388,28 @@ arrival comes out of them.
    * - input stream
      - ``s_axis_*``
      - 500 ps
-     - 239.4, 144.3
-     - 12.1, 103.9
+     - 134.0, 113.6
+     - 10.0, 96.4
    * - output stream
      - ``m_axis_*``
      - 450 ps
-     - 136.8, 152.5
-     - 28.0, 46.8
+     - 90.0, 96.0
+     - 23.7, 48.0
    * - term port
      - ``term_*``
      - 350 ps
-     - 254.0, 154.8
-     - 21.6, 45.3
+     - 188.1, 218.7
+     - 15.2, 47.6
    * - APB
      - ``apb_*``
      - 4 ns of 10 ns
-     - 5,832, 5,789
-     - 14.0, 53.9
+     - 5,841, 5,776
+     - 13.6, 51.0
    * - scan pins in functional mode
      - ``scan_in``, ``scan_out``
      - 500 ps on chains 0 to 14, 4 ns on chain 15
-     - 269.6, 180.5
-     - 12.1, 49.1
+     - 125.1, 166.8
+     - 13.7, 50.1
 
 In shift mode every pin has 4 ns of its 10 ns period, and the resets are timed
 like data pins against both clocks. In functional mode ``test_mode`` and
@@ -418,12 +427,13 @@ The neighbors must meet these figures.
   a one-cycle grant, and needs a round trip of at most 64 cycles from a grant
   to the burst's first beat for the rated throughput.
 - The output stream's receiver gets ``m_axis_tdata``, ``m_axis_tvalid``,
-  ``m_axis_tlast`` and ``m_axis_tdest`` valid 550 ps after the edge at the
-  latest, and its ``m_axis_tready`` must arrive within 450 ps of the edge.
+  ``m_axis_tlast`` and ``m_axis_tdest`` valid 459 ps after the edge at the
+  latest (550 ps at 1.0 GHz), and its ``m_axis_tready`` must arrive within 450 ps of the edge.
   That ready drives the hold enable of the block's output register through
   buffers only.
 - The batch-inversion block gets ``term_valid``, ``term_num``, ``term_den``
-  and ``term_last`` valid 650 ps after the edge at the latest, and its
+  and ``term_last`` valid 559 ps after the edge at the latest (650 ps at 1.0
+  GHz), and its
   ``term_ready`` must arrive within 350 ps of the edge. ``term_last`` is 0
   whenever no term is offered, so it can be sampled as a control bit.
 - Each receiver's hold time, plus the skew of its clock after the block's mean
@@ -501,8 +511,8 @@ eight copies end to end. Each scan flip-flop feeds the next from its inverting
 output, the only one the kit's scan flip-flop has, so a chain can deliver
 its data inverted. The chain table (``doha_lkp_chains.csv``) gives each
 chain's ports, clock, length, first and last flip-flop, the buffers and
-inverters in its links, and whether its output is inverted. In r10 chains 0,
-2, 4, 6, 8, 10 and 12 invert, and the others do not. The shift-mode
+inverters in its links, and whether its output is inverted. In r10 and r11
+chains 0, 2, 4, 6, 8, 10 and 12 invert, and the others do not. The shift-mode
 Liberty views time the scan pins for the top's own chains.
 
 Metal-only fixes
@@ -611,6 +621,33 @@ The abstract's obstructions are drawn from the block's own wires, which is
 why a fix changes them. The top routes nothing over the block, so the changed
 shapes inside the outline do not change the top's routing. ``make handoff``
 checks the new abstract's pins at the notch as it checks every abstract.
+
+Taking release 2.1
+^^^^^^^^^^^^^^^^^^
+
+Release 2.1 is the 1.1 GHz grade of release 2.0: the same RTL, function,
+registers (ID 0x4C4B5002), footprint, pins and power grid, laid out anew and
+closed with ``clk`` at 909 ps. A top that holds release 2.0 changes only its
+timing views and its clock.
+
+- Footprint, notch and pins: unchanged. The abstract's size and every pin's
+  name, direction, use, layer and rectangle, power pins included, equal
+  release 2.0's (``make check-pin-positions`` reads release 2.0's abstract
+  from its commit and compares them), so the top's placement, pin routing
+  and M9 straps stay.
+- Views: take every view anew. The GDS, netlist, both SPEF files, the chain
+  table and the spare table are new because the layout is; the four Liberty
+  views time the new layout, the functional SDC holds ``clk`` at 909 ps and
+  both SDC files bound the crossings and resets to 909 ps.
+- Clock: run ``clk`` at 909 ps or slower. The port budgets are the same delays
+  as in release 2.0, so each neighbor meets the same figures as before; they
+  take a larger share of the shorter period. At 1.0 GHz the block meets its
+  timing with more in hand, so a top that stays at 1.0 GHz may take release
+  2.1 as it is.
+- Power: the standard cells draw more at 1.1 GHz, and each SRAM counts at
+  about 4.3 mW; the Power section gives the figures, at the new period.
+- Masks: every layer is new, as for any new layout; none is shared with
+  release 2.0's masks.
 
 Taking release 2.0
 ^^^^^^^^^^^^^^^^^^

@@ -28,7 +28,7 @@ of their clock.
      - in
      - 1
      -
-     - core clock, 1.0 GHz
+     - core clock, 1.1 GHz (909 ps) from release 2.1, 1.0 GHz before
    * - ``rst_n``
      - in
      - 1
@@ -462,8 +462,9 @@ The ID register tells software whether REJECTED exists. IDENT, bits 31 to 8,
 is 0x4C4B50, "LKP" in ASCII, in every release. VERSION, bits 7 to 0, counts the
 changes that software can see: 0x01 in releases 1.0 to 1.3, which have no
 REJECTED bit (bit 9 of STATUS reads 0 there), and 0x02 from release 1.4 on.
-Release 2.0 moves the block to a smaller outline and changes nothing that
-software can see, so its ID stays 0x4C4B5002. A driver that finds VERSION
+Release 2.0 moves the block to a smaller outline and release 2.1 closes it at
+1.1 GHz; neither changes anything that software can see, so the ID stays
+0x4C4B5002. A driver that finds VERSION
 below 0x02 must take PSLVERR from the bus alone.
 
 Status
@@ -594,3 +595,10 @@ Change history
        VERSION stays 0x02
      - the outline is derived again at 46% starting utilization of the
        netlist, which release 1.2's clock gates had shrunk
+   * - 2.1
+     - 0x4C4B5002
+     - none: release 2.1 is release 2.0's RTL, footprint and pins closed with
+       ``clk`` at 909 ps; every register, field, reset value, cycle and port
+       budget (the same delays) stays as in release 2.0, and VERSION stays
+       0x02
+     - the accelerator's next bin runs its core clock at 1.1 GHz

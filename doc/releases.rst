@@ -1,6 +1,95 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 is the 1.1 GHz speed grade of release 2.0: release 2.0's RTL,
+function, registers, footprint, pins and power grid, laid out anew and
+closed with ``clk`` at 909 ps. A top that holds release 2.0 changes only its
+timing views and its clock; release 2.0 stays buildable from its commit
+b533f37 as the 1.0 GHz release.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+The accelerator's next bin runs its core clock at 1.1 GHz. Release 2.0's
+layout timed at 909 ps missed setup by 20.4 ps at SS (406 endpoints, in the
+numerator multiplier, the input stream, the sort network and the merger, all
+made of cells, with under 1% of their delay in wires). The constraints hold
+``clk`` at 909 ps and bound the crossings and resets to 909 ps in both modes;
+the port budgets stay the same delays.
+
+- Constraints: ``clk`` at 909 ps in ``func``; the one-core-period bounds at
+  909 ps in both modes. Synthesis reads ``constraints/doha_lkp_synth.sdc``,
+  release 2.0's functional constraints, and rebuilds release 2.0's netlist
+  byte for byte, since the outline is derived from it.
+- Layout: the same flow at the new period, whose repair sizes and swaps
+  thresholds (SLVT 11.0% of cells, 4.7% in release 2.0); hold repaired with
+  the kit's hold cells (HB1xp67 to HB4xp67) to a margin of 7 ps in place of
+  BUFx2 and BUFx4 to 10 ps, which left 9,583 hold cells against 11,579; the
+  spare stage's congestion map from this release's first layout.
+- Nothing else: RTL, interface, ID (0x4C4B5002), outline, pins, power grid,
+  guides and the tree's settings are release 2.0's.
+
+Nothing visible to software changes, so the ID stays 0x4C4B5002. ``make
+compare-release`` ran every bench run on release 2.0's RTL (commit b533f37)
+and on this one and found every output equal cycle by cycle, the APB read data
+included: 12 runs, 660,976 cycles, 0 reads differ. The RTL does not differ
+from release 2.0's (``git diff b533f37 -- rtl`` is empty).
+
+Checks
+~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 7adc7c9
+(made without tags), with an empty build folder, ended in SIGNOFF PASS:
+31 checks passed, ``antenna`` and ``levels`` had nothing to judge, and
+``record`` wrote ``runs/signoff.csv`` anew (run r11,
+``runs/r11_speed_grade.rst``, 52 minutes, make exit 0). Setup at SS is
++41.9 ps in functional mode at 909 ps and +636.4 ps in shift mode, hold at FF
++8.6 ps in both, standard-cell power 17.38 mW at 909 ps and the IR drop
+VDD 1.26%, VSS 1.49%. The views written by that run equal those of the working build that the
+committed views come from, byte for byte.
+
+CI (``.ci/run``) runs the function checks, the flow through placement with
+its equivalence proof and early sign-off, the floorplan check, the release
+comparison with release 2.0, the pin checks of the committed abstract against
+release 2.0's and the gate duty. In a clone of main made without tags, with
+``HOME`` empty, it passed at commit 7adc7c9 in 18 minutes 37 seconds on three
+cores. The release is tagged ``release-2.1`` at the commit that records this.
+
+Contents
+~~~~~~~~
+
+Every view but the abstract's size and pins is new. The large views stay in
+the build folder; these are their sizes and SHA-256 in run r11:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``doha_lkp.gds``
+     - 145,576,460
+     - ``93c4fc080433a5ce8df048d8b7a9ef8d6da6a54e6f0458e4dc1a3fba9d71ac9d``
+   * - ``doha_lkp.v``
+     - 13,233,352
+     - ``5dca1c0daef02c036caeebbbc6c689bd913dc45ac16ea56520897fce8788eb1d``
+   * - ``doha_lkp_slow_max.spef``
+     - 102,292,389
+     - ``4f9574446582d4ab8229c1f068bde45e298ea623f0d0558b982a9a531a1f403f``
+   * - ``doha_lkp_fast_min.spef``
+     - 102,292,389
+     - ``4f9574446582d4ab8229c1f068bde45e298ea623f0d0558b982a9a531a1f403f``
+
+The text views in ``handoff/`` are the abstract (release 2.0's size, notch
+and pins, with the new layout's obstructions), the four Liberty views of the
+909 ps layout, both SDC files at 909 ps, the chain table (chains 0 to 14 of
+869 or 870 flops on ``clk``, chain 15 of 298 on ``pclk``) and the spare table
+(86 groups, 1,548 cells, none used). ``doc/pins.rst`` is unchanged. The
+integration notes' section "Taking release 2.1" lists what a top changes.
+
 Release 2.0
 -----------
 

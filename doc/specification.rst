@@ -11,8 +11,9 @@ the batch-inversion block that abuts it. Values are canonical elements of the
 field p = 2^31 - 2^27 + 1 (0x78000001) in 32 bits, compared as unsigned
 integers.
 
-The block is one flat ASAP7 hard macro, ``doha_lkp``, closed at 1.0 GHz at the
-slow corner (SS, 0.63 V, 100 C) with hold also checked at the fast corner. It
+The block is one flat ASAP7 hard macro, ``doha_lkp``, closed at 1.1 GHz (909
+ps) at the slow corner (SS, 0.63 V, 100 C) from release 2.1 and at 1.0 GHz
+before it, with hold also checked at the fast corner. It
 holds about 64,000 standard cells, counted by unit under Size, and eight
 ``fakeram_256x64`` and two ``fakeram7_64x256`` macros. What is seen at the
 pins, the register map and the reset behavior are given in the interface
@@ -289,7 +290,7 @@ chunk has the smaller first value, with ties going to run 0. The lower half is
 min(H[i], C[7-i]), which a feed-forward three-level bitonic stage sorts. The
 upper half is max(H[i], C[7-i]) and must be sorted again before the next step,
 so the loop through H is four compare-exchange levels. That is too long for
-1 ns at the slow corner.
+1 ns at the slow corner, and more so for 909 ps.
 
 The loop is therefore cut into two pipeline stages, and two independent merge
 contexts take alternate cycles. Each context steps every second cycle and moves
@@ -416,13 +417,40 @@ Clocks, resets and modes
      - Shift period
      - Domain
    * - ``clk``
-     - 1.0 ns
+     - 0.909 ns (1.1 GHz) from release 2.1, 1.0 ns before
      - 10 ns
      - everything but the APB registers
    * - ``pclk``
      - 10 ns
      - 10 ns
      - APB registers, asynchronous to ``clk``
+
+Speed grade
+^^^^^^^^^^^
+
+Release 2.1 is the 1.1 GHz grade: ``clk`` at 909 ps in ``func``, with the
+same 30 ps setup uncertainty, 5% OCV and 10% on the SRAMs' typical-only views.
+The constraints' bounds of one core period (the resets and both directions of
+the clock crossings) follow the period in both modes. The port budgets stay
+the same delays (input stream 500 ps, output stream 450 ps, term port 350 ps
+each way, APB 4 ns), so each takes a larger share of the shorter period, and
+the scan pins keep the input stream's 500 ps in ``func``. Because every budget
+is a delay and no bound grows, a layout that meets 909 ps also meets 1.0 GHz;
+a top that runs the block at 1.0 GHz takes release 2.1 as it is. ``pclk`` and
+scan shift stay at 100 MHz. The grade aims at +20 ps of setup at SS as the
+top's margin, keeps +5 ps of hold at FF in both modes, and bounds the
+standard cells' power on the workload run at 909 ps to 18.4 mW, the 16.7 mW
+budget at 1.0 GHz scaled by the clock.
+
+The netlist stays the one that the outline is derived from (synthesized at
+1.0 GHz from the synthesis constraints, SHA-256 under Floorplan), and the
+speed is found in the layout: repair at the new period, hold repaired with
+the kit's hold cells, and the hold margin set for the fewest of them (under
+Power, clock tree and routing). A netlist synthesized against 909 ps
+(56,053 cells and 16,986.4 um2, against 56,622 cells and 17,013.0 um2) would
+fill the fixed outline to 45.932%, inside the band, but the derivation from it
+gives a width of 265.248 um, not the fixed 265.626 um, which the floorplan
+check refuses; the layout met the grade without it, so the netlist stays.
 
 Each reset is synchronized in each clock domain that it acts on, for assertion
 as well as release, by three flip-flops in ``lkp_reset_sync``. The handshake
@@ -633,11 +661,12 @@ wire behind an x1 driver therefore costs about 1 ps at SS, while the wire's
 own RC stays small at this length (about 5 ps for 50 um of M4).
 
 A fix that threads one spare into a path adds at most twice the reach of
-wire. Those 50 um cost about 50 ps at SS behind an x1 cell (5% of the
-period), or about 15 ps where the group's ``BUFx6f`` drives them. In the final
-layout of run r10, 88.8% of the 13,330 register data pins have 100 ps of setup
-slack or more at SS (``make endpoint-slack``, on the working build of the same
-commit; 91.2% in run r08), which such a fix can afford.
+wire. Those 50 um cost about 50 ps at SS behind an x1 cell (5.5% of the
+909 ps period), or about 15 ps where the group's ``BUFx6f`` drives them. In the
+final layout of run r11, at 909 ps, 82.6% of the 13,330 register data pins
+have 100 ps of setup slack or more at SS (``make endpoint-slack`` on that
+layout; 88.8% in run r10 and 91.2% in run r08 at 1.0 GHz), which such a fix
+can afford.
 
 Placement
 ~~~~~~~~~
@@ -945,7 +974,8 @@ Signals route on M1 to M7. M8 and M9 carry only power. The grid has the kit's
 M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh whose M9 straps are the
 block's supply pins. Each SRAM's M4 supply pins join the grid through a macro
 grid. Static IR drop is at most 3% per rail at the workload's power, with each
-SRAM counted at 4 mW. SLVT cells are at most 28% of cells. LVT is the main
+SRAM counted at 4 mW at 1.0 GHz (sign-off adds 1.2 mW to its Liberty power,
+which grows with the clock, so about 4.3 mW at 1.1 GHz). SLVT cells are at most 28% of cells. LVT is the main
 flavor, so flip-flops and clock buffers are LVT.
 
 The clock root is the ``clk`` pin on the south edge. The tree is built with
@@ -955,8 +985,12 @@ skew limit of 55 ps, above the 43 ps that it keeps back for legalizing and
 routing, so that it balances the gated branches against the free ones. From
 release 2.0 the tree is evened out once it stands, by a repair judged by skew
 alone. Setup is repaired to 40 ps of margin after the tree and at global
-route, and hold to 10 ps at every step from release 2.0 (5 ps before), so that
-sign-off keeps at least 5 ps at FF.
+route (at placement and in the routed ECO only a miss is repaired). Hold is
+repaired at every step, to 7 ps from release 2.1 (10 ps in release 2.0, 5 ps
+before), with the kit's hold cells HB1xp67 to HB4xp67, which are barred from
+every other repair, so that sign-off keeps at least 5 ps at FF with the
+fewest hold cells: sign-off's hold read 0.2 to 1.0 ps below the flow's last
+figure on release 2.1's layouts.
 
 Throughput
 ----------
@@ -1088,3 +1122,12 @@ Change history
      - release 1.2's clock gates shrank the netlist, so the frozen outline
        was filled to 44.43% and each of the eight copies carried about
        1,600 um2 of spare outline
+   * - 2.1
+     - the 1.1 GHz speed grade: ``clk`` at 909 ps in ``func``, the
+       one-core-period bounds at 909 ps in both modes, the port budgets the
+       same delays; a new layout of release 2.0's netlist on release 2.0's
+       footprint and pins, with hold repaired by the kit's hold cells to
+       7 ps; RTL, interface, registers (ID 0x4C4B5002) and function those of
+       release 2.0
+     - the accelerator's next bin runs its core clock at 1.1 GHz; release
+       2.0's layout timed at 909 ps missed setup by 20.4 ps at SS

@@ -15,13 +15,16 @@ clean run of release 1.4, a metal-only ECO on release 1.3's layout, rebuilt
 from its tag; it ran every own check and every sign-off check again on the ECO
 layout, and all passed. Run r10, commit 2dd2f30, is the clean build of release
 2.0, release 1.4's RTL on an outline derived from its netlist, from a fresh
-clone without tags; every own check and every sign-off check passed. The
-figures below are r08's, release 1.3's, unless a row names another run. The
-section on release 1.4 gives its requirement and the figures that r09
-changed, and the last section gives release 2.0's targets and every figure
-that r10 changed on the new layout; where a row above and that section
-differ, release 2.0's figure is the last section's. A row without evidence
-says so.
+clone without tags; every own check and every sign-off check passed. Run r11,
+commit 7adc7c9, is the clean build of release 2.1, release 2.0's RTL and
+footprint closed at 1.1 GHz, from a fresh clone without tags; every own check
+and every sign-off check passed. The figures below are r08's, release 1.3's,
+unless a row names another run. The section on release 1.4 gives its
+requirement and the figures that r09 changed, the section on release 2.0 its
+targets and every figure that r10 changed on the new layout, and the last
+section release 2.1's targets and every figure that r11 changed at 909 ps;
+where a row and a later section differ, the later section's figure stands. A
+row without evidence says so.
 
 .. list-table::
    :header-rows: 1
@@ -753,3 +756,111 @@ says so.
        committed abstract, gate duty)
      - passed in 9 minutes 25 seconds
      - commit 2201187
+   * - **Release 2.1: the 1.1 GHz speed grade**
+     -
+     -
+     -
+   * - Setup at SS at 909 ps in ``func`` (30 ps uncertainty, 5% OCV, 10% on
+       the SRAMs' views), +20 ps aimed at; shift mode at 10 ns
+     - sign-off ``slack`` with the locked period of 0.909 ns
+     - +41.9 ps functional, +636.4 ps shift (release 2.0's layout at 909 ps:
+       -20.4 ps, 406 endpoints failing)
+     - r11
+   * - The flow's setup margin at each stage
+     - ``flow/place.tcl``, ``flow/cts.tcl``, ``flow/route.tcl``,
+       ``flow/eco.tcl``
+     - placement 0 ps (ideal clocks), after the tree and at global route 40
+       ps, the routed ECO repairs only a miss; the flow's last figure +34.3
+       ps
+     - r11
+   * - Hold at FF at least +5 ps in both modes, with the fewest hold cells
+     - sign-off ``slack``; the flow's hold margin of 7 ps; ``make
+       closure-report``
+     - +8.6 ps in both modes; 9,583 hold cells (8,361 scan links, 458 port
+       inputs, 764 functional), 60 on the worst 200 setup paths
+     - r11
+   * - Failing endpoints by unit and slack band at the start, and the worst
+       path of each unit taken apart
+     - ``make closure-report`` on release 2.0's layout with sign-off's
+       parasitics at 909 ps
+     - in the run record: 406 failing, worst -20.4 ps in the numerator
+       multiplier, wires under 1% on every failing unit's worst path
+     - r11's record
+   * - Standard-cell power at most 18.4 mW on the workload at 909 ps; power
+       by class, unit and threshold class; energy per cycle
+     - sign-off ``power`` (workload run with ``+period_ns=0.909``),
+       ``scripts/power_units.py``
+     - 17.38 mW, 15.80 pJ a cycle (release 2.0 15.77 pJ); SLVT leakage
+       0.080 mW of 0.145 mW
+     - r11
+   * - Static IR drop at most 3% per rail, each SRAM at about 4.3 mW
+     - sign-off ``ir``
+     - VDD 1.26%, VSS 1.49%
+     - r11
+   * - SLVT at most 28% of cells
+     - ``make slvt-share``
+     - 11.0%
+     - r11, own checks
+   * - Footprint and pins equal to release 2.0's
+     - ``make check-pin-positions`` (the abstract against release 2.0's, read
+       from commit b533f37, and against ``flow/pins.csv`` and release 1.4's
+       pins moved), ``make check-notch-pins``, sign-off ``faults``
+       (``moved_pin_against_release_2_0``)
+     - macro lines and 712 of 712 pins equal; 67 of 67 term pins reach their
+       edge; the moved pin caught
+     - r11, own checks
+   * - Starting utilization 46.0% within 0.1 point for the netlist the
+       floorplan takes
+     - ``make check-floorplan``
+     - 46.000% by the floorplan, 45.997% by the check (release 2.0's netlist,
+       rebuilt equal)
+     - r11, own checks
+   * - Function equal to release 2.0's
+     - ``make compare-release`` against release 2.0's RTL (commit b533f37),
+       every output and the read data, no difference allowed
+     - 12 runs, 660,976 cycles, 0 reads differ
+     - r11, own checks
+   * - Registers' clock arrival spread at SS, 35 ps aimed at
+     - the flow's final report, ``make clock-spread``, sign-off ``clocks``
+     - **Missed.** 48.0 ps in the flow, sign-off's skew 45.5 ps
+     - r11
+   * - Port-register skew and clock slew
+     - sign-off ``clocks``
+     - 19.0 ps, 33.9 ps
+     - r11
+   * - Spares of every kind within 25 um of every register
+     - ``make check-spares``
+     - 86 groups, 1,548 cells, 21.5 um at the farthest
+     - r11, own checks
+   * - Wire share on the worst 200 sort and merge paths, with the costliest
+       net of each of the ten worst
+     - ``make network-report``
+     - 0.8% driver to load, 5.8% with the load; the ten worst share
+       ``u_sort._04410_`` (38.8 um) and nets of 5.8 to 20.1 um
+     - r11, own checks
+   * - Scan of every functional flip-flop, chains flushed
+     - ``make scan-shift`` on the final netlist
+     - 16 chains, 13,341 scan flops, flushed clean
+     - r11, own checks
+   * - Final netlist equal to the RTL; bench on the netlist
+     - ``make equiv equiv-place equiv-final``, sign-off ``equiv``, ``rtl``,
+       ``gatesim``, ``make sim-gates`` and ``make sim-xcheck``
+     - equivalent; 24 of 24 runs in sign-off
+     - r11, own checks
+   * - Hand-off views regenerated and committed
+     - ``make handoff``, sign-off ``rebuilt``
+     - 9 of 9 equal
+     - r11
+   * - A clean build of release 2.1 passes sign-off
+     - ``make signoff`` from a fresh clone without tags
+     - SIGNOFF PASS, 31 checks passed, ``antenna`` and ``levels`` with
+       nothing to judge, make exit 0
+     - r11, commit 7adc7c9
+   * - CI in a clone without tags
+     - ``.ci/run`` with ``HOME`` empty (function checks, flow through
+       placement, ``equiv-place``, early sign-off, floorplan check and its
+       selftest, ``compare-release`` against release 2.0, pin checks of the
+       committed abstract against release 2.0's and their selftest, gate
+       duty)
+     - passed in 18 minutes 37 seconds on three cores
+     - commit 7adc7c9

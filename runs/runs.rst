@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the flow at 1.0 GHz. Timing is at SS for setup and at
+Each row is one run of the flow at 1.0 GHz, and from release 2.1 at 909 ps. Timing is at SS for setup and at
 FF for hold, with OCV and uncertainty in. Runs before routing use ideal clocks
 and estimated wires. A record of each run that decided something is beside
 this table.
@@ -203,6 +203,57 @@ this table.
      - 0
      - 11,424
      - ``r10_derived_outline.rst``
+   * - release 2.0's layout (run r10) timed at 909 ps by sign-off's
+       ``slack`` check alone
+     - sign-off ``slack``
+     - -20.4
+     -
+     - +10.2
+     - 0
+     - 0
+     -
+     - ``r11_speed_grade.rst``
+   * - release 2.1 attempt 1: the flow at 909 ps with its own repair
+       (working build)
+     - sign-off ``slack``
+     - +44.4
+     - 0
+     - +9.9
+     - 0
+     - not judged
+     -
+     - ``r11_speed_grade.rst``
+   * - attempt 2: hold repair with the kit's hold cells, congestion map
+       from attempt 1 (working build)
+     - sign-off ``slack``
+     - +42.9
+     - 0
+     - +10.4
+     - 0
+     - not judged
+     -
+     - ``r11_speed_grade.rst``
+   * - attempt 3: hold margin 7 ps, tree repair held to 25 ps (working
+       build)
+     - sign-off ``slack``
+     - +45.8
+     - 0
+     - +7.4
+     - 0
+     - not judged
+     -
+     - ``r11_speed_grade.rst``
+   * - clean build of release 2.1: attempt 2 with a 7 ps hold margin at 909
+       ps (commit 7adc7c9), SIGNOFF PASS
+     - sign-off
+     - +41.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 11,245
+     - ``r11_speed_grade.rst``
+
 
 Area is the standard-cell area that sign-off measures, in the runs that
 reached sign-off. The synthesis rows give the netlist's whole area, SRAMs
