@@ -263,7 +263,11 @@ groups them by the gate above them::
 The sort network's first-stage subtrees are among the earliest and its input
 and third-stage subtrees the latest, so the spread lies across the network's
 own worst paths; setup met the grade without it, and no skew was spent on
-purpose. The spread stays open against its aim.
+purpose. Beside attempt 3's tighter tree repair, a scratch build of commit
+ada4962 with sink clusters of up to 36 registers (``CTS_ARGS="-max_skew 55
+-max_slew 50 -sink_clustering_size 36"``), so that a 32-register gate's group
+fits one cluster, left 52.9 ps after the tree (52.8 ps), and was not taken.
+The spread stays open against its aim.
 
 Power
 ~~~~~
