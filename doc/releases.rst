@@ -56,7 +56,8 @@ its equivalence proof and early sign-off, the floorplan check, the release
 comparison with release 2.0, the pin checks of the committed abstract against
 release 2.0's and the gate duty. In a clone of main made without tags, with
 ``HOME`` empty, it passed at commit 7adc7c9 in 18 minutes 37 seconds on three
-cores. The release is tagged ``release-2.1`` at the commit that records this.
+cores, and at commit ada4962, which adds the record and the documents, in 11
+minutes 28 seconds. The release is tagged ``release-2.1`` at the commit that records this.
 
 Contents
 ~~~~~~~~

@@ -862,5 +862,6 @@ row without evidence says so.
        selftest, ``compare-release`` against release 2.0, pin checks of the
        committed abstract against release 2.0's and their selftest, gate
        duty)
-     - passed in 18 minutes 37 seconds on three cores
-     - commit 7adc7c9
+     - passed in 18 minutes 37 seconds on three cores; passed in 11 minutes
+       28 seconds
+     - commits 7adc7c9 and ada4962
