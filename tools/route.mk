@@ -145,7 +145,7 @@ equiv-final: $(BUILD)/$(FINAL_STAGE).odb
 signoff: $(BUILD)/$(FINAL_STAGE).gds $(BUILD)/handoff/manifest.txt
 	@status=0; \
 	  $(MAKE) checks CHECKS_DEF=$(BUILD)/$(FINAL_STAGE).def CHECKS_SPEF=$(BUILD)/$(FINAL_STAGE).spef || status=1; \
-	  $(MAKE) check-notch-pins term-timing || status=1; \
+	  $(MAKE) check-notch-pins check-pin-positions term-timing || status=1; \
 	  $(MAKE) check-floorplan sim-xcheck sim-gates || status=1; \
 	  $(MAKE) compare-release gate-duty || status=1; \
 	  $(MAKE) equiv equiv-place equiv-final || status=1; \
