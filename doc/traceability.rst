@@ -808,7 +808,7 @@ row without evidence says so.
        (``moved_pin_against_release_2_0``)
      - macro lines and 712 of 712 pins equal; 67 of 67 term pins reach their
        edge; the moved pin caught
-     - r11, own checks
+     - r11 (the release check on r11's abstract after the run, and in CI)
    * - Starting utilization 46.0% within 0.1 point for the netlist the
        floorplan takes
      - ``make check-floorplan``

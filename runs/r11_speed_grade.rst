@@ -347,14 +347,18 @@ Checks
 ~~~~~~
 
 In the same run: ``make check-floorplan`` passed (46.000% at the floorplan,
-45.997% by the check), ``make check-pin-positions`` (712 of 712 pins equal
-``flow/pins.csv``; the macro lines and 712 pins equal release 2.0's abstract
-read from commit b533f37; 710 signal pins equal release 1.4's moved),
-``make check-notch-pins`` (67 of 67), ``make compare-release`` against release
-2.0 (12 runs, 660,976 cycles, 0 reads differ), ``make gate-duty``, ``make
-scan-shift`` (16 chains, 13,341 scan flops), ``make sim-xcheck``, ``make
-sim-gates``, ``make term-timing`` and the equivalence proofs of the
-synthesized, placed and final netlists. Sign-off's ``faults`` caught all 18
+45.997% by the check), the hand-off step's pin table check (712 of 712 pins
+equal ``flow/pins.csv``), ``make check-notch-pins`` (67 of 67), ``make
+compare-release`` against release 2.0 (12 runs, 660,976 cycles, 0 reads
+differ), ``make gate-duty``, ``make scan-shift`` (16 chains, 13,341 scan
+flops), ``make sim-xcheck``, ``make sim-gates``, ``make term-timing`` and the
+equivalence proofs of the synthesized, placed and final netlists. ``make
+signoff`` at 7adc7c9 did not run the whole ``make check-pin-positions``; it
+ran after the run on r11's own abstract (``PIN_LEF`` set to it, at commit
+e00d63a): the macro lines and 712 pins equal release 2.0's abstract read from
+commit b533f37, and 710 signal pins equal release 1.4's moved by the rule.
+CI ran it on the committed abstract, which equals r11's (``rebuilt``), at
+7adc7c9 and ada4962, and from commit 64db593 ``make signoff`` runs it. Sign-off's ``faults`` caught all 18
 planted faults, the new ``moved_pin_against_release_2_0`` among them.
 
 Hand-off views
