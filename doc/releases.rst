@@ -47,9 +47,9 @@ Checks
 ``record`` wrote ``runs/signoff.csv`` anew (run r11,
 ``runs/r11_speed_grade.rst``, 52 minutes, make exit 0). Setup at SS is
 +41.9 ps in functional mode at 909 ps and +636.4 ps in shift mode, hold at FF
-+8.6 ps in both, standard-cell power 17.38 mW at 909 ps and the IR drop
-VDD 1.26%, VSS 1.49%. The views written by that run equal those of the working build that the
-committed views come from, byte for byte.
++8.6 ps in both, standard-cell power 17.38 mW at 909 ps, and the IR drop
+1.26% on VDD and 1.49% on VSS. The views written by that run equal those of
+the working build that the committed views come from, byte for byte.
 
 CI (``.ci/run``) runs the function checks, the flow through placement with
 its equivalence proof and early sign-off, the floorplan check, the release

@@ -434,9 +434,10 @@ The constraints' bounds of one core period (the resets and both directions of
 the clock crossings) follow the period in both modes. The port budgets stay
 the same delays (input stream 500 ps, output stream 450 ps, term port 350 ps
 each way, APB 4 ns), so each takes a larger share of the shorter period, and
-the scan pins keep the input stream's 500 ps in ``func``. Because every budget
-is a delay and no bound grows, a layout that meets 909 ps also meets 1.0 GHz;
-a top that runs the block at 1.0 GHz takes release 2.1 as it is. ``pclk`` and
+the scan pins keep the input stream's 500 ps in ``func``. Because every port
+budget is a delay and the other bounds are the period or looser, no check is
+tighter at 1.0 GHz than at 909 ps, so a layout that meets 909 ps also meets
+1.0 GHz; a top that runs the block at 1.0 GHz takes release 2.1 as it is. ``pclk`` and
 scan shift stay at 100 MHz. The grade aims at +20 ps of setup at SS as the
 top's margin, keeps +5 ps of hold at FF in both modes, and bounds the
 standard cells' power on the workload run at 909 ps to 18.4 mW, the 16.7 mW
