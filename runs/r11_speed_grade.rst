@@ -137,7 +137,7 @@ sign-off's ``slack`` check on its routed layout; the hold cells come from
        congestion map from attempt 1's clock-tree layout
      - +34.4 / +11.4
      - +42.9 / +10.4
-     - 11,795 (9,980, 581, 1,234), 94% HB1xp67
+     - 11,795 (9,980, 581, 1,234), 99% of them HB1xp67 to HB4xp67
      - 57 cells on 49 paths
      - 20,268
    * - 3
