@@ -49,15 +49,19 @@ Checks
 +41.9 ps in functional mode at 909 ps and +636.4 ps in shift mode, hold at FF
 +8.6 ps in both, standard-cell power 17.38 mW at 909 ps, and the IR drop
 1.26% on VDD and 1.49% on VSS. The views written by that run equal those of
-the working build that the committed views come from, byte for byte.
+the working build that the committed views come from, byte for byte. A
+second clean run at commit 613f071, whose ``make signoff`` also runs ``make
+check-pin-positions``, passed the same way in 49 minutes, with the same
+figures and views.
 
 CI (``.ci/run``) runs the function checks, the flow through placement with
 its equivalence proof and early sign-off, the floorplan check, the release
 comparison with release 2.0, the pin checks of the committed abstract against
 release 2.0's and the gate duty. In a clone of main made without tags, with
 ``HOME`` empty, it passed at commit 7adc7c9 in 18 minutes 37 seconds on three
-cores, and at commit ada4962, which adds the record and the documents, in 11
-minutes 28 seconds. The release is tagged ``release-2.1`` at the commit that records this.
+cores, at commit ada4962, which adds the record and the documents, in 11
+minutes 28 seconds, and at commit 613f071 in 16 minutes 30 seconds on three
+cores. The release is tagged ``release-2.1`` at the commit that records this.
 
 Contents
 ~~~~~~~~

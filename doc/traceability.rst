@@ -854,7 +854,8 @@ row without evidence says so.
    * - A clean build of release 2.1 passes sign-off
      - ``make signoff`` from a fresh clone without tags
      - SIGNOFF PASS, 31 checks passed, ``antenna`` and ``levels`` with
-       nothing to judge, make exit 0
+       nothing to judge, make exit 0; again at commit 613f071, with ``make
+       check-pin-positions`` in the run, the same figures and views
      - r11, commit 7adc7c9
    * - CI in a clone without tags
      - ``.ci/run`` with ``HOME`` empty (function checks, flow through
@@ -862,6 +863,6 @@ row without evidence says so.
        selftest, ``compare-release`` against release 2.0, pin checks of the
        committed abstract against release 2.0's and their selftest, gate
        duty)
-     - passed in 18 minutes 37 seconds on three cores; passed in 11 minutes
-       28 seconds
-     - commits 7adc7c9 and ada4962
+     - passed in 18 minutes 37 seconds on three cores; in 11 minutes 28
+       seconds; in 16 minutes 30 seconds on three cores
+     - commits 7adc7c9, ada4962 and 613f071

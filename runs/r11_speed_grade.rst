@@ -358,7 +358,12 @@ ran after the run on r11's own abstract (``PIN_LEF`` set to it, at commit
 e00d63a): the macro lines and 712 pins equal release 2.0's abstract read from
 commit b533f37, and 710 signal pins equal release 1.4's moved by the rule.
 CI ran it on the committed abstract, which equals r11's (``rebuilt``), at
-7adc7c9 and ada4962, and from commit 64db593 ``make signoff`` runs it. Sign-off's ``faults`` caught all 18
+7adc7c9 and ada4962, and from commit 64db593 ``make signoff`` runs it. A
+second clean run, from a fresh clone of commit 613f071 made without tags into
+an empty build folder, ran it among the own checks (macro lines and 712 pins
+equal release 2.0's, 710 signal pins equal release 1.4's moved) and ended in
+SIGNOFF PASS with 31 checks passed, make exit 0, in 49 minutes 20 seconds; its
+figures, ``runs/signoff.csv`` and hand-off manifest equal r11's. Sign-off's ``faults`` caught all 18
 planted faults, the new ``moved_pin_against_release_2_0`` among them.
 
 Hand-off views
