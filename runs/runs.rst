@@ -253,6 +253,16 @@ this table.
      - 0
      - 11,245
      - ``r11_speed_grade.rst``
+   * - second clean build of release 2.1, with the pin checks in ``make
+       signoff`` (commit 613f071), SIGNOFF PASS, views equal r11's
+     - sign-off
+     - +41.9
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 11,245
+     - ``r11_speed_grade.rst``
 
 
 Area is the standard-cell area that sign-off measures, in the runs that
