@@ -13,11 +13,12 @@ CHECKS_ENV = PLATFORM_DIR=$(PLATFORM_DIR) DEF=$(CHECKS_DEF) ODB=$(CHECKS_ODB) JO
 MISSING = DEF=$(CHECKS_DIR)/selftest/missing.def ODB=
 
 .PHONY: checks term-timing checks-selftest scan-shift scan-shift-selftest network-report network-report-selftest \
-  slvt-share slvt-share-selftest check-spares endpoint-slack closure-report closure-report-selftest clock-spread
+  slvt-share slvt-share-selftest check-spares endpoint-slack closure-report closure-report-selftest clock-spread \
+  scan-links scan-links-selftest
 
-checks: scan-shift network-report slvt-share check-spares closure-report
+checks: scan-shift network-report slvt-share check-spares closure-report scan-links
 
-checks-selftest: scan-shift-selftest network-report-selftest slvt-share-selftest closure-report-selftest
+checks-selftest: scan-shift-selftest network-report-selftest slvt-share-selftest closure-report-selftest scan-links-selftest
 
 # Show that a check fails, and for the reason given
 # $(1) is the case name, $(2) the command, $(3) the line that the failure must print.
@@ -152,3 +153,19 @@ clock-spread:
 	@mkdir -p $(CHECKS_DIR)
 	SCAN_PINS_FREE=0 $(LAYOUT) scripts/clock_spread.tcl 2>&1 | tee $(CHECKS_DIR)/clock_spread.log | grep '^clock-spread'; \
 	  exit $${PIPESTATUS[0]}
+
+# The scan links by whether their two flops share a clock gate, with hold cells, clock arrivals and hold slack at FF,
+# on the final layout with the flow's extraction
+# Release 2.2 holds the hold cells on scan links to half of release 2.1's 8,361.
+SCAN_LINK_CELLS ?= 4180
+SCAN_LINKS = SCAN_PINS_FREE=0 SCAN_LINK_CELLS=$(SCAN_LINK_CELLS) OUT_DIR=$(CHECKS_DIR) $(LAYOUT) scripts/scan_links.tcl
+
+scan-links:
+	@mkdir -p $(CHECKS_DIR)
+	$(SCAN_LINKS) 2>&1 | tee $(CHECKS_DIR)/scan_links.log | grep '^scan-links'; \
+	  exit $${PIPESTATUS[0]}
+
+scan-links-selftest:
+	$(call must_fail,scan_links_no_layout,STAGE=missing $(SCAN_LINKS),^scan-links: FAIL no layout)
+	$(call must_fail,scan_links_no_spef,SPEF=$(CHECKS_DIR)/selftest/missing.spef $(SCAN_LINKS),^scan-links: FAIL no parasitics)
+	$(call must_fail,scan_links_over_bar,SCAN_PINS_FREE=0 SCAN_LINK_CELLS=0 OUT_DIR=$(CHECKS_DIR)/selftest $(LAYOUT) scripts/scan_links.tcl,^scan-links: FAIL [0-9]+ hold cells on scan links, more than 0)
