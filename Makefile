@@ -102,8 +102,8 @@ check-floorplan-selftest:
 	done
 
 # Map the congestion of a global route for the spare stage
-# flow/congested.csv is committed. It comes from the clock-tree layout (4_cts.def) of release 2.1's first build at
-# 909 ps, and a new map replaces it only on request. The heat map needs a session with the GUI, drawn off screen.
+# flow/congested.csv is committed. It comes from the clock-tree layout (4_cts.def) of release 2.2's first build (chains
+# ordered by clock gate, 909 ps), and a new map replaces it only on request. The heat map needs a session with the GUI, drawn off screen.
 CONGESTION_DEF ?= $(BUILD)/4_cts.def
 
 .PHONY: congestion-map congestion-picture
