@@ -10,12 +10,13 @@ endif
 COMPARE_DIR ?= build/compare
 COMPARE_JOBS ?= 4
 
-# Compare with release 2.0 (commit b533f37, tag release-2.0), whose RTL release 2.1 keeps: every output must be equal
-# cycle by cycle, the read data included, so nothing is allowed to differ. Release 1.4 (commit
-# 3a575eef784646c455cfb167c543dea71ec53dcd) has the same registers and is compared the same way with COMPARE_REF set to
-# it. An earlier release takes the plusarg and the allowances, for example release 1.3 with
-# COMPARE_REF_ARGS=+release=1.3 and COMPARE_ALLOW="--status-bit 9 --id 4C4B5001:4C4B5002".
-COMPARE_REF ?= b533f3734a71f9699feb053b0afc46f292f1cacd
+# Compare with release 2.1 (commit a6be782, tag release-2.1), whose RTL release 2.2 keeps: every output must be equal
+# cycle by cycle, the read data included, so nothing is allowed to differ. Releases 2.0 (commit
+# b533f3734a71f9699feb053b0afc46f292f1cacd) and 1.4 (commit 3a575eef784646c455cfb167c543dea71ec53dcd) have the same
+# registers and are compared the same way with COMPARE_REF set to them. An earlier release takes the plusarg and the
+# allowances, for example release 1.3 with COMPARE_REF_ARGS=+release=1.3 and
+# COMPARE_ALLOW="--status-bit 9 --id 4C4B5001:4C4B5002".
+COMPARE_REF ?= a6be782be79ec54df3be26d620f103522499da6b
 COMPARE_REF_ARGS ?=
 COMPARE_ALLOW ?=
 
