@@ -267,6 +267,8 @@ proc is_hold {inst} {
 }
 set classes [dict create "scan links" 0 "port inputs" 0 "functional paths" 0]
 set hold_units [dict create]
+set hold_area [dict create "scan links" 0 "port inputs" 0 "functional paths" 0]
+set hold_cells {}
 set hold_count 0
 foreach inst [$block getInsts] {
   if {![is_hold $inst]} {
@@ -329,6 +331,9 @@ foreach inst [$block getInsts] {
   }
   set class [expr {$scan ? "scan links" : ($port ? "port inputs" : "functional paths")}]
   dict incr classes $class
+  set master [$inst getMaster]
+  dict incr hold_area $class [expr {[$master getWidth] * [$master getHeight]}]
+  lappend hold_cells [join [list [$inst getName] $class [$master getName]] ,]
   set unit top
   foreach sink $sinks {
     if {$sink ne "port"} {
@@ -340,6 +345,13 @@ foreach inst [$block getInsts] {
 }
 puts [format "closure-report: %d hold buffers: %s" $hold_count \
   [join [lmap {class count} $classes { format "%s %d" $class $count }] ", "]]
+set dbu [$block getDbUnitsPerMicron]
+puts [format "closure-report: hold buffer area: %s um2" \
+  [join [lmap {class area} $hold_area { format "%s %.1f" $class [expr {double($area) / $dbu / $dbu}] }] ", "]]
+set table [open $out_dir/hold_cells.csv w]
+puts $table "instance,class,cell"
+puts $table [join $hold_cells \n]
+close $table
 set table [open $out_dir/hold_buffers.txt w]
 puts $table [format "%-16s %12s %12s %18s" unit "scan links" "port inputs" "functional paths"]
 foreach unit [lsort -unique [lmap key [dict keys $hold_units] { lindex [split $key ,] 0 }]] {
