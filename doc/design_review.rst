@@ -4,7 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reading only, for ordinary operation, limits and mode changes, and budgets. A
 second reading of the plan added cases S1 to S6, release 1.4 added S7,
-release 2.0 added S8 and S9, and release 2.1 added S10 to S12.
+release 2.0 added S8 and S9, release 2.1 added S10 to S12, and release 2.2
+added S13 and S14.
 Each row gives the failing case, its severity, the fix (or why there is none)
 and the test or run that covers it. Bench runs are named by their plusargs.
 
@@ -246,3 +247,29 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        on release 2.0's layout, so the guide stays as it is.
      - ``make closure-report`` on release 2.0's layout at 909 ps (run r11's
        record)
+   * - S13
+     - Release 2.1's chains were cut into strips by x and ordered by y, so
+       three links in four ran between two clock gates' subtrees. Such a link
+       shares only the tree's trunk, keeps the 5% derate's pessimism on both
+       branches, and took a hold cell at FF: 8,361 of release 2.1's 9,583
+       hold cells sat on scan links.
+     - medium
+     - Release 2.2 orders the chains by clock gate, so that a gate's
+       flip-flops stay together and only the steps from one group to the next
+       run between gates (320 of 13,325 links). 264 hold cells remain on scan
+       links, most of them on those steps.
+     - ``make scan-links`` (links by shared gate, hold cells, a bar of 4,180
+       cells), ``make closure-report``, ``make scan-shift``; run r12
+   * - S14
+     - The input budget's reference is the register nearest the mean clock
+       arrival. Registers clocked well after it, such as the input stream's
+       port registers, need hold cells on their port inputs, and the number
+       follows the tree's shape rather than the design.
+     - low
+     - None in release 2.2: its port inputs took 914 hold cells (458 in
+       release 2.1), 67.0 um2, as the input lanes' gated subtrees arrived
+       about 8 ps later on average against the reference. The same cells
+       lengthen those inputs at SS, so the input stream's setup margin
+       beyond its budget fell from 134.0 to 55.2 ps, still met. It stays
+       listed open.
+     - ``make closure-report`` (hold cells at port inputs); run r12

@@ -19,9 +19,11 @@ r09 is release 1.4, a metal-only fix on release 1.3. Run r10, commit 2dd2f30,
 is the clean build of release 2.0: release 1.4's RTL on a smaller outline
 derived from its netlist, with every pin moved to the new edges. Run r11,
 commit 7adc7c9, is the clean build of release 2.1, release 2.0's RTL,
-footprint and pins closed with ``clk`` at 909 ps. The figures below are r11's
-unless another run is named, and the pin section describes the abstract of
-releases 2.0 and 2.1, which are equal. Figures that rest on the SRAM
+footprint and pins closed with ``clk`` at 909 ps. Run r12, commit 967baf0,
+is the clean build of release 2.2, release 2.1 with its scan chains ordered
+by clock gate. The figures below are r12's unless another run is named, and
+the pin section describes the abstract of releases 2.0 to 2.2, which are
+equal. Figures that rest on the SRAM
 macros' single typical view (their timing, power and IR share) are estimates.
 
 Views
@@ -206,7 +208,7 @@ ends on its edge: ``term_den`` on M4 at the notch's west edge, the other term
 pins on M5 at its south edge. The block's own wires that join a pin end inside
 it, so in the abstract the obstructions on a pin's layer stop 0.091 um or more
 short of the edge (0.091 um at ``term_den`` bit 6, 0.096 um at ``term_num``
-bit 0, and 0.1 um elsewhere in r10; in r11 ``scripts/notch_pins.py`` again
+bit 0, and 0.1 um elsewhere in r10; in r11 and r12 ``scripts/notch_pins.py`` again
 found the last routing pitch of every pin free), and nothing of the block lies between a pin and its edge or
 inside the notch. Abut the neighbour's pin of the same
 net at the edge, on the same layer and track. ``scripts/notch_pins.py``
@@ -253,8 +255,8 @@ The requirements bound the static IR drop at 3% per rail, and the drops of
 the block and the top add. The block's own drop was computed with ideal
 supplies at its M9 pins, at the workload's power at 909 ps with each SRAM at
 4.31 mW, so the top's grid may lose at most the rest between its supply and
-those pins (figures at 0.7 V, r11; release 2.0 at 1.0 GHz left 1.08% and
-1.12%).
+those pins (figures at 0.7 V, r12; release 2.1 left 1.26% and 1.49%,
+release 2.0 at 1.0 GHz 1.08% and 1.12%).
 
 .. list-table::
    :header-rows: 1
@@ -266,14 +268,14 @@ those pins (figures at 0.7 V, r11; release 2.0 at 1.0 GHz left 1.08% and
      - 1.26% (8.8 mV)
      - 1.74% (12.2 mV)
    * - VSS
-     - 1.49% (10.4 mV)
-     - 1.51% (10.6 mV)
+     - 1.19% (8.3 mV)
+     - 1.81% (12.7 mV)
 
 The power comes from the workload bench run in functional mode at the typical
-corner with ``clk`` at 909 ps (r11). Each copy draws about 86 mA at 0.7 V,
-and eight copies about 484 mW. At 1.0 GHz release 2.0 drew 56.2 mW a copy
-(r10); the standard cells' energy per cycle is about the same (15.80 pJ
-against 15.77 pJ).
+corner with ``clk`` at 909 ps (r12). Each copy draws about 86 mA at 0.7 V,
+and eight copies about 481 mW. Release 2.1 drew 60.5 mW a copy (r11), and
+release 2.0 at 1.0 GHz 56.2 mW (r10); the standard cells take 15.46 pJ a
+cycle (15.80 pJ in release 2.1, 15.77 pJ in release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -281,17 +283,17 @@ against 15.77 pJ).
    * - Part
      - Power (mW)
    * - clock tree and clock gates
-     - 5.1
+     - 4.8
    * - registers
      - 5.7
    * - other logic
-     - 6.6
+     - 6.5
    * - standard cells
-     - 17.4
+     - 17.0
    * - SRAMs, ten macros at 4.31 mW each (estimate)
      - 43.1
    * - total
-     - 60.5
+     - 60.1
 
 Clocks
 ------
@@ -309,12 +311,12 @@ Most of the block's registers sit behind its 312 clock gates (12,756 of
 13,355 flip-flops), each enabled by the load condition of its group.
 ``scan_en`` opens every gate as well, so the chains shift through them. The
 tree is built through the gates and evened out once it stands. At SS the
-arrivals at the registers spread over 48.0 ps in the flow's timing of the
-final layout, and sign-off's clock skew is 45.5 ps, against 34.4 ps in
-release 2.0 (r10), 40.6 ps in releases 1.3 and 1.4 (r08, r09), about 50 ps in
-release 1.2 (r07) and 30 ps in release 1.1 (r06). The port registers, which
-the port budgets count against, stay within 19.0 ps of the mean (14.8 ps in
-functional mode).
+arrivals at the registers spread over 42.8 ps in the flow's timing of the
+final layout, and sign-off's clock skew is 42.2 ps, against 45.5 ps in
+release 2.1 (r11), 34.4 ps in release 2.0 (r10), 40.6 ps in releases 1.3 and
+1.4 (r08, r09), about 50 ps in release 1.2 (r07) and 30 ps in release 1.1
+(r06). The port registers, which the port budgets count against, stay within
+24.8 ps of the mean (24.5 ps in functional mode).
 
 .. list-table::
    :header-rows: 1
@@ -326,28 +328,28 @@ functional mode).
      - Port registers from the mean, at most (ps)
    * - ``clk``
      - SS
-     - 238.3
-     - 215.3, 263.3
-     - 14.8
+     - 247.3
+     - 218.6, 261.4
+     - 24.5
    * - ``clk``
      - FF
-     - 140.8
-     - 123.1, 155.0
-     - 12.2
+     - 146.6
+     - 128.8, 160.8
+     - 14.6
    * - ``pclk``
      - SS
-     - 91.5
-     - 86.2, 88.8
-     - 1.5
+     - 92.7
+     - 86.5, 90.2
+     - 1.9
    * - ``pclk``
      - FF
-     - 53.6
-     - 50.2, 52.8
-     - 1.3
+     - 54.2
+     - 50.2, 53.2
+     - 1.7
 
-These are the functional mode's figures of r11. The mean and the port
+These are the functional mode's figures of r12. The mean and the port
 registers come from sign-off, and the earliest and latest register from the
-flow's timing of the final layout. The flow's mean arrival is 0.9 to 4.0 ps
+flow's timing of the final layout. The flow's mean arrival is 2.2 to 4.3 ps
 earlier than sign-off's, which puts sign-off's ``pclk`` means above the
 flow's latest register. The block was closed with each clock pin driven by a
 ``BUFx4_ASAP7_75t_L``, as every input, which gives a rising slew of about
@@ -356,12 +358,12 @@ of about 43 ps and 22 ps into the 9.0 to 9.5 fF of the ``pclk`` pin. A
 slower edge lengthens the insertion delay as the Liberty views state, up to
 their limit of about 300 ps.
 
-Hold at FF has 8.6 ps left on the worst path of the block, a scan link inside
-the denominator multiplier (``full_product_q[8]`` to ``full_product_q[45]``).
-Both ends of that path hang on the block's own tree, so the top does not
-change it. The flow repairs hold to 7 ps, and the hold margins at the ports,
-10.0 ps at the least, are in the budget table below (release 2.0 left 12.1 ps,
-release 1.4 3.4 ps at ``s_axis_tdata[79]``).
+Hold at FF has 8.0 ps left on the worst path of the block, a scan link inside
+the merger (``g_loop[0].high_data_q[4]`` to ``high_data_q[3]``). Both ends of
+that path hang on the block's own tree, so the top does not change it. The
+flow repairs hold to 7 ps, and the hold margins at the ports, 8.4 ps at the
+least (at a scan input), are in the budget table below (release 2.1 left 10.0
+ps, release 2.0 12.1 ps, release 1.4 3.4 ps at ``s_axis_tdata[79]``).
 
 Port budgets
 ------------
@@ -373,7 +375,7 @@ period less the budget. The minimum delays assumed outside are 0 ps, so an
 input must not change before the edge at the block's registers, and a receiver
 must not need an output to hold past that edge. The margins are what sign-off
 left beyond those figures in functional mode, at SS for setup and at FF for
-hold (r11, with ``clk`` at 909 ps; the budgets are the same delays as at 1.0
+hold (r12, with ``clk`` at 909 ps; the budgets are the same delays as at 1.0
 GHz, so at 1.0 GHz each setup margin grows by 91 ps). Skew between the top's clock at a neighbor and the block's mean
 arrival comes out of them.
 
@@ -388,28 +390,28 @@ arrival comes out of them.
    * - input stream
      - ``s_axis_*``
      - 500 ps
-     - 134.0, 113.6
-     - 10.0, 96.4
+     - 55.2, 126.8
+     - 30.4, 79.0
    * - output stream
      - ``m_axis_*``
      - 450 ps
-     - 90.0, 96.0
-     - 23.7, 48.0
+     - 57.5, 175.2
+     - 31.7, 47.4
    * - term port
      - ``term_*``
      - 350 ps
-     - 188.1, 218.7
-     - 15.2, 47.6
+     - 191.5, 183.2
+     - 22.0, 41.9
    * - APB
      - ``apb_*``
      - 4 ns of 10 ns
-     - 5,841, 5,776
-     - 13.6, 51.0
+     - 5,841, 5,793
+     - 13.3, 52.3
    * - scan pins in functional mode
      - ``scan_in``, ``scan_out``
      - 500 ps on chains 0 to 14, 4 ns on chain 15
-     - 125.1, 166.8
-     - 13.7, 50.1
+     - 75.9, 150.5
+     - 8.4, 53.3
 
 In shift mode every pin has 4 ns of its 10 ns period, and the resets are timed
 like data pins against both clocks. In functional mode ``test_mode`` and
@@ -511,7 +513,7 @@ eight copies end to end. Each scan flip-flop feeds the next from its inverting
 output, the only one the kit's scan flip-flop has, so a chain can deliver
 its data inverted. The chain table (``doha_lkp_chains.csv``) gives each
 chain's ports, clock, length, first and last flip-flop, the buffers and
-inverters in its links, and whether its output is inverted. In r10 and r11
+inverters in its links, and whether its output is inverted. In r10 to r12
 chains 0, 2, 4, 6, 8, 10 and 12 invert, and the others do not. The shift-mode
 Liberty views time the scan pins for the top's own chains.
 
@@ -621,6 +623,30 @@ The abstract's obstructions are drawn from the block's own wires, which is
 why a fix changes them. The top routes nothing over the block, so the changed
 shapes inside the outline do not change the top's routing. ``make handoff``
 checks the new abstract's pins at the notch as it checks every abstract.
+
+Taking release 2.2
+^^^^^^^^^^^^^^^^^^
+
+Release 2.2 is release 2.1 with its scan chains ordered by clock gate: the
+same RTL, function, registers (ID 0x4C4B5002), footprint, pins, power grid
+and clock, laid out anew. A top that holds release 2.1 changes its test
+patterns and its timing views.
+
+- Chains: the 16 chains keep their ports, clocks and lengths (chains 0 to 14
+  of 869 or 870 flip-flops on ``clk``, chain 15 of 298 on ``pclk``) and the
+  same chains invert, but each holds other flip-flops in another order.
+  Regenerate the test patterns from the new chain table
+  (``doha_lkp_chains.csv``); patterns written for release 2.1 do not apply.
+- Views: take every view anew. The GDS, netlist, both SPEF files, the spare
+  table and the four Liberty views are new because the layout is. Both SDC
+  files are release 2.1's.
+- Footprint, notch, pins, power grid and clock: unchanged. The abstract's size
+  and every pin equal release 2.0's, as in release 2.1 (``make
+  check-pin-positions``), and ``clk`` runs at 909 ps or slower.
+- Power: the standard cells draw 17.0 mW in place of 17.4 mW, with 7,159
+  fewer hold cells and shorter clock leaves; the Power section gives the
+  figures.
+- Masks: every layer is new, as for any new layout.
 
 Taking release 2.1
 ^^^^^^^^^^^^^^^^^^

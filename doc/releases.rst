@@ -1,6 +1,96 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 is release 2.1 with its scan chains ordered by clock gate:
+release 2.1's RTL, function, registers, footprint, pins, power grid and
+clock, laid out anew with each gate's flip-flops kept together on the chains.
+A top that holds release 2.1 changes its test patterns and its timing views;
+release 2.1 stays buildable from its commit a6be782.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+Release 2.1 held 9,583 hold cells, 8,361 of them on scan links. Its chains
+were cut into strips by x, so three links in four ran between two clock
+gates. Such a link shares only the tree's trunk, keeps the 5% derate's
+pessimism on both branches, and took a hold cell at FF in 78% of cases,
+against 0.6% for a link within one gate.
+
+- Scan stitching (``flow/scan_stitch.tcl``): the flip-flops are grouped by the
+  clock gate above them, the groups lined up west to east and cut into 15
+  chains of equal length, and each chain runs north through its western
+  groups and south through its eastern ones, so that both ends stay at the
+  south edge. 320 of the 13,325 links now run between gates (9,683).
+- The spare stage's congestion map comes from this release's first layout.
+- Nothing else: RTL, interface, ID (0x4C4B5002), outline, pins, power grid,
+  constraints, the tree's settings and the hold margin are release 2.1's.
+
+The hold cells fell from 9,583 to 2,424: 264 on scan links (8,361), 914 at
+port inputs (458) and 1,246 on functional paths (764), 165.5 um2 (579.9 um2).
+The chains' links are 17% longer (42,235 um against 36,209 um, flop to flop).
+Nothing visible to software changes, so the ID stays 0x4C4B5002. ``make
+compare-release`` ran every bench run on release 2.1's RTL (commit a6be782)
+and on this one and found every output equal cycle by cycle, the APB read data
+included: 12 runs, 660,976 cycles, 0 reads differ. The RTL does not differ
+from release 2.1's (``git diff a6be782 -- rtl`` is empty).
+
+Checks
+~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 967baf0
+(made without tags), with an empty build folder, ended in SIGNOFF PASS:
+31 checks passed, ``antenna`` and ``levels`` had nothing to judge, and
+``record`` wrote ``runs/signoff.csv`` anew (run r12,
+``runs/r12_scan_order.rst``, 60 minutes, make exit 0). Setup at SS is
++33.9 ps in functional mode at 909 ps and +630.1 ps in shift mode, hold at FF
++8.0 ps in both, standard-cell power 17.01 mW at 909 ps, and the IR drop
+1.26% on VDD and 1.19% on VSS. The views written by that run equal those
+of the working build that the committed views come from, byte for byte.
+
+CI (``.ci/run``) runs the function checks, the flow through placement with
+its equivalence proof and early sign-off, the floorplan check, the release
+comparison with release 2.1, the pin checks of the committed abstract against
+release 2.0's and the gate duty. In a clone of main made without tags, with
+``HOME`` empty, it passed at commit c5bc0d7 in 11 minutes 27 seconds. The
+release is tagged ``release-2.2`` at the commit that records this.
+
+Contents
+~~~~~~~~
+
+Every view but the abstract's size and pins and the two SDC files is new.
+The large views stay in the build folder; these are their sizes and SHA-256
+in run r12:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``doha_lkp.gds``
+     - 143,442,094
+     - ``68b4a38efb579ce193171fa97a1b706f7dd1684f87abfd374d62b5e600c5b275``
+   * - ``doha_lkp.v``
+     - 12,656,874
+     - ``31e2699a001f03111cf73023d790964c882f456e54e3276568ce694ac3d8dc7a``
+   * - ``doha_lkp_slow_max.spef``
+     - 99,813,171
+     - ``684b27fe26a698d4694b52b0d3945ca53a4743b2f6ec0bd2b9bcffc65c100b05``
+   * - ``doha_lkp_fast_min.spef``
+     - 99,813,171
+     - ``684b27fe26a698d4694b52b0d3945ca53a4743b2f6ec0bd2b9bcffc65c100b05``
+
+The text views in ``handoff/`` are the abstract (release 2.0's size, notch
+and pins, with the new layout's obstructions), the four Liberty views of the
+new layout, both SDC files (release 2.1's), the chain table (chains 0 to 14
+of 869 or 870 flops on ``clk``, chain 15 of 298 on ``pclk``, each with new
+flops in a new order) and the spare table (85 groups, 1,530 cells, none
+used). ``doc/pins.rst`` is unchanged. The integration notes' section "Taking
+release 2.2" lists what a top changes.
+
 Release 2.1
 -----------
 

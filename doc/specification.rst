@@ -506,8 +506,20 @@ There are 16 scan chains. Chains 0 to 14 hold the ``clk`` flip-flops and chain
 15 the ``pclk`` flip-flops, so no chain crosses a domain. The reset
 synchronizers stay off the chains, and no chain ends on a synchronizer's first
 stage. The flip-flops are swapped for scan flip-flops after the floorplan and
-stitched by location after a first global placement. ``scan_en`` is buffered as
-a tree.
+stitched after a first global placement. ``scan_en`` is buffered as a tree.
+
+From release 2.2 the chains are ordered by clock gate. A link between two
+flip-flops under the same gate shares their clock path down to the gate, so
+the derate of the clock paths costs it nothing, while a link between gates
+loses the derate on both unshared branches and needs a hold cell at FF. Each
+gate's flip-flops therefore stay together on one chain, or on two where a cut
+falls among them. The groups are lined up west to east by their mean x and
+cut into chains 0 to 14 of equal length (869 or 870 flip-flops). The ungated
+``clk`` flip-flops form one group for each chain, by x. Each chain runs north
+through the groups west of its middle and back south through the others, so
+that both of its ends lie at the south edge near its pins, and within a group
+the flip-flops are taken nearest first. Release 2.1 cut the flip-flops into
+15 strips by x alone, and 9,683 of its 13,325 links ran between gates.
 
 Clock gates (``ICGx2_ASAP7_75t_L``, through ``lkp_clock_gate``) sit at the
 grain of the register enables, and each unit instantiates its own. The rules
@@ -664,10 +676,10 @@ own RC stays small at this length (about 5 ps for 50 um of M4).
 A fix that threads one spare into a path adds at most twice the reach of
 wire. Those 50 um cost about 50 ps at SS behind an x1 cell (5.5% of the
 909 ps period), or about 15 ps where the group's ``BUFx6f`` drives them. In the
-final layout of run r11, at 909 ps, 82.6% of the 13,330 register data pins
+final layout of run r12, at 909 ps, 82.7% of the 13,330 register data pins
 have 100 ps of setup slack or more at SS (``make endpoint-slack`` on that
-layout; 88.8% in run r10 and 91.2% in run r08 at 1.0 GHz), which such a fix
-can afford.
+layout; 82.6% in run r11, 88.8% in run r10 and 91.2% in run r08 at 1.0 GHz),
+which such a fix can afford.
 
 Placement
 ~~~~~~~~~
@@ -697,7 +709,7 @@ prints every tile for which it finds no room.
 The number of groups in each region therefore follows from the reach and from
 where the logic lies, not from a utilization figure. The regions follow the
 floorplan. The lower band is the part below the top of bank 0's macros, and
-the last column gives the largest distance in the final layout of run r10,
+the last column gives the largest distance in the final layout of run r12,
 over the region's functional registers and every kind, from a register to the nearest spare of that kind.
 
 .. list-table::
@@ -710,7 +722,7 @@ over the region's functional registers and every kind, from a register to the ne
    * - ``strip``
      - the input strip's guided area, and the lower band west of bank 0
      - 4
-     - 21.5
+     - 21.6
    * - ``bank0``
      - the lower band across bank 0, its channel included
      - 0
@@ -718,12 +730,12 @@ over the region's functional registers and every kind, from a register to the ne
    * - ``network``
      - the lower band between the banks, where the sort network and the
        merger lie
-     - 19
-     - 20.1
+     - 18
+     - 20.5
    * - ``bank1``
      - the lower band across bank 1, its channel included
      - 4
-     - 13.9
+     - 14.5
    * - ``east``
      - the lower band east of bank 1, outside the numerator area
      - 12
@@ -731,32 +743,33 @@ over the region's functional registers and every kind, from a register to the ne
    * - ``numerator``
      - the numerator multiplier's guided area under the notch
      - 5
-     - 16.3
+     - 16.5
    * - ``denominator``
      - the denominator multiplier's guided area at the east end of the arm
      - 4
-     - 18.5
+     - 17.4
    * - ``arm``
      - the upper arm with the prefetch SRAMs and the build and fill units,
        outside the denominator area
      - 38
-     - 20.0
+     - 19.9
 
 Congested areas
 ~~~~~~~~~~~~~~~
 
 No group is placed where the routing is already full. ``flow/congested.csv``
-lists those places as squares of 5 um. It was generated from a global route of
-a first build of release 2.0's outline after the clock tree (made with the
-map of release 1.2's layout), by ``scripts/congestion_map.tcl``, which writes
-the use of every gcell, and ``scripts/congestion_map.py``, which keeps each
-square that holds four or more gcells at 90% use or more. Gcells in the macros
-and the notch are not counted.
+lists those places as squares of 5 um. It was generated from a global route
+of release 2.2's first layout after the clock tree (attempt 1 of run r12),
+by ``scripts/congestion_map.tcl``, which writes the use of every gcell, and
+``scripts/congestion_map.py``, which keeps each square that holds four or
+more gcells at 90% use or more. Gcells in the macros and the notch are not
+counted.
 
-Of the 98,631 gcells counted, 1,615 were at 90% or more, and they fill 72
-squares (42 in release 1.2's map). These lie at the top of the input strip, in
-the prefetch channel and its mouth, in the gap between bank 1's macro rows
-beside the network, and along the notch's west edge. The channels between the
+Of the 98,631 gcells counted, 1,692 were at 90% or more, and they fill 73
+squares (71 in release 2.1's map, 68 in both). These lie at the top of the
+input strip, in the prefetch channel and its mouth, in the gap between bank
+1's macro rows and along its south edge, and along the notch's west and south
+edges. The final layout's map holds the same 73 squares. The channels between the
 bank columns keep room in that map, so spares may stand there.
 
 Ties and outputs
@@ -819,17 +832,17 @@ Count, area and leakage
    :header-rows: 1
 
    * - Figure
-     - Final layout, run r10
+     - Final layout, run r12
    * - groups
-     - 86 (84 in release 1.3)
+     - 85 (86 in releases 2.0 and 2.1)
    * - cells, tie cells included
-     - 1,548
+     - 1,530
    * - area
-     - 215.7 um2
+     - 213.2 um2
    * - share of the L
-     - 0.55%
+     - 0.54%
    * - leakage, from sign-off's power table
-     - 2.26 uW
+     - 2.23 uW
 
 The starting utilization of the floorplan counts the netlist without the
 spares, whose area is stated apart here.
@@ -1132,3 +1145,11 @@ Change history
        release 2.0
      - the accelerator's next bin runs its core clock at 1.1 GHz; release
        2.0's layout timed at 909 ps missed setup by 20.4 ps at SS
+   * - 2.2
+     - scan chains ordered by clock gate (each gate's flip-flops together,
+       the groups lined up west to east and cut into 15 equal chains, both
+       ends of each chain at the south edge); a new layout of release 2.1's
+       netlist on the same footprint, pins and constraints; RTL, interface,
+       registers (ID 0x4C4B5002) and function those of release 2.1
+     - 8,361 of release 2.1's 9,583 hold cells sat on scan links between two
+       clock gates, whose flip-flops share only the tree's trunk

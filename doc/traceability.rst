@@ -18,11 +18,15 @@ layout, and all passed. Run r10, commit 2dd2f30, is the clean build of release
 clone without tags; every own check and every sign-off check passed. Run r11,
 commit 7adc7c9, is the clean build of release 2.1, release 2.0's RTL and
 footprint closed at 1.1 GHz, from a fresh clone without tags; every own check
-and every sign-off check passed. The figures below are r08's, release 1.3's,
+and every sign-off check passed. Run r12, commit 967baf0, is the clean build of release
+2.2, release 2.1 with its scan chains ordered by clock gate, from a fresh
+clone without tags; every own check and every sign-off check passed. The figures below are r08's, release 1.3's,
 unless a row names another run. The section on release 1.4 gives its
 requirement and the figures that r09 changed, the section on release 2.0 its
 targets and every figure that r10 changed on the new layout, and the last
-section release 2.1's targets and every figure that r11 changed at 909 ps;
+section on release 2.1 its targets and every figure that r11 changed at 909
+ps, and the last section release 2.2's targets and every figure that r12
+changed;
 where a row and a later section differ, the later section's figure stands. A
 row without evidence says so.
 
@@ -866,3 +870,94 @@ row without evidence says so.
      - passed in 18 minutes 37 seconds on three cores; in 11 minutes 28
        seconds; in 16 minutes 30 seconds on three cores
      - commits 7adc7c9, ada4962 and 613f071
+   * - **Release 2.2: scan chains ordered by clock gate**
+     -
+     -
+     -
+   * - Hold cells on scan links at most 4,180, 1,000 aimed at; hold cells by
+       class with area and power
+     - ``make closure-report`` (classes and area), ``make scan-links`` (bar
+       4,180), sign-off ``power`` (the cells' rows of its instance table)
+     - 264 on scan links (release 2.1 8,361); 2,424 in all (914 port inputs,
+       1,246 functional), 165.5 um2, 0.259 mW
+     - r12, own checks
+   * - The starting reading: links by shared clock gate, capture minus launch
+       at FF of the links with a hold cell
+     - ``make scan-links`` on release 2.1's layout
+     - 7,511 of 9,683 links between gates with a cell, 20 of 3,247 within a
+       gate; capture minus launch under 1 ps on average
+     - r12's record
+   * - Chains: 16, 15 on ``clk`` within one flop, none across a domain, every
+       functional flip-flop on exactly one, spares off, ends on their pins;
+       chain table regenerated
+     - ``make scan-shift``, ``make check-floorplan``, sign-off ``rebuilt``
+     - 16 flushed clean, 869 or 870 flops on ``clk``, 298 on ``pclk``; links
+       42,235 um flop to flop (36,209)
+     - r12, own checks
+   * - Setup at SS at 909 ps in ``func``, +20 ps aimed at; shift mode at 10
+       ns; hold at FF at least +5 ps in both modes
+     - sign-off ``slack``
+     - +33.9 ps, +630.1 ps; hold +8.0 ps (the flow's margin 7 ps, its last
+       figure +7.9 ps)
+     - r12
+   * - Standard-cell power at most 18.4 mW on the workload at 909 ps
+     - sign-off ``power``, ``scripts/power_units.py``
+     - 17.01 mW (17.38), 15.46 pJ a cycle
+     - r12
+   * - Static IR drop at most 3% per rail, each SRAM at about 4.3 mW
+     - sign-off ``ir``
+     - VDD 1.26%, VSS 1.19%, each SRAM at 4.31 mW
+     - r12
+   * - SLVT at most 28% of cells
+     - ``make slvt-share``
+     - 11.7%
+     - r12, own checks
+   * - Footprint and pins equal to release 2.0's; starting utilization
+     - ``make check-pin-positions``, ``make check-notch-pins``, ``make
+       check-floorplan``
+     - macro lines and 712 of 712 pins equal; 67 of 67 term pins; 46.000%
+       (45.997% by the check)
+     - r12, own checks
+   * - Function equal to release 2.1's
+     - ``make compare-release`` against release 2.1's RTL (commit a6be782)
+     - 12 runs, 660,976 cycles, 0 reads differ
+     - r12, own checks
+   * - Registers' clock arrival spread at SS, 35 ps aimed at
+     - the flow's final report, ``make clock-spread``, sign-off ``clocks``
+     - **Missed.** 42.8 ps in the flow, sign-off's skew 42.2 ps
+     - r12
+   * - Port-register skew and clock slew
+     - sign-off ``clocks``
+     - 24.8 ps (24.5 ps in ``func``, limit 45.45 ps), 37.9 ps
+     - r12
+   * - Spares of every kind within 25 um of every register
+     - ``make check-spares``
+     - 85 groups, 1,530 cells, 21.6 um at the farthest
+     - r12, own checks
+   * - Global route without overflow; congestion map from the release's own
+       first layout, compared with the final one
+     - the route stage, ``make congestion-map``, ``make congestion-picture``
+     - 0 overflow, 16.66%; 73 squares from attempt 1, the final map the same
+       73
+     - r12
+   * - Wire share on the worst 200 sort and merge paths
+     - ``make network-report``
+     - 0.8% driver to load, 6.5% with the load
+     - r12, own checks
+   * - DRC, LVS, routing; equivalence of the synthesized, placed and final
+       netlists; bench on the netlists
+     - sign-off ``drc``, ``lvs``, ``routing``, ``equiv``, ``gatesim``;
+       ``make equiv equiv-place equiv-final``, ``make sim-gates``, ``make
+       sim-xcheck``
+     - 0 violations, clean, only the 134 pin-end findings of the router;
+       equivalent; 24 of 24 runs
+     - r12, own checks
+   * - Hand-off views regenerated and committed
+     - ``make handoff``, sign-off ``rebuilt``
+     - 9 of 9 equal
+     - r12
+   * - A clean build of release 2.2 passes sign-off
+     - ``make signoff`` from a fresh clone without tags
+     - SIGNOFF PASS, 31 checks passed, ``antenna`` and ``levels`` with
+       nothing to judge, make exit 0
+     - r12, commit 967baf0

@@ -263,6 +263,34 @@ this table.
      - 0
      - 11,245
      - ``r11_speed_grade.rst``
+   * - release 2.2 attempt 1: chains ordered by clock gate (working build)
+     - sign-off ``slack``
+     - +41.3
+     - 0
+     - +8.2
+     - 0
+     - not judged
+     -
+     - ``r12_scan_order.rst``
+   * - attempt 2: congestion map from attempt 1's clock-tree layout
+       (working build)
+     - sign-off ``slack``
+     - +33.9
+     - 0
+     - +8.0
+     - 0
+     - not judged
+     -
+     - ``r12_scan_order.rst``
+   * - clean build of release 2.2: attempt 2 (commit 967baf0), SIGNOFF PASS
+     - sign-off
+     - +33.9
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 10,805
+     - ``r12_scan_order.rst``
 
 
 Area is the standard-cell area that sign-off measures, in the runs that
