@@ -462,9 +462,9 @@ The ID register tells software whether REJECTED exists. IDENT, bits 31 to 8,
 is 0x4C4B50, "LKP" in ASCII, in every release. VERSION, bits 7 to 0, counts the
 changes that software can see: 0x01 in releases 1.0 to 1.3, which have no
 REJECTED bit (bit 9 of STATUS reads 0 there), and 0x02 from release 1.4 on.
-Release 2.0 moves the block to a smaller outline and release 2.1 closes it at
-1.1 GHz; neither changes anything that software can see, so the ID stays
-0x4C4B5002. A driver that finds VERSION
+Release 2.0 moves the block to a smaller outline, release 2.1 closes it at
+1.1 GHz and release 2.2 reorders its scan chains; none of them changes
+anything that software can see, so the ID stays 0x4C4B5002. A driver that finds VERSION
 below 0x02 must take PSLVERR from the bus alone.
 
 Status
@@ -602,3 +602,10 @@ Change history
        budget (the same delays) stays as in release 2.0, and VERSION stays
        0x02
      - the accelerator's next bin runs its core clock at 1.1 GHz
+   * - 2.2
+     - 0x4C4B5002
+     - none: release 2.2 is release 2.1 with its scan chains ordered by clock
+       gate; every register, field, reset value, cycle and port budget stays
+       as in release 2.1, and VERSION stays 0x02
+     - 8,361 of release 2.1's hold cells sat on scan links between clock
+       gates
