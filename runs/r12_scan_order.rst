@@ -262,10 +262,14 @@ gated subtrees arrive later than in release 2.1 against that reference: on
 the worst path the port register's clock arrives at 162.7 ps at FF against
 the reference's 130.9 ps (release 2.1: 143.9 against 132.7 ps), and the 256
 lane registers at 152.2 ps on average (144.3 ps), because the tree builder
-put the input lanes' gates one buffer level deeper. The functional paths' cells rose from 764 to 1,246,
-most in the prefetch unit (268, 45 in release 2.1), the quotient unit (195,
-41) and the run banks (478, 424); the cause of that rise was not taken apart.
-Both stay below what the scan links gave back.
+put the input lanes' gates one buffer level deeper. The functional paths' cells rose from 764 to 1,246. Followed to the inputs
+they feed (``scripts/closure_report.tcl``'s list on the working builds of
+both releases), most of the rise lies at the prefetch SRAMs' inputs (236
+inputs, 44 in release 2.1), the quotient unit's register inputs (180, 39) and
+the output stream's (86, 0); the prefetch SRAMs' clocks arrive 3 to 6 ps later
+at FF than in release 2.1 (143.3 and 144.9 ps against 139.9 and 139.2 ps).
+The launching side of those paths was not taken apart. Both rises stay far
+below what the scan links gave back.
 
 Clock tree
 ~~~~~~~~~~
