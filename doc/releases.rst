@@ -49,6 +49,11 @@ Checks
 +8.0 ps in both, standard-cell power 17.01 mW at 909 ps, and the IR drop
 1.26% on VDD and 1.19% on VSS. The views written by that run equal those
 of the working build that the committed views come from, byte for byte.
+A second clean run, from a fresh clone of commit 8412971 (the release's code
+with the closure report's hold-cell list) made without tags into an empty
+build folder, ended in SIGNOFF PASS with 31 checks passed, make exit 0, in 59
+minutes 23 seconds; its hand-off manifest and ``runs/signoff.csv`` equal
+r12's.
 
 CI (``.ci/run``) runs the function checks, the flow through placement with
 its equivalence proof and early sign-off, the floorplan check, the release

@@ -959,5 +959,13 @@ row without evidence says so.
    * - A clean build of release 2.2 passes sign-off
      - ``make signoff`` from a fresh clone without tags
      - SIGNOFF PASS, 31 checks passed, ``antenna`` and ``levels`` with
-       nothing to judge, make exit 0
+       nothing to judge, make exit 0; again at commit 8412971, the same
+       figures and views
      - r12, commit 967baf0
+   * - CI in a clone without tags
+     - ``.ci/run`` with ``HOME`` empty (function checks, flow through
+       placement, ``equiv-place``, early sign-off, floorplan check and its
+       selftest, ``compare-release`` against release 2.1, pin checks of the
+       committed abstract and their selftest, gate duty)
+     - passed in 11 minutes 27 seconds
+     - commit c5bc0d7

@@ -29,6 +29,13 @@ hand-off manifest as the run, so its GDS, netlist, SPEF and text views are the
 run's byte for byte (``rebuilt``, 9 of 9). The synthesized netlist is release
 2.0's and 2.1's, byte for byte (SHA-256 ``cb29edad...a8f7a``).
 
+A second clean run, from a fresh clone of commit 8412971 (the release's code
+with the closure report's hold-cell list) made without tags into an empty
+build folder, ended in SIGNOFF PASS with 31 checks passed, make exit 0, in 59
+minutes 23 seconds; its hand-off manifest and ``runs/signoff.csv`` equal
+r12's. That run also printed the closure report's hold-cell area by class
+(16.0, 67.0 and 82.6 um2), as quoted below.
+
 The starting point: release 2.1's scan links
 --------------------------------------------
 

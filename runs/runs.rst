@@ -291,6 +291,16 @@ this table.
      - 0
      - 10,805
      - ``r12_scan_order.rst``
+   * - second clean build of release 2.2 (commit 8412971), SIGNOFF PASS,
+       views equal r12's
+     - sign-off
+     - +33.9
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 10,805
+     - ``r12_scan_order.rst``
 
 
 Area is the standard-cell area that sign-off measures, in the runs that
