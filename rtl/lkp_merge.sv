@@ -615,6 +615,6 @@ module lkp_merge #(
                    && (!active_q[0] || (flush_q[0] && (pairs_left_q[0] == '0)))
                    && (!active_q[1] || (flush_q[1] && (pairs_left_q[1] == '0)));
   assign steps_done = !start && (active_q == 2'b00);
-  assign busy = (|active_q) || chunk_write_q || half_write_q || (|queue_valid_q);
+  assign busy = start || (|active_q) || chunk_write_q || half_write_q || (|queue_valid_q);
 
 endmodule

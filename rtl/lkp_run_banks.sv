@@ -304,7 +304,8 @@ module lkp_run_banks (
     end
   end
 
-  assign readout_reads_done = !readout_active_q;
-  assign readout_busy = readout_active_q || out_valid;
+  // Report the read-out as started in the cycle of its start, before readout_active_q follows
+  assign readout_reads_done = !readout_active_q && !readout_start;
+  assign readout_busy = readout_active_q || out_valid || readout_start;
 
 endmodule
