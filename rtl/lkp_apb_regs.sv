@@ -266,9 +266,10 @@ module lkp_apb_regs (
     end
   end
 
-  // Drive the outputs
-  assign apb_pready = ready_q;
-  assign apb_pslverr = error_q;
+  // Drive the outputs. The response stays low while the reset is asserted, from the cycle before it acts, so that
+  // no transfer completes at the edge where the reset clears the registers that it writes.
+  assign apb_pready = ready_q && !rst;
+  assign apb_pslverr = error_q && !rst;
   assign apb_prdata = rdata_q;
   assign cfg_kind = kind_q;
   assign cfg_log2_length = log2_length_q;
