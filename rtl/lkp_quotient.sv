@@ -76,6 +76,7 @@ module lkp_quotient (
   logic                     next_valid;
   logic                     next_valid_q;
   logic                     term_valid_q;
+  logic                     term_last_q;
   logic                     term_valid_before_q;
   logic                     term_ready_q;
 
@@ -328,9 +329,9 @@ module lkp_quotient (
   // Clear the last flag whenever no term is offered, because the neighbor may sample it as a control bit
   always_ff @(posedge pass_clk) begin
     if (rst) begin
-      term_last <= 1'b0;
+      term_last_q <= 1'b0;
     end else if (!term_valid_q || term_ready) begin
-      term_last <= next_valid && next_term[64];
+      term_last_q <= next_valid && next_term[64];
     end
   end
 
@@ -342,6 +343,7 @@ module lkp_quotient (
   end
 
   assign term_valid = term_valid_q && !rst_gate;
+  assign term_last = term_last_q && !rst_gate;
 
   assign idle = credit_count == '0 && skid_count == 2'd0 && !term_valid_q;
 
