@@ -45,12 +45,11 @@ module lkp_stream_out (
   logic         head;
   logic         candidate_valid;
   logic         space;
-  logic         grant0;
-  logic         grant1;
+  logic         space_both;
+  logic         first_tag;
   logic         push;
-  logic [255:0] push_data;
-  logic         push_last;
-  logic         push_tag;
+  logic         push_both;
+  logic [1:0]   entry_tag;
   logic         port_load;
   logic         port_enable;
   logic [7:0]   port_clk;
@@ -63,42 +62,42 @@ module lkp_stream_out (
   assign head = skid_read_q ^ pop;
   assign candidate_valid = (skid_count_q == 2'd2) || ((skid_count_q == 2'd1) && !pop);
 
-  // Accept while an entry is free after the pop
+  // Accept one word while an entry is free after the pop, and two while both are
   assign space = (skid_count_q != 2'd2) || pop;
+  assign space_both = (skid_count_q == 2'd0) || ((skid_count_q == 2'd1) && pop);
 
-  // Alternate between the tags when both offer
-  assign grant0 = t0_valid && (!t1_valid || last_tag_q);
-  assign grant1 = t1_valid && (!t0_valid || !last_tag_q);
-  assign t0_ready = space && (!t1_valid || last_tag_q);
-  assign t1_ready = space && (!t0_valid || !last_tag_q);
-  assign push = space && (grant0 || grant1);
-  assign push_data = grant1 ? t1_data : t0_data;
-  assign push_last = grant1 ? t1_last : t0_last;
-  assign push_tag = grant1;
+  // Put the tag not served last first when both offer, and take the second word too where both entries are
+  // free, so that BUILD's two sources meeting at the port cost the port a cycle and not the walk a row
+  assign first_tag = t1_valid && (!t0_valid || !last_tag_q);
+  assign t0_ready = space_both || (space && (!t1_valid || last_tag_q));
+  assign t1_ready = space_both || (space && (!t0_valid || !last_tag_q));
+  assign push = space && (t0_valid || t1_valid);
+  assign push_both = space_both && t0_valid && t1_valid;
 
-  // Write the skid buffer. An entry's gate opens while a source offers a word and the write pointer rests on
-  // that entry. Each valid is a register, or two in the merger, behind the top's mux by kind.
+  // Write the first word at the write pointer and the second behind it
+  assign entry_tag[0] = first_tag ^ (skid_write_q != 1'b0);
+  assign entry_tag[1] = first_tag ^ (skid_write_q != 1'b1);
+
+  // Write the skid buffer. An entry's gate opens only on a write, so the entry needs no hold mux.
   for (genvar entry = 0; entry < 2; entry++) begin : g_skid
     logic write;
     logic last_q;
     logic tag_q;
 
-    assign write = push && (skid_write_q == entry[0]);
+    assign write = (push && (skid_write_q == entry[0])) || (push_both && (skid_write_q != entry[0]));
 
     for (genvar lane = 0; lane < 8; lane++) begin : g_lane
       logic [31:0] data_q;
 
       lkp_clock_gate u_gate_skid (
         .clk         (clk),
-        .enable      (rst | ((t0_valid | t1_valid) & (skid_write_q == entry[0]))),
+        .enable      (rst | write),
         .test_enable (test_enable),
         .gclk        (skid_clk[entry][lane])
       );
 
       always_ff @(posedge skid_clk[entry][lane]) begin
-        if (write) begin
-          data_q <= push_data[32*lane +: 32];
-        end
+        data_q <= entry_tag[entry] ? t1_data[32*lane +: 32] : t0_data[32*lane +: 32];
       end
 
       assign skid_data_q[entry][32*lane +: 32] = data_q;
@@ -106,10 +105,8 @@ module lkp_stream_out (
 
     // Keep the entry's TLAST and tag on the gate of lane 0
     always_ff @(posedge skid_clk[entry][0]) begin
-      if (write) begin
-        last_q <= push_last;
-        tag_q <= push_tag;
-      end
+      last_q <= entry_tag[entry] ? t1_last : t0_last;
+      tag_q <= entry_tag[entry];
     end
 
     assign skid_last_q[entry] = last_q;
@@ -127,11 +124,14 @@ module lkp_stream_out (
       if (pop) begin
         skid_read_q <= ~skid_read_q;
       end
-      if (push) begin
+      if (push && !push_both) begin
         skid_write_q <= ~skid_write_q;
-        last_tag_q <= push_tag;
+        last_tag_q <= first_tag;
       end
-      skid_count_q <= skid_count_q + {1'b0, push} - {1'b0, pop};
+      if (push_both) begin
+        last_tag_q <= !first_tag;
+      end
+      skid_count_q <= skid_count_q + {1'b0, push} + {1'b0, push_both} - {1'b0, pop};
     end
   end
 
