@@ -32,7 +32,7 @@ module lkp_apb_regs (
 );
 
   localparam logic [31:0] PRIME = 32'h7800_0001;
-  localparam logic [31:0] ID_VALUE = 32'h4C4B_5002;
+  localparam logic [31:0] ID_VALUE = 32'h4C4B_5003;
   localparam int STATUS_WIDTH = 135;
 
   localparam logic [9:0] OFFSET_ID = 10'd0;

@@ -306,6 +306,7 @@ package lkp_model_pkg;
 
   localparam bit [31:0] ID_RELEASE_1_3 = 32'h4C4B_5001;
   localparam bit [31:0] ID_RELEASE_1_4 = 32'h4C4B_5002;
+  localparam bit [31:0] ID_RELEASE_2_3 = 32'h4C4B_5003;
 
   // Status bits
   localparam int STATUS_BUSY = 0;
@@ -321,10 +322,12 @@ package lkp_model_pkg;
   // Release 1.3 has no REJECTED bit and reads bit 9 of STATUS as 0, so the model holds it at 0 there.
   class register_model;
     bit has_rejected = 1'b1;
+    bit version_3 = 1'b1;
     bit rejected = 1'b0;
 
     function bit [31:0] id_value();
-      return has_rejected ? ID_RELEASE_1_4 : ID_RELEASE_1_3;
+      if (!has_rejected) return ID_RELEASE_1_3;
+      return version_3 ? ID_RELEASE_2_3 : ID_RELEASE_1_4;
     endfunction
 
     // Set REJECTED on PSLVERR and clear it on an accepted START
