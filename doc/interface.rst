@@ -153,23 +153,27 @@ A sender may start a burst of tag t only on a grant. Each one-cycle pulse of
 or fewer where the burst ends with a beat that has TLAST set. Grants add up and
 do not expire within a pass. The beats of a burst need not be consecutive, and
 beats of the two tags may interleave in any order. The block grants a burst
-only when it holds room for all its beats, so granted beats never wait long at
-TREADY.
+only when it holds room for all its beats, so a granted beat waits at most one
+cycle at TREADY. It can wait in MERGE, because each run's prefetch SRAM takes
+a beat only every second cycle, and in BUILD and FILL, when a read takes the
+cycle of the SRAM that buffers it.
 
 There are two exceptions. In SORT only tag 0 is used, and the block grants up
-to eight bursts of the next tile before the bank that takes them is free, so
-that the sender's round trip does not add to the tile time. Those beats may
-wait at TREADY. At the end of a pass the block may have granted bursts that the
-pass does not need, as it can't know the length of FILL's tag 1 in advance.
-Grants that are left when a pass ends are void.
+to eight bursts of a tile before its load begins (for every tile after the
+first, before the bank that takes them is free), so that the sender's round
+trip does not add to the tile time. Those beats may wait at TREADY. At the end
+of a pass the block may have granted bursts that the pass does not need, as it
+can't know the length of FILL's tag 1 in advance. Grants that are left when a
+pass ends are void.
 
 A beat sent without a grant is not lost. It waits at TREADY until there is room
 for it, and it holds back every beat behind it, of either tag, because the
 block takes the beats in the order they come. A sender that starts bursts only
 on grants never meets this.
 
-The block keeps at most 64 granted and not yet buffered beats of each tag, and
-a sender may serve its bursts in any order.
+In MERGE, BUILD and FILL the block keeps at most 64 granted and not yet
+buffered beats of each tag, and in SORT up to 320 (a tile and eight bursts of
+the next). A sender may serve its bursts in any order.
 
 The block needs a sender round trip (from a grant to the first beat of its
 burst) of at most 64 cycles to reach its rated throughput, and works with any
@@ -291,7 +295,7 @@ For each row, with s the filled S', the term port carries
    num = (A + beta) * (S + gamma) mod p
    den = (A' + beta) * (s + gamma) mod p
 
-An operand at or above p takes the place of 0 in these products. beta and gamma
+An operand at or above p counts as 0 in these products. beta and gamma
 are canonical, since the registers refuse anything else. The output tag 0
 carries s for each row, the value as it was taken.
 
@@ -369,7 +373,8 @@ ignored, and the register offset is ``apb_paddr[11:2]`` times four.
      - CTRL
      - WO
      - 0
-     - bit 0 START: writing 1 starts a pass; reads as 0
+     - bit 0 START: writing 1 starts a pass. Bits 31 to 1 are ignored. Reads
+       as 0.
    * - 0x008
      - PASS
      - RW
@@ -471,12 +476,13 @@ Status
 ^^^^^^
 
 STATUS.BUSY reads 1 from the end of a START write until the pass has ended,
-that is, until its last output beat and its last term have been taken. The
-other status fields and the counts follow the core within 16 ``pclk`` cycles.
-Once BUSY reads 0 after a pass, every status register holds that pass's final
-values. START clears DONE, the flags and the counts. DONE rises when the pass
-ends. The counts saturate at 0xFFFFFFFF. SORT_VALUES and SORT_CYCLES stay 0 in
-other passes.
+that is, until its last output beat and its last term have been taken and, in
+FILL, tag 1 has been read through TLAST. The other status fields and the
+counts follow the core within 16 ``pclk`` cycles. From the end of an accepted
+START, DONE, the flags and the counts read 0 until the pass sets them. Once
+BUSY reads 0 after a pass, every status register holds that pass's final
+values. DONE rises when the pass ends. The counts saturate at 0xFFFFFFFF.
+SORT_VALUES and SORT_CYCLES stay 0 in other passes.
 
 STATUS and the counts show the core's state, which only a START or a core
 reset changes. An APB reset reads them as 0 while it lasts, and once it ends
@@ -511,7 +517,9 @@ Resets
 
 Each reset is asserted asynchronously at its pin and acts inside the block on
 an edge of its own clock, for assertion and release alike. Both clocks must run
-while either reset is asserted.
+while either reset is asserted. ``pclk`` may stop while a pass runs, because
+the core never waits on the APB side. The pass runs to its end, and STATUS
+shows it once ``pclk`` runs again.
 
 .. list-table::
    :header-rows: 1
@@ -548,8 +556,9 @@ release in any order, starts a pass: only a START write does.
 STATUS.CORE_RESET reads 1 while the core is in reset, as seen through a
 synchronizer in the ``pclk`` domain, within four ``pclk`` cycles of each change.
 A START written after ``rst_n`` has fallen and before CORE_RESET reads 1 can be
-lost, so a sequencer checks CORE_RESET before it starts a pass. STATUS.BUSY
-reads 0 once the core's reset has been seen.
+lost, so a sequencer checks CORE_RESET before it starts a pass. A START that
+completes after ``presetn`` has fallen can be lost too, without PSLVERR.
+STATUS.BUSY reads 0 once the core's reset has been seen.
 
 Test mode
 ---------

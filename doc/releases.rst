@@ -1030,8 +1030,8 @@ Open items
   drop are estimates.
 - Both SPEF files come from the kit's one RC model.
 - An external MERGE pass sustains 4.0 values a cycle from its second pair of
-  runs on. The first pair loses 10 cycles for random runs and 62 when run 0
-  lies wholly below run 1, so a level of eight pairs gives 3.9956 and 3.9704.
+  runs on. The first pair loses some cycles, by an amount that depends on the
+  order in which the sender serves its bursts (specification, Throughput).
   The goal of 4.0 is a reported figure, not a locked limit.
 - A BUILD row waits one cycle when exactly eight unused table values begin in
   lane 7 of a table beat.

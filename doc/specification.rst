@@ -1048,8 +1048,11 @@ second pair of runs on, and each pair follows the last without a gap, so the
 pass sustains 4.0 values a cycle. The first pair of a pass starts slower. Both
 of its runs fill their prefetch FIFOs through the one input port, and a
 prefetch SRAM takes one write every two cycles, so two beats of one run in a
-row stall the port until the FIFOs hold 64 beats. With the sender's round trip
-at 64 cycles, the first pair takes 10 cycles more than 1,023 for random runs
+row stall the port until the FIFOs hold 64 beats. The loss therefore depends
+on the order in which the sender serves its bursts, and the figures below hold
+for the testbench's sender alone. For each beat it picks a tag at random among
+those with a grant ready or a burst under way, and its round trip is 64
+cycles. The first pair then takes 10 cycles more than 1,023 for random runs
 and 62 more when run 0 lies wholly below run 1, because the merger then drains
 run 0 alone while it is still filling. The bench run ``merge_level`` measures
 a level of eight pairs of 2,048-value runs: the pass gives 3.9956 values a

@@ -163,10 +163,11 @@ row without evidence says so.
      - 3.994, and 3.877 with run 0 wholly below run 1
      - r08
    * - The same over a whole merge level
-     - ``test=merge_level`` (a level of eight pairs of 2,048-value runs)
+     - ``test=merge_level`` (a level of eight pairs of 2,048-value runs,
+       with the testbench's sender)
      - 3.9956 over the level, 3.9704 with disjoint runs, and 4.0006 in both
-       from the second pair on, so 4.0 is met once the first pair's fixed
-       start-up is past
+       from the second pair on, so 4.0 is met once the first pair's start-up
+       is past
      - r08
    * - The sustained bench run measures eight values a cycle while sorting and
        one row a cycle while building (requirement 8)
