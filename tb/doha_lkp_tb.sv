@@ -17,6 +17,7 @@ module doha_lkp_tb;
   localparam int GRANT_AHEAD_BEATS = 64;
   localparam int TILE_CYCLES = 9 * (256 + 9);
   localparam int ERROR_LIMIT = 40;
+  localparam int OUTPUT_HOLD_CYCLES = 3000;
 
   // The APB clock runs 0.3% slow, so its phase drifts across the core clock.
   localparam real PCLK_HALF_NS = 5.015;
@@ -220,7 +221,12 @@ module doha_lkp_tb;
   longint cycle = 0;
   int error_count = 0;
   string test_name = "workload";
-  string release_name = "1.4";
+  string release_name = "2.3";
+  string cases_name = "2.3";
+
+  // Release 2.2's outputs at a reset, and the cases added in release 2.3, which release 2.2 fails
+  bit reset_outputs_2_2 = 1'b0;
+  bit cases_2_3 = 1'b1;
   register_model registers = new();
 
   // Report a failed check
@@ -377,12 +383,24 @@ module doha_lkp_tb;
   ready_pattern stream_ready_pattern;
   ready_pattern term_ready_pattern;
 
+  // Output hold, which drops m_axis_tready for hold_cycles once hold_after_beats beats of the pass are taken
+  int hold_after_beats = -1;
+  int hold_cycles = 0;
+  int hold_left = 0;
+  int beats_taken = 0;
+
   always @(posedge clk) begin : ready_drivers
+    if (m_axis_tvalid === 1'b1 && m_axis_tready === 1'b1) begin
+      beats_taken++;
+      if (beats_taken == hold_after_beats) hold_left = hold_cycles + 1;
+    end
+    if (hold_left > 0) hold_left--;
+
     if (stall_outputs) begin
       m_axis_tready <= stream_ready_pattern.next();
       term_ready <= term_ready_pattern.next();
     end else begin
-      m_axis_tready <= 1'b1;
+      m_axis_tready <= (hold_left == 0);
       term_ready <= 1'b1;
     end
   end
@@ -399,6 +417,7 @@ module doha_lkp_tb;
   longint last_term_cycle = -1;
 
   longint output_beat_cycle[$];
+  longint tag1_beat_cycle[$];
 
   // Edges at which a reset acts; test mode bypasses the reset synchronizers
   int reset_lag_edges = 3;
@@ -487,6 +506,10 @@ module doha_lkp_tb;
       if (term_valid !== 1'b0) fail("term_valid is not low in core reset");
     end
 
+    // Check term_last low whenever no term is offered, since the receiver may sample it as a control bit
+    if (power_on_done && !reset_outputs_2_2 && term_valid !== 1'b1 && term_last !== 1'b0)
+      fail($sformatf("term_last is %b while term_valid is %b", term_last, term_valid));
+
     // Check that nothing moves without a pass
     if (core_quiet || expect_idle) begin
       if (input_transfer) fail("input beat taken with no pass started");
@@ -541,6 +564,7 @@ module doha_lkp_tb;
         if (received_outputs[tag] == 0) first_output_cycle[tag] = cycle;
         last_output_cycle[tag] = cycle;
         if (tag == 0) output_beat_cycle.push_back(cycle);
+        else tag1_beat_cycle.push_back(cycle);
         received_outputs[tag]++;
       end
     end
@@ -567,8 +591,11 @@ module doha_lkp_tb;
   end
 
   // APB reset checks
+  // The APB reset acts at the third pclk edge after presetn falls, or at the first in test mode.
   int apb_reset_edges = 0;
   int apb_release_edges = 0;
+  int apb_acting_edge = 3;
+  bit apb_end_in_reset = 1'b0;
 
   always @(posedge pclk) begin : apb_monitor
     if (presetn !== 1'b1) begin
@@ -580,10 +607,18 @@ module doha_lkp_tb;
       if (apb_release_edges < 1000) apb_release_edges++;
     end
 
-    // PREADY stays low until the second cycle after the APB side leaves reset
-    if (apb_reset_edges > reset_lag_edges || (presetn === 1'b1 && apb_release_edges <= release_lag_edges + 1)) begin
+    // PREADY stays low from the edge at which the reset acts until the second cycle after the APB side leaves reset
+    if (apb_reset_edges >= reset_lag_edges + reset_outputs_2_2 || (presetn === 1'b1 && apb_release_edges <= release_lag_edges + 1)) begin
       if (apb_pready !== 1'b0) fail("apb_pready is not low in APB reset");
       if (apb_pslverr !== 1'b0) fail("apb_pslverr is not low in APB reset");
+    end
+
+    // End no transfer at an edge at which the APB reset acts
+    if (apb_psel === 1'b1 && apb_penable === 1'b1 && apb_pready === 1'b1) begin
+      apb_end_in_reset = (presetn !== 1'b1);
+      if (!reset_outputs_2_2 && apb_reset_edges >= apb_acting_edge)
+        fail($sformatf("APB transfer to %03h ended at pclk edge %0d of the APB reset, which acts from edge %0d",
+                       apb_paddr, apb_reset_edges, apb_acting_edge));
     end
   end
 
@@ -810,6 +845,9 @@ module doha_lkp_tb;
       first_term_cycle = -1;
       last_term_cycle = -1;
       output_beat_cycle.delete();
+      tag1_beat_cycle.delete();
+      beats_taken = 0;
+      hold_left = 0;
       tile_position = 0;
       tile_first_cycle.delete();
 
@@ -958,6 +996,20 @@ module doha_lkp_tb;
     function value_queue_t random_values(int count, value_t limit = FIELD_PRIME);
       value_queue_t values;
       repeat (count) values.push_back($urandom_range(limit - 1, 0));
+      return values;
+    endfunction
+
+    function value_queue_t distinct_values(int count);
+      value_queue_t values;
+      bit drawn[value_t];
+      value_t value;
+      while (values.size() < count) begin
+        value = $urandom_range(FIELD_PRIME - 1, 0);
+        if (!drawn.exists(value)) begin
+          drawn[value] = 1'b1;
+          values.push_back(value);
+        end
+      end
       return values;
     endfunction
 
@@ -1193,26 +1245,32 @@ module doha_lkp_tb;
       check_rate("fill_rows_per_cycle", rate(received_terms, first_term_cycle, last_term_cycle), 0.99, 1'b1);
     endtask
 
+    // Draw every pass before the first runs, so that the passes stay the same whatever cycles the ones before take
     task test_stalls();
-      pass_plan plan;
+      pass_plan sort_plan;
+      pass_plan merge_plan;
+      pass_plan build_plan;
+      pass_plan fill_plan;
+      pass_plan free_plan;
+      sort_plan = plan_sort("SORT of two tiles with stalls", random_values(1 << 12));
+      merge_plan = plan_merge("MERGE of one pair with stalls", sorted_runs(1 << 12, 11), 11);
+      make_lookup(1 << 11);
+      build_plan = plan_lookup_build("BUILD of 2048 rows with stalls");
+      fill_plan = plan_lookup_fill("FILL of 2048 rows with stalls", random_canonical(), random_canonical());
+      free_plan = plan_sort("SORT of two tiles sent without grants", random_values(1 << 12));
+
       stall_outputs = 1'b1;
       gap_percent = 30;
       round_trip_min = 1;
       round_trip_max = 160;
-      plan = plan_sort("SORT of two tiles with stalls", random_values(1 << 12));
-      run_pass(plan);
-      plan = plan_merge("MERGE of one pair with stalls", sorted_runs(1 << 12, 11), 11);
-      run_pass(plan);
-      make_lookup(1 << 11);
-      plan = plan_lookup_build("BUILD of 2048 rows with stalls");
-      run_pass(plan);
-      plan = plan_lookup_fill("FILL of 2048 rows with stalls", random_canonical(), random_canonical());
-      run_pass(plan);
+      run_pass(sort_plan);
+      run_pass(merge_plan);
+      run_pass(build_plan);
+      run_pass(fill_plan);
 
       // Send a SORT column without waiting for grants
       ignore_grants = 1'b1;
-      plan = plan_sort("SORT of two tiles sent without grants", random_values(1 << 12));
-      run_pass(plan);
+      run_pass(free_plan);
       ignore_grants = 1'b0;
     endtask
 
@@ -1302,6 +1360,7 @@ module doha_lkp_tb;
       pass_plan plan;
       real rows_per_cycle;
       int rows;
+      int step;
       rows = 1 << 12;
 
       // Draw all of A from the top quarter of T
@@ -1367,7 +1426,142 @@ module doha_lkp_tb;
       run_pass(plan);
       plan = plan_lookup_fill("FILL with no hole", random_canonical(), random_canonical());
       run_pass(plan);
+
+      // Keep one row a cycle with two unused values between the values of A', each taken three times
+      if (!cases_2_3) return;
+      rows = 1 << 11;
+      table_sorted.delete();
+      for (int index = 0; index < rows; index++) table_sorted.push_back(10 * index + 5);
+      input_sorted.delete();
+      for (int row = 0; row < rows; row++) begin
+        step = (row / 3 < 681) ? row / 3 + 1 : 682;
+        input_sorted.push_back(table_sorted[3 * step]);
+      end
+      build_span("BUILD with two unused values between values taken three times", "two_unused");
+
+      // Keep one row a cycle with one unused value after each value, every value once and the upper half above T
+      input_sorted.delete();
+      for (int row = 0; row < rows; row++) input_sorted.push_back(20 * row + 5);
+      build_span("BUILD with one unused value after each value", "one_unused");
+
+      // Keep one row a cycle where four unused values follow each value over a stretch in mid-pass
+      build_stretch(4, 1'b1);
+
+      // Report the rows' waits where five unused values follow each value over that stretch, where the walk outruns T
+      build_stretch(5, 1'b0);
+
+      // Report the rows' waits where eight unused values follow each value from the start, then repeat the last
+      // value. A' and T then need ten input beats and S' and the unused values nine output beats per eight rows.
+      input_sorted.delete();
+      for (int row = 0; row < rows; row++) begin
+        step = (row < 226) ? row : 226;
+        input_sorted.push_back(table_sorted[9 * step]);
+      end
+      build_span("BUILD with eight unused values after each value", "eight_unused", 1'b0);
     endtask
+
+    // Match the first 1,000 rows one to one, then skip the given number of unused values after each row to the end
+    // of T, then repeat the last value
+    task build_stretch(int gap, bit checked);
+      int table_index;
+      input_sorted.delete();
+      table_index = 0;
+      for (int row = 0; row < table_sorted.size(); row++) begin
+        if (row < 1000) table_index = row;
+        else if (table_index + gap + 1 < table_sorted.size()) table_index += gap + 1;
+        input_sorted.push_back(table_sorted[table_index]);
+      end
+      build_span($sformatf("BUILD with %0d unused values after each value from row 1,000", gap),
+                 $sformatf("stretch_%0d_unused", gap), checked);
+    endtask
+
+    // Run a BUILD of input_sorted against table_sorted and hold the span of output tag 0 to its bound, or report it
+    task build_span(string name, string figure, bit checked = 1'b1);
+      pass_plan plan;
+      int port_beats;
+      longint span;
+      longint bound;
+      longint input_bound;
+      bound = build_span_bound(input_sorted, table_sorted, input_bound);
+      plan = plan_build(name, input_sorted, table_sorted);
+      run_pass(plan);
+      if (first_output_cycle[0] < 0 || last_output_cycle[0] < first_output_cycle[0]) begin
+        fail($sformatf("%s: no span of output tag 0 to measure", name));
+        return;
+      end
+      span = last_output_cycle[0] - first_output_cycle[0] + 1;
+
+      // Count the beats of both tags that the port sent within the span
+      port_beats = output_beat_cycle.size();
+      foreach (tag1_beat_cycle[index]) begin
+        if (tag1_beat_cycle[index] > first_output_cycle[0] && tag1_beat_cycle[index] < last_output_cycle[0])
+          port_beats++;
+      end
+      $display("FIGURE build_tag0_span_%s %0d", figure, span);
+      $display("FIGURE build_tag0_bound_%s %0d", figure, bound);
+      $display("[%0t] %s: %s, output tag 0 spans %0d cycles (bound %0d) with %0d beats of both tags in them", $realtime,
+               test_name, name, span, bound, port_beats);
+      $display("[%0t] %s: %s, %0d beats of tag 0 and %0d of tag 1 in the pass, %0d cycles with the input beats counted",
+               $realtime, test_name, name, plan.outputs[0].size(), plan.outputs[1].size(), input_bound);
+      if (checked && span > bound) fail($sformatf("%s: output tag 0 spans %0d cycles, more than %0d", name, span, bound));
+      if (!checked) $display("[%0t] %s: %s, span reported, not checked", $realtime, test_name, name);
+    endtask
+
+    // Bound the cycles from the first output tag 0 beat of a BUILD to its last, both counted
+    // Each group of eight rows after the first may take eight cycles plus the walk's allowed waits, or one cycle for
+    // each beat that the output port sends for it (its tag 0 beat and the tag 1 beats that its unused values
+    // complete), whichever is more. The walk may wait only where exactly eight unused values begin in lane 7 of a
+    // table beat, because the bound is not drawn up for more than eight. The input port's beats (the group's A' beat
+    // and the table beats that it uses up) give a second figure, which is reported but not held to.
+    function longint build_span_bound(input value_queue_t a_sorted, input value_queue_t t_sorted,
+                                      output longint input_bound);
+      longint bound;
+      int table_index;
+      int run_start;
+      int unused_count;
+      int group_waits;
+      int beats_before;
+      int table_beats_before;
+      int group_beats;
+      int group_cycles;
+      int input_beats;
+      bound = 1;
+      input_bound = 1;
+      table_index = 0;
+      unused_count = 0;
+      group_waits = 0;
+      beats_before = 0;
+      table_beats_before = 0;
+      foreach (a_sorted[row]) begin
+        if (row == 0 || a_sorted[row] != a_sorted[row - 1]) begin
+          run_start = table_index;
+          while (table_index < t_sorted.size() && t_sorted[table_index] < a_sorted[row]) table_index++;
+          if (table_index - run_start > LANES)
+            fail($sformatf("the span bound covers at most eight unused values before a row, not %0d",
+                           table_index - run_start));
+          if (table_index - run_start == LANES && run_start % LANES == LANES - 1) group_waits++;
+          unused_count += table_index - run_start;
+          if (table_index < t_sorted.size() && t_sorted[table_index] == a_sorted[row]) table_index++;
+        end
+
+        // Close a group of eight rows
+        if (row % LANES == LANES - 1) begin
+          group_beats = 1 + unused_count / LANES - beats_before;
+          group_cycles = LANES + group_waits;
+          if (group_beats > group_cycles) group_cycles = group_beats;
+          input_beats = 1 + table_index / LANES - table_beats_before;
+          if (row >= LANES) begin
+            bound += longint'(group_cycles);
+            if (input_beats > group_cycles) group_cycles = input_beats;
+            input_bound += longint'(group_cycles);
+          end
+          beats_before = unused_count / LANES;
+          table_beats_before = table_index / LANES;
+          group_waits = 0;
+        end
+      end
+      return bound;
+    endfunction
 
     task test_merge_disjoint();
       value_queue_t low;
@@ -1516,6 +1710,42 @@ module doha_lkp_tb;
       run_pass(plan);
       check_rate("build_rows_per_cycle", rate(LANES * received_outputs[0], first_output_cycle[0], last_output_cycle[0]),
                  0.99, 1'b1);
+
+      // Hold the output with a few beats of a tile left
+      if (!cases_2_3) return;
+      sort_with_output_hold(0, 4);
+      sort_with_output_hold(1, 4);
+      sort_with_output_hold(0, 3);
+      sort_with_output_hold(0, 5);
+    endtask
+
+    // Sort four tiles of distinct values with m_axis_tready held low for 3,000 cycles once all but beats_left beats
+    // of a tile have been taken
+    task sort_with_output_hold(int tile, int beats_left);
+      pass_plan plan;
+      int held_beat;
+      int errors_before;
+      longint gap;
+      held_beat = (tile + 1) * BEATS_PER_TILE - beats_left;
+      plan = plan_sort($sformatf("SORT of four tiles held with %0d beats of tile %0d left", beats_left, tile),
+                       distinct_values(4 * TILE_VALUES));
+      errors_before = all_errors();
+      hold_after_beats = held_beat;
+      hold_cycles = OUTPUT_HOLD_CYCLES;
+      run_pass(plan);
+      hold_after_beats = -1;
+
+      // Check that the hold fell where it was meant to
+      if (output_beat_cycle.size() <= held_beat) begin
+        fail($sformatf("%s: %0d output beats, too few to see the hold", plan.name, output_beat_cycle.size()));
+      end else begin
+        gap = output_beat_cycle[held_beat] - output_beat_cycle[held_beat - 1];
+        $display("[%0t] %s: %s, beat %0d taken %0d cycles after beat %0d, %0d errors", $realtime, test_name,
+                 plan.name, held_beat, gap, held_beat - 1, all_errors() - errors_before);
+        if (gap <= longint'(OUTPUT_HOLD_CYCLES))
+          fail($sformatf("%s: beat %0d taken %0d cycles after the one before, within the hold", plan.name, held_beat,
+                         gap));
+      end
     endtask
 
     task test_apb();
@@ -1676,6 +1906,60 @@ module doha_lkp_tb;
       end
     endtask
 
+    // Write with presetn falling after edge fall_edge of the transfer, where edge 1 samples the setup phase, and
+    // check when the write ends and what it leaves
+    // Without the reset the write ends at edge 3. Where the reset acts by then, the write must wait for the release
+    // and then take effect, and otherwise it ends first and the reset clears the register.
+    task write_over_apb_reset(bit [11:0] address, bit [31:0] value, int fall_edge, bit expect_error);
+      bit [31:0] read_data;
+      bit slave_error;
+      bit held;
+      bit ended_in_reset;
+      realtime first_edge;
+      int end_edge;
+      string what;
+      held = (fall_edge + apb_acting_edge <= 3);
+      what = $sformatf("write of %08h to %03h with presetn falling after edge %0d", value, address, fall_edge);
+      apb_strict = 1'b0;
+      @(posedge pclk);
+      fork
+        begin
+          repeat (fall_edge + 1) @(posedge pclk);
+          #1.3;
+          pulse_resets(1'b0, 1'b1, 0.0, 1'b0);
+        end
+        begin
+          @(posedge pclk);
+          first_edge = $realtime;
+          apb_transfer(1'b1, address, value, read_data, slave_error, 1'b1);
+          end_edge = int'(($realtime - first_edge) / (2.0 * PCLK_HALF_NS));
+        end
+      join
+
+      // Read the monitor's record of the end once its edge has passed
+      @(negedge pclk);
+      ended_in_reset = apb_end_in_reset;
+      while (presetn !== 1'b1 || apb_release_edges < release_lag_edges + 1) @(posedge pclk);
+      apb_strict = 1'b1;
+      $display("[%0t] %s: %s ended at edge %0d %0s, PSLVERR %0b", $realtime, test_name, what, end_edge,
+               ended_in_reset ? "in the APB reset" : "after the release", slave_error);
+
+      // Check the end and the effect
+      if (held) begin
+        if (ended_in_reset)
+          fail($sformatf("%s: ended at edge %0d in the APB reset, which acts at edge %0d, not after the release",
+                         what, end_edge, fall_edge + apb_acting_edge));
+        if (slave_error !== expect_error)
+          fail($sformatf("%s: PSLVERR %0b after the release, expected %0b", what, slave_error, expect_error));
+      end else begin
+        if (!ended_in_reset || end_edge != 3)
+          fail($sformatf("%s: ended at edge %0d, expected edge 3 ahead of the reset", what, end_edge));
+        if (slave_error !== 1'b0) fail($sformatf("%s: PSLVERR ahead of the reset", what));
+      end
+      if (address[11:2] != REG_CTRL[11:2])
+        reg_expect(address, held ? value : 32'd0, {what, ", read back"});
+    endtask
+
     // Check the block idle and its status clear after a core reset
     task expect_core_cleared(string what, bit registers_reset, bit [31:0] pass_word, value_t beta, value_t gamma);
       bit [31:0] status;
@@ -1814,10 +2098,37 @@ module doha_lkp_tb;
       pulse_resets(1'b1, 1'b1, 11.9);
       expect_core_cleared("both resets in mid-traffic", 1'b1, 0, 0, 0);
 
+      // Reset the core with the last terms of a FILL still to be taken
+      if (cases_2_3) begin
+        $display("[%0t] %s: core reset at the last terms", $realtime, test_name);
+        make_lookup(1 << 11);
+        for (int terms_left = 4; terms_left >= 1; terms_left--) begin
+          plan = plan_lookup_fill($sformatf("FILL cut by a core reset with %0d terms left", terms_left),
+                                  random_canonical(), random_canonical());
+          begin_pass(plan);
+          reset_before_terms(terms_left);
+          expect_core_cleared(plan.name, 1'b0, plan.pass_word(), plan.beta, plan.gamma);
+        end
+      end
+
       // Run a pass after the resets
       make_lookup(1 << 11);
       plan = plan_lookup_fill("FILL after the reset sweep", random_canonical(), random_canonical());
       run_pass(plan);
+    endtask
+
+    // Drop rst_n between clock edges once all but terms_left terms have been taken
+    task reset_before_terms(int terms_left);
+      longint limit;
+      limit = cycle + 100000;
+      while (received_terms < expected_terms.size() - terms_left && cycle < limit) @(negedge clk);
+      if (received_terms != expected_terms.size() - terms_left) begin
+        fail($sformatf("%0d of %0d terms taken where the reset was due at %0d", received_terms, expected_terms.size(),
+                       expected_terms.size() - terms_left));
+      end
+      $display("[%0t] %s: core reset with %0d of %0d terms taken", $realtime, test_name, received_terms,
+               expected_terms.size());
+      pulse_resets(1'b1, 1'b0);
     endtask
 
     task test_reset_apb();
@@ -1901,6 +2212,32 @@ module doha_lkp_tb;
       wait_pass_end(plan, ended);
       if (ended) check_pass(plan);
       observe_idle(30, "after the APB reset");
+
+      // Hold writes in their access phase while the APB reset acts
+      if (!cases_2_3) return;
+      $display("[%0t] %s: writes over an APB reset", $realtime, test_name);
+      for (int fall_edge = -1; fall_edge <= 1; fall_edge++)
+        write_over_apb_reset(REG_PASS, 32'h0000_0C02, fall_edge, 1'b0);
+      write_over_apb_reset(REG_BETA, random_canonical(), 0, 1'b0);
+      write_over_apb_reset(REG_GAMMA, random_canonical(), 0, 1'b0);
+
+      // Refuse a START that waits out the reset, since the reset clears PASS
+      reg_write(REG_PASS, 32'h0000_0C00);
+      write_over_apb_reset(REG_CTRL, 32'd1, 0, 1'b1);
+      observe_idle(20, "START over an APB reset");
+
+      // Run a pass from a setup written over the reset
+      plan = plan_sort("SORT set up over an APB reset", random_values(1 << 12));
+      write_over_apb_reset(REG_PASS, plan.pass_word(), 0, 1'b0);
+      load_pass(plan);
+      start_pass(0, 1'b0, accepted);
+      if (accepted) begin
+        wait_pass_end(plan, ended);
+        if (ended) check_pass(plan);
+      end else begin
+        scoreboard_armed = 1'b0;
+        sender_flush();
+      end
     endtask
 
     // Run a pass, whose START clears REJECTED, and check the bit clear once the pass has ended
@@ -2090,6 +2427,13 @@ module doha_lkp_tb;
 
       plan = plan_lookup_fill("FILL after the resets in test mode", random_canonical(), random_canonical());
       run_pass(plan);
+
+      // Hold writes over an APB reset that acts at once
+      if (!cases_2_3) return;
+      $display("[%0t] %s: writes over an APB reset in test mode", $realtime, test_name);
+      for (int fall_edge = 0; fall_edge <= 2; fall_edge++)
+        write_over_apb_reset(REG_PASS, 32'h0000_0D03, fall_edge, 1'b0);
+      write_over_apb_reset(REG_BETA, random_canonical(), 2, 1'b0);
     endtask
 
     // Run one test
@@ -2143,14 +2487,33 @@ module doha_lkp_tb;
     void'($urandom(seed));
     $timeformat(-9, 1, " ns", 12);
 
-    // Expect release 1.4's registers unless an earlier release is named
+    // Expect release 2.3's registers and reset outputs unless an earlier release is named. Releases 1.4 to 2.2 share
+    // their registers, and every release before 2.3 its outputs at a reset.
     void'($value$plusargs("release=%s", release_name));
     case (release_name)
-      "1.4": registers.has_rejected = 1'b1;
-      "1.3": registers.has_rejected = 1'b0;
-      default: fail($sformatf("unknown release %s, expected 1.3 or 1.4", release_name));
+      "2.3": registers.has_rejected = 1'b1;
+      "2.2": begin
+        registers.has_rejected = 1'b1;
+        registers.version_3 = 1'b0;
+        reset_outputs_2_2 = 1'b1;
+      end
+      "1.3": begin
+        registers.has_rejected = 1'b0;
+        registers.version_3 = 1'b0;
+        reset_outputs_2_2 = 1'b1;
+      end
+      default: fail($sformatf("unknown release %s, expected 1.3, 2.2 or 2.3", release_name));
     endcase
-    $display("[%0t] %s: seed %0d, registers of release %s", $realtime, test_name, seed, release_name);
+
+    // Leave out the cases added in release 2.3 where +cases=2.2 asks for release 2.2's stimulus
+    void'($value$plusargs("cases=%s", cases_name));
+    case (cases_name)
+      "2.3": cases_2_3 = 1'b1;
+      "2.2": cases_2_3 = 1'b0;
+      default: fail($sformatf("unknown cases %s, expected 2.2 or 2.3", cases_name));
+    endcase
+    $display("[%0t] %s: seed %0d, registers of release %s, cases of release %s", $realtime, test_name, seed,
+             release_name, cases_name);
 
     // Idle inputs
     rst_n = 1'b0;
@@ -2164,6 +2527,7 @@ module doha_lkp_tb;
     if (test_mode) begin
       reset_lag_edges = 2;
       release_lag_edges = 0;
+      apb_acting_edge = 1;
     end
     scan_en = 1'b0;
     scan_in = '0;
