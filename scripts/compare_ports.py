@@ -19,6 +19,7 @@ QUALIFIERS = {
 # Register offsets, in words of apb_paddr[11:2]
 ID_OFFSET = 0x000 >> 2
 STATUS_OFFSET = 0x014 >> 2
+SORT_CYCLES_OFFSET = 0x024 >> 2
 
 
 class Allowance:
@@ -158,6 +159,102 @@ def compare_run(run, release_dir, working_dir, allowance):
     return cycles, reads_differ
 
 
+def field_index(names, name):
+    """Return the column of a port in a trace line, which starts with the clock name."""
+    return names.index(name) + 1
+
+
+def stream_contents(names, lines, allowance):
+    """Return what a run carries regardless of timing: beats, terms, grants and APB transfers, in order."""
+    clk_names = names["clk"]
+    valid = field_index(clk_names, "m_axis_tvalid")
+    ready = field_index(clk_names, "m_axis_tready")
+    dest = field_index(clk_names, "m_axis_tdest")
+    last = field_index(clk_names, "m_axis_tlast")
+    data = field_index(clk_names, "m_axis_tdata")
+    term_valid = field_index(clk_names, "term_valid")
+    term_ready = field_index(clk_names, "term_ready")
+    term_fields = [field_index(clk_names, name) for name in ("term_num", "term_den", "term_last")]
+    fetch = field_index(clk_names, "s_axis_fetch")
+
+    # Take each tag's beats and the terms where a transfer ends
+    beats = {}
+    terms = []
+    grants = Counter()
+    for fields in lines["clk"]:
+        if fields[valid] == "1" and fields[ready] == "1":
+            beats.setdefault(fields[dest], []).append((fields[last], fields[data]))
+        if fields[term_valid] == "1" and fields[term_ready] == "1":
+            terms.append(tuple(fields[index] for index in term_fields))
+        grant_bits = int(fields[fetch], 16)
+        grants["0"] += grant_bits & 1
+        grants["1"] += grant_bits >> 1 & 1
+
+    # Take the APB transfers, one entry for each run of equal transfers, since a wait polls STATUS as often as it lasts.
+    # SORT_CYCLES counts cycles, so its read data is timing and is left out.
+    apb_names = names["pclk"]
+    transfers = []
+    for fields in lines["pclk"]:
+        values = dict(zip(apb_names, fields[1:]))
+        if values["apb_pready"] != "1":
+            continue
+        read_data = values["apb_prdata"]
+        offset = int(values["apb_paddr"], 16) >> 2
+        if values["apb_pwrite"] == "0" and offset == SORT_CYCLES_OFFSET:
+            read_data = "cycles"
+        if allowance.id_values is not None and values["apb_pwrite"] == "0" and offset == ID_OFFSET:
+            if int(read_data, 16) == allowance.id_values[1]:
+                read_data = f"{allowance.id_values[0]:08x}"
+        transfer = (values["apb_pwrite"], values["apb_paddr"], read_data, values["apb_pslverr"])
+        if not transfers or transfers[-1] != transfer:
+            transfers.append(transfer)
+    return beats, terms, grants, transfers
+
+
+def compare_streams(run, release_dir, working_dir, allowance):
+    """Compare one run's contents in order, with timing free, and return its clk cycles, or None on a difference."""
+    try:
+        names, release = read_trace(f"{release_dir}/{run}.trace")
+        working_names, working = read_trace(f"{working_dir}/{run}.trace")
+        old = stream_contents(names, release, allowance)
+        new = stream_contents(working_names, working, allowance)
+    except (OSError, KeyError, ValueError) as error:
+        print(f"compare-release: FAIL {run}: no usable trace ({error})")
+        return None
+
+    old_beats, old_terms, old_grants, old_transfers = old
+    new_beats, new_terms, new_grants, new_transfers = new
+    for tag in sorted(set(old_beats) | set(new_beats)):
+        for index, (old_beat, new_beat) in enumerate(zip_longest(old_beats.get(tag, []), new_beats.get(tag, []))):
+            if old_beat != new_beat:
+                print(f"compare-release: FAIL {run}: beat {index} of output tag {tag} differs "
+                      f"(release {old_beat and old_beat[1][:16]}, working tree {new_beat and new_beat[1][:16]})")
+                return None
+    for index, (old_term, new_term) in enumerate(zip_longest(old_terms, new_terms)):
+        if old_term != new_term:
+            print(f"compare-release: FAIL {run}: term {index} differs (release {old_term}, working tree {new_term})")
+            return None
+    if old_grants != new_grants:
+        print(f"compare-release: FAIL {run}: grants differ (release {dict(old_grants)}, working tree {dict(new_grants)})")
+        return None
+    for index, (old_transfer, new_transfer) in enumerate(zip_longest(old_transfers, new_transfers)):
+        if old_transfer != new_transfer:
+            print(f"compare-release: FAIL {run}: APB transfer {index} differs "
+                  f"(release {old_transfer}, working tree {new_transfer})")
+            return None
+
+    beat_counts = ", ".join(f"tag {tag} {len(old_beats[tag])}" for tag in sorted(old_beats))
+    old_cycles = len(release["clk"])
+    new_cycles = len(working["clk"])
+    if old_cycles == 0:
+        print(f"compare-release: FAIL {run}: the traces hold no clk cycle")
+        return None
+    print(f"compare-release: {run} PASS in order with timing free: beats {beat_counts or 'none'}, {len(old_terms)} terms, "
+          f"{sum(old_grants.values())} grants, {len(old_transfers)} APB transfers equal; clk cycles release {old_cycles}, "
+          f"working tree {new_cycles}")
+    return old_cycles, Counter()
+
+
 def id_pair(text):
     old, new = text.split(":")
     return int(old, 16), int(new, 16)
@@ -167,6 +264,9 @@ def main():
     parser = argparse.ArgumentParser(description="Compare the port traces of the release and the working tree.")
     parser.add_argument("--status-bit", type=int, help="STATUS bit that reads 0 in the release and may read 1")
     parser.add_argument("--id", type=id_pair, metavar="RELEASE:WORKING", help="ID values, in hex, of both sides")
+    parser.add_argument("--timing-free", action="append", default=[], metavar="RUN",
+                        help="a run whose timing may differ, compared in order of beats, terms, grants and transfers, "
+                        "SORT_CYCLES' read data left out")
     parser.add_argument("release_dir")
     parser.add_argument("working_dir")
     parser.add_argument("runs", nargs="+", metavar="run")
@@ -178,7 +278,10 @@ def main():
     reads_differ = Counter()
     failed = []
     for run in arguments.runs:
-        result = compare_run(run, arguments.release_dir, arguments.working_dir, allowance)
+        if run in arguments.timing_free:
+            result = compare_streams(run, arguments.release_dir, arguments.working_dir, allowance)
+        else:
+            result = compare_run(run, arguments.release_dir, arguments.working_dir, allowance)
         if result is None:
             failed.append(run)
         else:

@@ -164,7 +164,7 @@ says = "unknown core output"
 name = "late_output"
 patch = "tests/faults/late_output.patch"
 command = "make compare-release"
-says = "compare-release: FAIL apb: differs at cycle"
+says = "compare-release: FAIL reset_apb: differs at cycle"
 
 [[fault]]
 name = "open_gate"

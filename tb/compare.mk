@@ -10,15 +10,20 @@ endif
 COMPARE_DIR ?= build/compare
 COMPARE_JOBS ?= 4
 
-# Compare with release 2.1 (commit a6be782, tag release-2.1), whose RTL release 2.2 keeps: every output must be equal
-# cycle by cycle, the read data included, so nothing is allowed to differ. Releases 2.0 (commit
-# b533f3734a71f9699feb053b0afc46f292f1cacd) and 1.4 (commit 3a575eef784646c455cfb167c543dea71ec53dcd) have the same
-# registers and are compared the same way with COMPARE_REF set to them. An earlier release takes the plusarg and the
-# allowances, for example release 1.3 with COMPARE_REF_ARGS=+release=1.3 and
-# COMPARE_ALLOW="--status-bit 9 --id 4C4B5001:4C4B5002".
-COMPARE_REF ?= a6be782be79ec54df3be26d620f103522499da6b
-COMPARE_REF_ARGS ?=
-COMPARE_ALLOW ?=
+# Compare with release 2.2 (commit 7ed95a3, tag release-2.2). Release 2.3 mends four defects of it, so both sides
+# leave out the cases that the bench added for them (+cases=2.2), the release side expects release 2.2's registers
+# and its outputs at a reset (+release=2.2), and the ID may read 0x4C4B5002 against 0x4C4B5003. Every run must
+# then be equal cycle by cycle, the read data included, except the runs named in COMPARE_TIMING_FREE: their BUILD
+# passes keep one row a cycle where release 2.2 waited, so there each output tag's beats, the terms, the grants and
+# the APB transfers must be equal in order, with timing free. Releases 2.0 (commit
+# b533f3734a71f9699feb053b0afc46f292f1cacd) and 1.4 (commit 3a575eef784646c455cfb167c543dea71ec53dcd) behave as
+# release 2.2 and are compared the same way with COMPARE_REF set to them. Release 1.3 takes
+# COMPARE_REF_ARGS="+release=1.3 +cases=2.2" and COMPARE_ALLOW="--status-bit 9 --id 4C4B5001:4C4B5003".
+COMPARE_REF ?= 7ed95a3e6ed137b23ad6da404c8540e721aa114a
+COMPARE_REF_ARGS ?= +release=2.2 +cases=2.2
+COMPARE_WORKING_ARGS ?= +cases=2.2
+COMPARE_ALLOW ?= --id 4C4B5002:4C4B5003
+COMPARE_TIMING_FREE ?= workload stalls-1 stalls-2 errors build_edge long_passes apb test_mode
 
 COMPARE_TRACE_SOURCES := tb/port_trace.sv
 COMPARE_DUTY_SOURCES := tb/gate_duty.sv tb/sram_duty.sv
@@ -35,7 +40,8 @@ compare-release:
 	@start=$$(date +%s); status=0; \
 	$(MAKE) --no-print-directory -f tb/compare.mk -k -j $(COMPARE_JOBS) COMPARE_DIR=$(COMPARE_DIR) COMPARE_REF=$(COMPARE_REF) \
 	  compare-traces || status=1; \
-	python3 scripts/compare_ports.py $(COMPARE_ALLOW) $(COMPARE_RELEASE)/runs $(COMPARE_WORKING)/runs $(BENCH_RUNS) \
+	python3 scripts/compare_ports.py $(COMPARE_ALLOW) $(addprefix --timing-free ,$(COMPARE_TIMING_FREE)) \
+	  $(COMPARE_RELEASE)/runs $(COMPARE_WORKING)/runs $(BENCH_RUNS) \
 	  || status=1; \
 	for log in $(foreach run,$(BENCH_RUNS),$(COMPARE_RELEASE)/runs/$(run).log $(COMPARE_WORKING)/runs/$(run).log); do \
 	  grep -E '^BENCH (PASS|FAIL)' $$log | tail -n 1 | grep -qx 'BENCH PASS' \
@@ -93,8 +99,8 @@ endef
 $(COMPARE_RELEASE)/runs/%.trace: $(COMPARE_RELEASE_BIN) tb/bench.mk tb/compare.mk
 	$(call compare_run,release,$(COMPARE_RELEASE_BIN),$(COMPARE_REF_ARGS))
 
-$(COMPARE_WORKING)/runs/%.trace: $(COMPARE_WORKING_BIN) tb/bench.mk
-	$(call compare_run,working tree,$(COMPARE_WORKING_BIN))
+$(COMPARE_WORKING)/runs/%.trace: $(COMPARE_WORKING_BIN) tb/bench.mk tb/compare.mk
+	$(call compare_run,working tree,$(COMPARE_WORKING_BIN),$(COMPARE_WORKING_ARGS))
 
 # Report how often each clock gate is open in the workload run
 gate-duty: $(COMPARE_WORKING_BIN)

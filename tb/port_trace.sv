@@ -19,7 +19,9 @@ module lkp_port_trace (
   input logic [31:0]  apb_prdata,
   input logic         apb_pready,
   input logic         apb_pslverr,
-  input logic [15:0]  scan_out
+  input logic [15:0]  scan_out,
+  input logic         m_axis_tready,
+  input logic         term_ready
 );
 
   int file = 0;
@@ -35,7 +37,7 @@ module lkp_port_trace (
       if (file == 0) $fatal(1, "port trace: cannot open %s", path);
       $fwrite(file, "# clk cycle time s_axis_tready s_axis_fetch m_axis_tvalid m_axis_tlast m_axis_tdest m_axis_tdata");
       $fwrite(file, " term_valid term_last term_num term_den apb_prdata apb_pready apb_pslverr scan_out");
-      $fwrite(file, " apb_paddr apb_pwrite\n");
+      $fwrite(file, " apb_paddr apb_pwrite m_axis_tready term_ready\n");
       $fwrite(file, "# pclk cycle time apb_prdata apb_pready apb_pslverr apb_paddr apb_pwrite\n");
     end
   end
@@ -51,10 +53,10 @@ module lkp_port_trace (
   // by register, since the master holds them up to the edge at which it samples PREADY high.
   always @(posedge clk) begin
     if (file != 0 && released) begin
-      $fwrite(file, "clk %0d %0.3f %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", cycle, $realtime,
+      $fwrite(file, "clk %0d %0.3f %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h %h\n", cycle, $realtime,
               s_axis_tready, s_axis_fetch, m_axis_tvalid, m_axis_tlast, m_axis_tdest, m_axis_tdata,
               term_valid, term_last, term_num, term_den, apb_prdata, apb_pready, apb_pslverr, scan_out,
-              apb_paddr, apb_pwrite);
+              apb_paddr, apb_pwrite, m_axis_tready, term_ready);
     end
     cycle++;
   end
