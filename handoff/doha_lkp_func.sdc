@@ -80,6 +80,12 @@ set_input_delay {*}$core_outside -min 0 [get_ports {test_mode scan_en}]
 set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n presetn}]
 # Drop hold on rst_n and presetn, because the synchronizers take them at any time.
 set_false_path -hold -from [get_ports {rst_n presetn}]
+# With the test pins free, leave out the path by which presetn reaches PREADY and PSLVERR in test mode, past its
+# synchronizer. It exists only with test_mode at 1, where shift mode times it against pclk, and the core-period
+# bounds on the reset pins and from clk to pclk would leave its 4 ns APB budget short.
+if {[info exists ::env(SCAN_PINS_FREE)] && $::env(SCAN_PINS_FREE)} {
+  set_false_path -from [get_ports {presetn test_mode}] -to [get_ports {apb_pready apb_pslverr}]
+}
 
 # Clock-domain crossings
 # Bound clk to pclk to one core period, because every such path ends in a synchronizer or a word that a synchronized handshake qualifies.
