@@ -87,7 +87,8 @@ check-floorplan:
 	set -o pipefail; DEF=$(PLACE_DEF) openroad -exit scripts/check_floorplan.tcl 2>&1 | \
 	  tee $(BUILD)/logs/check_floorplan.log | grep '^check'
 
-# Show the check failing on a rotated macro and on a moved pin
+# Show the check failing on a rotated macro, on a moved pin and on a floorplan netlist with one cell in 20 left out,
+# whose derived outline differs and whose starting utilization leaves the window
 SELFTEST := $(BUILD)/selftest
 
 check-floorplan-selftest:
@@ -96,9 +97,13 @@ check-floorplan-selftest:
 	  $(PLACE_DEF) > $(SELFTEST)/rotated_macro.def
 	awk '/^ *- s_axis_tdata\[0\] / { hit = 1 } hit && /PLACED|FIXED/ { sub(/\( [0-9]+ [0-9]+ \)/, "( 60000 42 )"); hit = 0 } { print }' \
 	  $(PLACE_DEF) > $(SELFTEST)/moved_pin.def
-	@for case in rotated_macro:'is N or FN' moved_pin:'on their sides'; do \
-	  name=$${case%%:*}; message=$${case#*:}; \
-	  if DEF=$(SELFTEST)/$$name.def openroad -exit scripts/check_floorplan.tcl > $(SELFTEST)/$$name.log 2>&1; then \
+	awk '/^COMPONENTS/ { inside = 1 } /^END COMPONENTS/ { inside = 0 } inside && /^ *- / && !/TAPCELL/ && ++cells % 20 == 0 { next } \
+	  { print }' $(FLOORPLAN_DEF) > $(SELFTEST)/thin_netlist_floorplan.def
+	cp $(PLACE_DEF) $(SELFTEST)/thin_netlist.def
+	@for case in rotated_macro:'is N or FN' moved_pin:'on their sides' thin_netlist:'is the fixed outline'; do \
+	  name=$${case%%:*}; message=$${case#*:}; floorplan=$(FLOORPLAN_DEF); \
+	  test -f $(SELFTEST)/$${name}_floorplan.def && floorplan=$(SELFTEST)/$${name}_floorplan.def; \
+	  if DEF=$(SELFTEST)/$$name.def FLOORPLAN_DEF=$$floorplan openroad -exit scripts/check_floorplan.tcl > $(SELFTEST)/$$name.log 2>&1; then \
 	    echo "selftest: $$name passed the check, but must fail"; exit 1; \
 	  fi; \
 	  grep "check: FAIL.*$$message" $(SELFTEST)/$$name.log || { echo "selftest: $$name failed for another reason"; exit 1; }; \

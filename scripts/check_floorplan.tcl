@@ -231,8 +231,25 @@ foreach a $layout_outline b $derived_outline {
     set same 0
   }
 }
-check $same [format "outline is the one derived from the floorplan's netlist (%.3f x %.3f um, notch from %.3f, %.3f)" \
-  {*}$layout_outline]
+
+# A later netlist keeps the outline fixed at release 2.0 while its starting utilization stays within 45.9 to 46.1%,
+# as the specification's floorplan section gives
+set fixed_outline {}
+regexp -line {^set fixed \{([0-9.]+ [0-9.]+ [0-9.]+ [0-9.]+)\}$} [read [open $flow_dir/floorplan.tcl]] -> fixed_outline
+set fixed_kept [expr {[llength $fixed_outline] == 4 && abs($starting - 46.0) <= 0.1}]
+foreach a $layout_outline b $fixed_outline {
+  if {abs($a - $b) > 0.0005} {
+    set fixed_kept 0
+  }
+}
+if {$same} {
+  check 1 [format "outline is the one derived from the floorplan's netlist (%.3f x %.3f um, notch from %.3f, %.3f)" \
+    {*}$layout_outline]
+} else {
+  check $fixed_kept [format "outline differs from the one derived from the floorplan's netlist, and is the fixed outline\
+    (%s), which that netlist keeps only within 45.9 to 46.1 %% (%.3f x %.3f um, notch from %.3f, %.3f; %.3f %%)" \
+    $fixed_outline {*}$layout_outline $starting]
+}
 check [expr {abs($starting - 46.0) <= 0.1}] [format "starting utilization of the L is 46.0 +- 0.1 %% (%.3f %%)" $starting] \
   starting_utilization
 check [expr {$placed >= 45.0 && $placed <= 52.0}] [format "placed utilization of the L is 45 to 52 %% (%.2f %%)" $placed]
