@@ -301,6 +301,45 @@ this table.
      - 0
      - 10,805
      - ``r12_scan_order.rst``
+   * - release 2.3's RTL, first working build: the test-mode path from
+       ``presetn`` to the gated APB outputs timed against one core period
+     - placement (stopped)
+     - -3,221.0
+     - -6,438.6
+     - -7.9
+     -
+     -
+     -
+     - ``r14_rtl_mends.rst``
+   * - release 2.3's RTL, working build with that path left out where the
+       test pins are free
+     - sign-off ``slack``
+     - +35.8
+     - 0
+     - +6.9
+     - 0
+     - not judged
+     -
+     - ``r14_rtl_mends.rst``
+   * - r13: clean build of release 2.3 (commit 96d9a79), SIGNOFF FAIL on the
+       floorplan check's derivation item, views equal r14's
+     - sign-off
+     - +35.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 10,705
+     - ``r14_rtl_mends.rst``
+   * - r14: clean build of release 2.3 (commit 871edc9), SIGNOFF PASS
+     - sign-off
+     - +35.8
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 10,705
+     - ``r14_rtl_mends.rst``
 
 
 Area is the standard-cell area that sign-off measures, in the runs that
