@@ -4,8 +4,8 @@ Design review
 The plan was reviewed against the requirements before design work began, by
 reading only, for ordinary operation, limits and mode changes, and budgets. A
 second reading of the plan added cases S1 to S6, release 1.4 added S7,
-release 2.0 added S8 and S9, release 2.1 added S10 to S12, and release 2.2
-added S13 and S14.
+release 2.0 added S8 and S9, release 2.1 added S10 to S12, release 2.2
+added S13 and S14, and release 2.3 added S15 to S19.
 Each row gives the failing case, its severity, the fix (or why there is none)
 and the test or run that covers it. Bench runs are named by their plusargs.
 
@@ -273,3 +273,52 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        beyond its budget fell from 134.0 to 55.2 ps, still met. It stays
        listed open.
      - ``make closure-report`` (hold cells at port inputs); run r12
+   * - S15
+     - A unit's busy or done flag follows its start one cycle late. In SORT,
+       with the last beat of tile t in the run banks' output register and a
+       long output hold, tile t+2 loaded during the hold; when the hold ended,
+       pass control started tile t+2's first in-tile pass in the cycle after
+       it started tile t+1's read-out, into the bank being read, and tile t+1
+       left as one repeated beat with STATUS clean.
+     - high
+     - Release 2.3: the run banks report the read-out, and the merger its pass,
+       as started in the cycle of the start. Every condition that reads a
+       unit's flag in the cycle after its start was checked.
+     - ``test=long_passes``: four-tile SORT passes held for 3,000 cycles with
+       three, four and five beats of a tile left
+   * - S16
+     - The synchronized APB reset cleared PREADY's register at the edge where
+       it also cleared the registers, so a write in its access phase ended
+       with OKAY at that edge and had no effect.
+     - medium
+     - Release 2.3 gates PREADY and PSLVERR with the synchronized APB reset,
+       so the transfer waits through the reset and takes effect after it.
+     - ``test=reset_apb`` and ``test=test_mode`` (writes over an APB reset),
+       and the bench's check that no transfer ends at an edge where the reset
+       acts
+   * - S17
+     - ``term_valid`` passed an AND gate with the core reset and ``term_last``
+       did not, so at a core reset ``term_last`` could read 1 for one cycle
+       with ``term_valid`` 0.
+     - medium
+     - Release 2.3 gates ``term_last`` in the same way.
+     - the bench's check of ``term_last`` at every edge of every run;
+       ``test=reset_core`` (FILL cut with four to one terms left)
+   * - S18
+     - The output port took one source a cycle, and BUILD's stall froze the
+       walk while either output word waited, so each meeting of an S' beat
+       and a beat of unused values cost a row.
+     - medium
+     - Release 2.3's skid buffer takes both words in one cycle where both
+       entries are free.
+     - ``test=build_edge`` (span of output tag 0 against its bound),
+       ``build_rows_per_cycle`` in ``test=workload``
+   * - S19
+     - Where the table runs ahead of A' over a stretch (five or more unused
+       values after each distinct value), rows wait for T, which shares the
+       input port with A' and reaches the walk through the run banks.
+     - low
+     - None: such stretches are outside the rated workload, whose A is drawn
+       from T, and the interface document states the rows' waits as measured.
+     - ``test=build_edge`` (stretches of four and five unused values, eight
+       from the start, reported)

@@ -21,9 +21,10 @@ derived from its netlist, with every pin moved to the new edges. Run r11,
 commit 7adc7c9, is the clean build of release 2.1, release 2.0's RTL,
 footprint and pins closed with ``clk`` at 909 ps. Run r12, commit 967baf0,
 is the clean build of release 2.2, release 2.1 with its scan chains ordered
-by clock gate. The figures below are r12's unless another run is named, and
-the pin section describes the abstract of releases 2.0 to 2.2, which are
-equal. Figures that rest on the SRAM
+by clock gate. Run r14, commit 871edc9, is the clean build of release 2.3,
+which mends four faults of release 2.2 in the RTL. The figures below are
+r14's unless another run is named, and the pin section describes the
+abstract of releases 2.0 to 2.3, which are equal. Figures that rest on the SRAM
 macros' single typical view (their timing, power and IR share) are estimates.
 
 Views
@@ -208,7 +209,7 @@ ends on its edge: ``term_den`` on M4 at the notch's west edge, the other term
 pins on M5 at its south edge. The block's own wires that join a pin end inside
 it, so in the abstract the obstructions on a pin's layer stop 0.091 um or more
 short of the edge (0.091 um at ``term_den`` bit 6, 0.096 um at ``term_num``
-bit 0, and 0.1 um elsewhere in r10; in r11 and r12 ``scripts/notch_pins.py`` again
+bit 0, and 0.1 um elsewhere in r10; in r11 to r14 ``scripts/notch_pins.py`` again
 found the last routing pitch of every pin free), and nothing of the block lies between a pin and its edge or
 inside the notch. Abut the neighbour's pin of the same
 net at the edge, on the same layer and track. ``scripts/notch_pins.py``
@@ -255,8 +256,8 @@ The requirements bound the static IR drop at 3% per rail, and the drops of
 the block and the top add. The block's own drop was computed with ideal
 supplies at its M9 pins, at the workload's power at 909 ps with each SRAM at
 4.31 mW, so the top's grid may lose at most the rest between its supply and
-those pins (figures at 0.7 V, r12; release 2.1 left 1.26% and 1.49%,
-release 2.0 at 1.0 GHz 1.08% and 1.12%).
+those pins (figures at 0.7 V, r14; release 2.2 left 1.26% and 1.19%,
+release 2.1 1.26% and 1.49%, release 2.0 at 1.0 GHz 1.08% and 1.12%).
 
 .. list-table::
    :header-rows: 1
@@ -265,17 +266,19 @@ release 2.0 at 1.0 GHz 1.08% and 1.12%).
      - Drop inside the block
      - Left to the top
    * - VDD
-     - 1.26% (8.8 mV)
-     - 1.74% (12.2 mV)
+     - 1.37% (9.6 mV)
+     - 1.63% (11.4 mV)
    * - VSS
-     - 1.19% (8.3 mV)
-     - 1.81% (12.7 mV)
+     - 1.31% (9.2 mV)
+     - 1.69% (11.8 mV)
 
 The power comes from the workload bench run in functional mode at the typical
-corner with ``clk`` at 909 ps (r12). Each copy draws about 86 mA at 0.7 V,
-and eight copies about 481 mW. Release 2.1 drew 60.5 mW a copy (r11), and
-release 2.0 at 1.0 GHz 56.2 mW (r10); the standard cells take 15.46 pJ a
-cycle (15.80 pJ in release 2.1, 15.77 pJ in release 2.0).
+corner with ``clk`` at 909 ps (r14). Each copy draws about 86 mA at 0.7 V,
+and eight copies about 484 mW. Release 2.2 drew 60.1 mW a copy (r12),
+release 2.1 60.5 mW (r11), and release 2.0 at 1.0 GHz 56.2 mW (r10); the
+standard cells take 15.75 pJ a cycle (15.46 pJ in release 2.2, 15.80 pJ in
+release 2.1, 15.77 pJ in release 2.0), since the workload's BUILD pass no
+longer waits where its output tags meet.
 
 .. list-table::
    :header-rows: 1
@@ -285,15 +288,15 @@ cycle (15.80 pJ in release 2.1, 15.77 pJ in release 2.0).
    * - clock tree and clock gates
      - 4.8
    * - registers
-     - 5.7
+     - 5.8
    * - other logic
-     - 6.5
+     - 6.7
    * - standard cells
-     - 17.0
+     - 17.3
    * - SRAMs, ten macros at 4.31 mW each (estimate)
      - 43.1
    * - total
-     - 60.1
+     - 60.5
 
 Clocks
 ------
@@ -311,12 +314,13 @@ Most of the block's registers sit behind its 312 clock gates (12,756 of
 13,355 flip-flops), each enabled by the load condition of its group.
 ``scan_en`` opens every gate as well, so the chains shift through them. The
 tree is built through the gates and evened out once it stands. At SS the
-arrivals at the registers spread over 42.8 ps in the flow's timing of the
-final layout, and sign-off's clock skew is 42.2 ps, against 45.5 ps in
-release 2.1 (r11), 34.4 ps in release 2.0 (r10), 40.6 ps in releases 1.3 and
-1.4 (r08, r09), about 50 ps in release 1.2 (r07) and 30 ps in release 1.1
-(r06). The port registers, which the port budgets count against, stay within
-24.8 ps of the mean (24.5 ps in functional mode).
+arrivals at the registers spread over 40.4 ps in the flow's timing of the
+final layout, and sign-off's clock skew is 38.2 ps, against 42.2 ps in
+release 2.2 (r12), 45.5 ps in release 2.1 (r11), 34.4 ps in release 2.0
+(r10), 40.6 ps in releases 1.3 and 1.4 (r08, r09), about 50 ps in release 1.2
+(r07) and 30 ps in release 1.1 (r06). The port registers, which the port
+budgets count against, stay within 19.4 ps of the mean (18.1 ps in
+functional mode).
 
 .. list-table::
    :header-rows: 1
@@ -328,26 +332,26 @@ release 2.1 (r11), 34.4 ps in release 2.0 (r10), 40.6 ps in releases 1.3 and
      - Port registers from the mean, at most (ps)
    * - ``clk``
      - SS
-     - 247.3
-     - 218.6, 261.4
-     - 24.5
+     - 248.3
+     - 224.7, 265.1
+     - 18.1
    * - ``clk``
      - FF
-     - 146.6
-     - 128.8, 160.8
-     - 14.6
+     - 146.3
+     - 130.8, 158.5
+     - 10.2
    * - ``pclk``
      - SS
-     - 92.7
-     - 86.5, 90.2
-     - 1.9
+     - 94.5
+     - 88.2, 92.4
+     - 0.8
    * - ``pclk``
      - FF
-     - 54.2
-     - 50.2, 53.2
-     - 1.7
+     - 55.5
+     - 51.2, 55.5
+     - 0.8
 
-These are the functional mode's figures of r12. The mean and the port
+These are the functional mode's figures of r14. The mean and the port
 registers come from sign-off, and the earliest and latest register from the
 flow's timing of the final layout. The flow's mean arrival is 2.2 to 4.3 ps
 earlier than sign-off's, which puts sign-off's ``pclk`` means above the
@@ -358,12 +362,13 @@ of about 43 ps and 22 ps into the 9.0 to 9.5 fF of the ``pclk`` pin. A
 slower edge lengthens the insertion delay as the Liberty views state, up to
 their limit of about 300 ps.
 
-Hold at FF has 8.0 ps left on the worst path of the block, a scan link inside
-the merger (``g_loop[0].high_data_q[4]`` to ``high_data_q[3]``). Both ends of
-that path hang on the block's own tree, so the top does not change it. The
-flow repairs hold to 7 ps, and the hold margins at the ports, 8.4 ps at the
-least (at a scan input), are in the budget table below (release 2.1 left 10.0
-ps, release 2.0 12.1 ps, release 1.4 3.4 ps at ``s_axis_tdata[79]``).
+Hold at FF has 6.9 ps left on the worst path of the block, a link of the
+``pclk`` chain inside the APB status handshake (``u_status_sync.hold_q[102]``
+to ``hold_q[72]``). Both ends of that path hang on the block's own tree, so
+the top does not change it. The flow repairs hold to 7 ps, and the hold
+margins at the ports, 8.8 ps at the least (at a scan input), are in the
+budget table below (release 2.2 left 8.4 ps, release 2.1 10.0 ps, release
+2.0 12.1 ps, release 1.4 3.4 ps at ``s_axis_tdata[79]``).
 
 Port budgets
 ------------
@@ -375,7 +380,7 @@ period less the budget. The minimum delays assumed outside are 0 ps, so an
 input must not change before the edge at the block's registers, and a receiver
 must not need an output to hold past that edge. The margins are what sign-off
 left beyond those figures in functional mode, at SS for setup and at FF for
-hold (r12, with ``clk`` at 909 ps; the budgets are the same delays as at 1.0
+hold (r14, with ``clk`` at 909 ps; the budgets are the same delays as at 1.0
 GHz, so at 1.0 GHz each setup margin grows by 91 ps). Skew between the top's clock at a neighbor and the block's mean
 arrival comes out of them.
 
@@ -390,28 +395,28 @@ arrival comes out of them.
    * - input stream
      - ``s_axis_*``
      - 500 ps
-     - 55.2, 126.8
-     - 30.4, 79.0
+     - 128.5, 134.8
+     - 12.5, 86.5
    * - output stream
      - ``m_axis_*``
      - 450 ps
-     - 57.5, 175.2
-     - 31.7, 47.4
+     - 98.5, 140.8
+     - 30.7, 45.0
    * - term port
      - ``term_*``
      - 350 ps
-     - 191.5, 183.2
-     - 22.0, 41.9
+     - 186.0, 188.3
+     - 16.4, 47.1
    * - APB
      - ``apb_*``
      - 4 ns of 10 ns
-     - 5,841, 5,793
-     - 13.3, 52.3
+     - 5,837, 5,646
+     - 13.0, 52.9
    * - scan pins in functional mode
      - ``scan_in``, ``scan_out``
      - 500 ps on chains 0 to 14, 4 ns on chain 15
-     - 75.9, 150.5
-     - 8.4, 53.3
+     - 153.4, 132.3
+     - 8.8, 53.3
 
 In shift mode every pin has 4 ns of its 10 ns period, and the resets are timed
 like data pins against both clocks. In functional mode ``test_mode`` and
@@ -513,7 +518,7 @@ eight copies end to end. Each scan flip-flop feeds the next from its inverting
 output, the only one the kit's scan flip-flop has, so a chain can deliver
 its data inverted. The chain table (``doha_lkp_chains.csv``) gives each
 chain's ports, clock, length, first and last flip-flop, the buffers and
-inverters in its links, and whether its output is inverted. In r10 to r12
+inverters in its links, and whether its output is inverted. In r10 to r14
 chains 0, 2, 4, 6, 8, 10 and 12 invert, and the others do not. The shift-mode
 Liberty views time the scan pins for the top's own chains.
 
@@ -623,6 +628,35 @@ The abstract's obstructions are drawn from the block's own wires, which is
 why a fix changes them. The top routes nothing over the block, so the changed
 shapes inside the outline do not change the top's routing. ``make handoff``
 checks the new abstract's pins at the notch as it checks every abstract.
+
+Taking release 2.3
+^^^^^^^^^^^^^^^^^^
+
+Release 2.3 mends four faults of release 2.2 in the RTL and is laid out anew
+on the same footprint, pins, power grid and clock. A top that holds release
+2.2 takes every view anew and its software reads a new VERSION.
+
+- Function: a SORT tile is no longer lost when ``m_axis_tready`` is held low
+  with four beats of a tile left; an APB transfer whose access phase meets the
+  APB reset completes after the release and takes effect; ``term_last`` is 0
+  whenever ``term_valid`` is, at a core reset too; BUILD keeps one row a cycle
+  where its two output tags meet. The interface document's change history
+  lists them.
+- Software: read ID (offset 0x000). 0x4C4B5003 is release 2.3; 0x4C4B5002 is
+  release 1.4 to 2.2, where the faults above stand.
+- Views: take every view anew. The GDS, netlist, both SPEF files, the chain
+  table, the spare table and the four Liberty views are new because the
+  netlist and layout are. The functional SDC adds one exception that applies
+  only where ``SCAN_PINS_FREE`` is set, as in the block's own flow; the shift
+  SDC is release 2.2's.
+- Chains: the 16 chains keep their ports, clocks and lengths, but hold other
+  flip-flops; regenerate the test patterns from the new chain table.
+- Footprint, notch, pins, power grid and clock: unchanged. The abstract's size
+  and every pin equal release 2.0's (``make check-pin-positions``), and
+  ``clk`` runs at 909 ps or slower. ``term_last``, ``apb_pready`` and
+  ``apb_pslverr`` each pass one more AND gate; their budgets are unchanged and
+  the Liberty views give their new delays.
+- Masks: every layer is new.
 
 Taking release 2.2
 ^^^^^^^^^^^^^^^^^^

@@ -273,10 +273,20 @@ one beat of eight zeros with TLAST is sent, so that tag 1 always ends with
 TLAST.
 
 The walk compares a row with a window of table values at once, so it passes up
-to eight unused values a cycle. A row waits only where more than eight unused
+to eight unused values a cycle. A row waits where more than eight unused
 values lie between two distinct values of A', or exactly eight that begin in
-lane 7 of a table beat, because one step retires at most one table beat. The unused values
-after the last distinct value of A' leave after the last row.
+lane 7 of a table beat, because one step retires at most one table beat.
+
+Rows also wait where the table runs ahead of A' over a stretch, because A' and
+T share the input port and T reaches the walk through the run banks. With four
+unused values after each distinct value the walk keeps one row a cycle. With
+five it waits 21 cycles over 174 rows, and with eight, where A' and T need ten
+input beats and S' and the unused values nine output beats per eight rows, 145
+cycles over 227 rows (bench run ``build_edge``, with the sender's round trip
+at 64 cycles). The output port takes an S' beat and a beat of unused values in
+the same cycle, so a row waits for it only where the two need more than one
+beat a cycle. The unused values after the last distinct value of A' leave
+after the last row.
 
 FILL
 ^^^^
@@ -366,8 +376,8 @@ ignored, and the register offset is ``apb_paddr[11:2]`` times four.
    * - 0x000
      - ID
      - RO
-     - 0x4C4B5002
-     - [31:8] IDENT, 0x4C4B50 ("LKP" in ASCII); [7:0] VERSION, 0x02 (see
+     - 0x4C4B5003
+     - [31:8] IDENT, 0x4C4B50 ("LKP" in ASCII); [7:0] VERSION, 0x03 (see
        below)
    * - 0x004
      - CTRL
@@ -463,14 +473,15 @@ as every write, returns PRDATA 0. A STATUS read that is in its access phase
 when the rejected bit would otherwise change cannot exist for the same reason,
 so REJECTED needs no rule for reads and changes that meet.
 
-The ID register tells software whether REJECTED exists. IDENT, bits 31 to 8,
+The ID register tells software which release it drives. IDENT, bits 31 to 8,
 is 0x4C4B50, "LKP" in ASCII, in every release. VERSION, bits 7 to 0, counts the
 changes that software can see: 0x01 in releases 1.0 to 1.3, which have no
-REJECTED bit (bit 9 of STATUS reads 0 there), and 0x02 from release 1.4 on.
-Release 2.0 moves the block to a smaller outline, release 2.1 closes it at
-1.1 GHz and release 2.2 reorders its scan chains; none of them changes
-anything that software can see, so the ID stays 0x4C4B5002. A driver that finds VERSION
-below 0x02 must take PSLVERR from the bus alone.
+REJECTED bit (bit 9 of STATUS reads 0 there), 0x02 in releases 1.4 to 2.2, and
+0x03 from release 2.3 on (the change history lists what changed). A driver
+that finds VERSION below 0x02 must take PSLVERR from the bus alone. One that
+finds it below 0x03 must not hold ``m_axis_tready`` low for long in a SORT pass
+of three tiles or more, and must not start an APB transfer while ``presetn``
+may fall.
 
 Status
 ^^^^^^
@@ -534,8 +545,8 @@ shows it once ``pclk`` runs again.
        ``clk`` edge after it rises
      - aborts the pass in flight, voids every grant and buffered beat, clears
        the core's status and counts, drives ``s_axis_tready``,
-       ``m_axis_tvalid``, ``term_valid`` and ``s_axis_fetch`` low; the
-       registers keep their values, STATUS.REJECTED included
+       ``m_axis_tvalid``, ``term_valid``, ``term_last`` and ``s_axis_fetch``
+       low; the registers keep their values, STATUS.REJECTED included
    * - ``presetn``
      - 50 ns
      - at the third ``pclk`` edge after it falls, and is released at the third
@@ -548,16 +559,21 @@ shows it once ``pclk`` runs again.
 
 A transfer may still complete at the first and second ``clk`` edges after
 ``rst_n`` falls, and none completes from the third edge on until a pass is
-started again. A transfer that is in its access phase when ``presetn`` is
-released completes normally, at the earliest in the second ``pclk`` cycle after
-the APB side has left reset. Neither reset alone, nor both together, nor their
-release in any order, starts a pass: only a START write does.
+started again. Likewise an APB transfer may still complete at the first and
+second ``pclk`` edges after ``presetn`` falls (in test mode, none from the
+first), and none completes while the reset acts. A transfer that is in its
+access phase then, or when ``presetn`` is released, completes after the
+release, at the earliest in the second ``pclk`` cycle after the APB side has
+left reset, and takes effect then. Neither reset alone, nor both together, nor
+their release in any order, starts a pass: only a START write does.
 
 STATUS.CORE_RESET reads 1 while the core is in reset, as seen through a
 synchronizer in the ``pclk`` domain, within four ``pclk`` cycles of each change.
 A START written after ``rst_n`` has fallen and before CORE_RESET reads 1 can be
 lost, so a sequencer checks CORE_RESET before it starts a pass. A START that
-completes after ``presetn`` has fallen can be lost too, without PSLVERR.
+completes after ``presetn`` has fallen and before the reset acts can be lost
+too, without PSLVERR. One still waiting when the reset acts completes after the
+release with PSLVERR, because the reset has cleared PASS.
 STATUS.BUSY reads 0 once the core's reset has been seen.
 
 Test mode
@@ -618,3 +634,16 @@ Change history
        as in release 2.1, and VERSION stays 0x02
      - 8,361 of release 2.1's hold cells sat on scan links between clock
        gates
+   * - 2.3
+     - 0x4C4B5003
+     - VERSION raised to 0x03 for four mends that software and the neighbors
+       can see: a SORT tile is no longer lost when ``m_axis_tready`` is held
+       low with four beats of a tile left; an APB transfer that meets the
+       APB reset completes after the release and takes effect, where it
+       completed with OKAY and no effect; ``term_last`` is 0 whenever
+       ``term_valid`` is, at a core reset too; BUILD keeps one row a cycle
+       where an S' beat and a beat of unused values meet at the output port.
+       Registers, fields, reset values, port budgets and the other cycles stay
+       as in release 2.2.
+     - faults of release 2.2 found against this document and the integration
+       notes

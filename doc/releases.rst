@@ -1,6 +1,108 @@
 Releases
 ========
 
+Release 2.3
+-----------
+
+Release 2.3 mends four faults of release 2.2 in the RTL and raises VERSION to
+0x03 (ID 0x4C4B5003). It is laid out anew on release 2.0's footprint, pins,
+power grid and clock tree settings, with release 2.2's flow. A top that holds
+release 2.2 takes every view anew; release 2.2 stays buildable from its
+commit 7ed95a3.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+- SORT (``lkp_run_banks``, ``lkp_merge``): with the last beat of a tile in the
+  run banks' output register and a long output hold, pass control started
+  tile t+2's first in-tile pass in the cycle after it started tile t+1's
+  read-out, into the bank being read, and tile t+1 left as one repeated beat.
+  The run banks now report the read-out, and the merger its pass, as started
+  in the cycle of the start.
+- APB (``lkp_apb_regs``): PREADY and PSLVERR are ANDed with the synchronized
+  APB reset, so a transfer that meets the reset completes after the release
+  and takes effect, where it completed with OKAY and was lost.
+- Term port (``lkp_quotient``): ``term_last`` is ANDed with the synchronized
+  core reset as ``term_valid`` is, so it is 0 whenever no term is offered.
+- Output port (``lkp_stream_out``): the skid buffer takes both tags' words in
+  one cycle where both entries are free, so BUILD's S' and unused values no
+  longer cost a row when they meet. Each entry's clock gate now opens only on
+  a write.
+- ID: VERSION 0x03. The functional constraints leave the test-mode path from
+  ``presetn`` to PREADY and PSLVERR out where the flow frees the test pins.
+  The floorplan check follows the specification's rule for a later netlist on
+  the fixed outline.
+
+The netlist (SHA-256 ``a513cdc6...``, 57,539 cells) fills the fixed L to
+46.023% at the floorplan (release 2.2: 46.000%). Each mend has its bench test,
+which fails on release 2.2's RTL; the run record gives the failing lines.
+BUILD keeps one row a cycle where release 2.2 waited: two unused values
+between values taken three times span 2,041 cycles of output tag 0 (2,126),
+and the workload's BUILD pass gives 1.0007 rows a cycle (0.995). ``make
+compare-release`` compared every bench run with release 2.2 (commit 7ed95a3)
+without the new cases: reset_core, reset_apb, merge_disjoint and merge_level
+equal cycle by cycle, the other eight, whose BUILD passes now take fewer
+cycles, equal in the order of every output tag's beats, the terms, the grants
+and the APB transfers; 12 runs, 661,297 cycles, 2 ID reads differ as allowed.
+
+Checks
+~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 871edc9
+(made without tags), with an empty build folder, ended in SIGNOFF PASS with
+30 checks passed, ``lock`` (compared apart: PASS), ``antenna`` and ``levels``
+having nothing to judge, and ``record`` writing ``runs/signoff.csv`` anew
+(run r14, ``runs/r14_rtl_mends.rst``, 44 minutes, make exit 0). Setup at SS is +35.8 ps in functional mode at
+909 ps and +648.0 ps in shift mode, hold at FF +6.9 ps in both, standard-cell
+power 17.33 mW at 909 ps, and the IR drop 1.37%. The views written by that run
+equal those of the working build that the committed views come from, byte
+for byte. An earlier clean run at commit 96d9a79 (r13) built the same layout
+and views and failed only the floorplan check's derivation item, which the
+release's commit mends.
+
+Contents
+~~~~~~~~
+
+Every view but the abstract's size and pins is new. The large views stay in
+the build folder; these are their sizes and SHA-256 in run r14:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``doha_lkp.gds``
+     - 142,534,332
+     - ``d54133a70d60015de67c5fd4b0867cb26edb846438376d1ccf51b14bff94dc46``
+   * - ``doha_lkp.v``
+     - 12,592,101
+     - ``f2b0fa0265d28134086625c78ac28a37d7f8fbbd25887c34fe1dbc22c7a5c208``
+   * - ``doha_lkp_slow_max.spef``
+     - 100,895,445
+     - ``4d50b77f580485d1d0842de93a0daaf44db82e6a835c7bb1a7c435d5211c7407``
+   * - ``doha_lkp_fast_min.spef``
+     - 100,895,445
+     - ``4d50b77f580485d1d0842de93a0daaf44db82e6a835c7bb1a7c435d5211c7407``
+
+The text views in ``handoff/`` are the abstract (release 2.0's size, notch
+and pins, with the new layout's obstructions), the four Liberty views, both
+SDC files (the functional one with the exception above), the chain table
+(chains 0 to 14 of 869 or 870 flops on ``clk``, chain 15 of 298 on ``pclk``,
+with new flops) and the spare table (84 groups, 1,512 cells, none used).
+The integration notes' section "Taking release 2.3" lists what a top changes.
+
+Open items
+~~~~~~~~~~
+
+- The registers' clock arrivals at SS spread over 40.4 ps in the flow's final
+  report, against the 35 ps aimed at.
+- BUILD rows wait where the table runs ahead of A' over a stretch (five or
+  more unused values after each distinct value), as the interface document
+  states with the bench's figures.
+- The fill unit's surviving mutant, the 134 router findings at the term pins'
+  ends (by design) and release 1.2's standing items, as the README lists them.
+
 Release 2.2
 -----------
 

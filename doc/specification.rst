@@ -269,7 +269,9 @@ The units differ from their estimates for these reasons.
   at the pin. The input port adds a two-entry queue that both tags share, the
   check of all eight values of every beat against p, the framing checks and the
   grant counters of both tags. The output port adds a two-entry skid buffer
-  behind its port register.
+  behind its port register, which takes a word of each tag in one cycle when
+  both entries are free, so that BUILD's S' and unused values never wait for
+  each other while the port has room.
 - The APB unit is near its estimate. It holds the registers, the start toggle
   and the status bundle, which is held on both sides of its request and
   acknowledge handshake.
@@ -676,9 +678,10 @@ own RC stays small at this length (about 5 ps for 50 um of M4).
 A fix that threads one spare into a path adds at most twice the reach of
 wire. Those 50 um cost about 50 ps at SS behind an x1 cell (5.5% of the
 909 ps period), or about 15 ps where the group's ``BUFx6f`` drives them. In the
-final layout of run r12, at 909 ps, 82.7% of the 13,330 register data pins
+final layout of run r14, at 909 ps, 83.6% of the 13,330 register data pins
 have 100 ps of setup slack or more at SS (``make endpoint-slack`` on that
-layout; 82.6% in run r11, 88.8% in run r10 and 91.2% in run r08 at 1.0 GHz),
+layout; 82.7% in run r12, 82.6% in run r11, 88.8% in run r10 and 91.2% in
+run r08 at 1.0 GHz),
 which such a fix can afford.
 
 Placement
@@ -709,7 +712,7 @@ prints every tile for which it finds no room.
 The number of groups in each region therefore follows from the reach and from
 where the logic lies, not from a utilization figure. The regions follow the
 floorplan. The lower band is the part below the top of bank 0's macros, and
-the last column gives the largest distance in the final layout of run r12,
+the last column gives the largest distance in the final layout of run r14,
 over the region's functional registers and every kind, from a register to the nearest spare of that kind.
 
 .. list-table::
@@ -722,7 +725,7 @@ over the region's functional registers and every kind, from a register to the ne
    * - ``strip``
      - the input strip's guided area, and the lower band west of bank 0
      - 4
-     - 21.6
+     - 21.4
    * - ``bank0``
      - the lower band across bank 0, its channel included
      - 0
@@ -730,29 +733,29 @@ over the region's functional registers and every kind, from a register to the ne
    * - ``network``
      - the lower band between the banks, where the sort network and the
        merger lie
-     - 18
-     - 20.5
+     - 17
+     - 19.9
    * - ``bank1``
      - the lower band across bank 1, its channel included
      - 4
-     - 14.5
+     - 13.7
    * - ``east``
      - the lower band east of bank 1, outside the numerator area
      - 12
-     - 19.9
+     - 20.0
    * - ``numerator``
      - the numerator multiplier's guided area under the notch
      - 5
-     - 16.5
+     - 16.4
    * - ``denominator``
      - the denominator multiplier's guided area at the east end of the arm
      - 4
-     - 17.4
+     - 16.8
    * - ``arm``
      - the upper arm with the prefetch SRAMs and the build and fill units,
        outside the denominator area
      - 38
-     - 19.9
+     - 20.2
 
 Congested areas
 ~~~~~~~~~~~~~~~
@@ -769,8 +772,10 @@ Of the 98,631 gcells counted, 1,692 were at 90% or more, and they fill 73
 squares (71 in release 2.1's map, 68 in both). These lie at the top of the
 input strip, in the prefetch channel and its mouth, in the gap between bank
 1's macro rows and along its south edge, and along the notch's west and south
-edges. The final layout's map holds the same 73 squares. The channels between the
-bank columns keep room in that map, so spares may stand there.
+edges. Release 2.2's final layout held the same 73 squares, and release 2.3's
+clock-tree layout holds 72 (1,590 gcells at 90% or more), 54 of them in the
+committed map. The channels between the bank columns keep room in that map,
+so spares may stand there.
 
 Ties and outputs
 ~~~~~~~~~~~~~~~~
@@ -832,17 +837,17 @@ Count, area and leakage
    :header-rows: 1
 
    * - Figure
-     - Final layout, run r12
+     - Final layout, run r14
    * - groups
-     - 85 (86 in releases 2.0 and 2.1)
+     - 84 (85 in release 2.2, 86 in releases 2.0 and 2.1)
    * - cells, tie cells included
-     - 1,530
+     - 1,512
    * - area
-     - 213.2 um2
+     - 210.7 um2
    * - share of the L
-     - 0.54%
+     - 0.53%
    * - leakage, from sign-off's power table
-     - 2.23 uW
+     - 2.21 uW
 
 The starting utilization of the floorplan counts the netlist without the
 spares, whose area is stated apart here.
@@ -855,8 +860,10 @@ and the flip-flop, with two exceptions. ``m_axis_tready`` and ``term_ready``
 drive the hold enable of their output registers through buffers only, because
 an output register must know at each edge whether its word was taken. A skid
 buffer behind each output register takes the registered ready. The handshake
-outputs ``s_axis_tready``, ``m_axis_tvalid`` and ``term_valid`` each pass one
-AND gate with the synchronized core reset.
+outputs ``s_axis_tready``, ``m_axis_tvalid``, ``term_valid`` and ``term_last``
+each pass one AND gate with the synchronized core reset, and ``apb_pready`` and
+``apb_pslverr`` one with the synchronized APB reset, so that each reads 0 from
+the cycle before its reset acts and no transfer completes at that edge.
 
 .. list-table::
    :header-rows: 1
@@ -958,7 +965,9 @@ The netlist's full SHA-256 is
 ``cb29edadc1b6efd69b392feaa5783357285ce244d351a33cba8af808844a8f7a``. A later
 netlist whose derivation differs keeps the fixed outline as long as its
 starting utilization stays within 45.9 to 46.1%, and the floorplan prints
-that the two differ.
+that the two differ. Release 2.3's netlist (SHA-256 ``a513cdc6...``, 57,539
+cells) has 9,457.1 um2 of standard cells at scan-flop area, so it fills the
+fixed L to 46.023%; its derivation would give 265.734 by 177.120 um.
 
 Data enters from the west, is sorted and merged in the centre, and leaves by the
 south edge or by the notch. From west to east the lower band (the full width,
@@ -1156,3 +1165,17 @@ Change history
        registers (ID 0x4C4B5002) and function those of release 2.1
      - 8,361 of release 2.1's 9,583 hold cells sat on scan links between two
        clock gates, whose flip-flops share only the tree's trunk
+   * - 2.3
+     - four RTL mends and VERSION 0x03 (ID 0x4C4B5003): the run banks and the
+       merger report a read-out or pass as started in the cycle of its start,
+       so pass control can't start a tile's first in-tile pass into the bank
+       being read out; PREADY and PSLVERR gated by the APB reset;
+       ``term_last`` gated by the core reset; the output skid buffer takes
+       both tags' words in one cycle. A new layout of the new netlist on
+       release 2.0's footprint, pins and power grid, with release 2.2's flow
+       and constraints (the test-mode path from ``presetn`` to the APB
+       outputs left out of the flow's functional timing)
+     - a SORT output held with four beats of a tile left lost the next tile;
+       an APB write that met the APB reset completed and was lost;
+       ``term_last`` showed 1 without ``term_valid`` at a core reset; BUILD
+       rows waited where S' and unused values met at the output port

@@ -20,13 +20,17 @@ commit 7adc7c9, is the clean build of release 2.1, release 2.0's RTL and
 footprint closed at 1.1 GHz, from a fresh clone without tags; every own check
 and every sign-off check passed. Run r12, commit 967baf0, is the clean build of release
 2.2, release 2.1 with its scan chains ordered by clock gate, from a fresh
-clone without tags; every own check and every sign-off check passed. The figures below are r08's, release 1.3's,
+clone without tags; every own check and every sign-off check passed. Run r14,
+commit 871edc9, is the clean build of release 2.3, which mends four faults of
+release 2.2 in the RTL, from a fresh clone without tags; every own check and
+every sign-off check passed. The figures below are r08's, release 1.3's,
 unless a row names another run. The section on release 1.4 gives its
 requirement and the figures that r09 changed, the section on release 2.0 its
 targets and every figure that r10 changed on the new layout, and the last
 section on release 2.1 its targets and every figure that r11 changed at 909
-ps, and the last section release 2.2's targets and every figure that r12
-changed;
+ps, the section on release 2.2 its targets and every figure that r12
+changed, and the last section release 2.3's mends, their tests and every
+figure that r14 changed;
 where a row and a later section differ, the later section's figure stands. A
 row without evidence says so.
 
@@ -970,3 +974,113 @@ row without evidence says so.
        committed abstract and their selftest, gate duty)
      - passed in 11 minutes 27 seconds
      - commit c5bc0d7
+   * - **Release 2.3: four RTL mends**
+     -
+     -
+     -
+   * - Each SORT tile leaves sorted while the receiver holds TREADY low for any
+       number of cycles
+     - ``test=long_passes``: four-tile SORT passes with TREADY held low for
+       3,000 cycles once three, four or five beats of tile 0, or four of tile
+       1, are left
+     - every tile right (release 2.2: 246 of tile 1's beats wrong with four
+       left)
+     - r14 (bench), and the bench on release 2.2's RTL
+   * - No APB transfer completes while the APB reset acts; one that meets it
+       completes after the release and takes effect
+     - ``test=reset_apb``, ``test=test_mode`` (writes to PASS, BETA, GAMMA
+       and CTRL over the reset), the bench's check at every ``pclk`` edge
+     - each write ends after the release and reads back; a START over the
+       reset is refused, a PASS written over it runs a pass (release 2.2:
+       ended at the edge where the reset acts)
+     - r14 (bench)
+   * - ``term_last`` is 0 whenever ``term_valid`` is 0
+     - the bench's check at every ``clk`` edge of every run; ``test=reset_core``
+       (FILL cut with four to one terms left)
+     - never violated (release 2.2: ``term_last`` 1 with ``term_valid`` 0,
+       three terms left)
+     - r14 (bench)
+   * - BUILD keeps one row a cycle where its output tags meet
+     - ``test=build_edge``: span of output tag 0 against a bound of eight
+       cycles per eight rows, or the group's output beats; ``test=workload``:
+       ``build_rows_per_cycle``
+     - 2,041 cycles for two unused values between values taken three times
+       (release 2.2: 2,126); 1.0007 rows a cycle (0.995); stretches of five
+       and eight unused values reported (2,062 and 2,186 cycles)
+     - r14
+   * - Function equal to release 2.2's outside the mends
+     - ``make compare-release`` against release 2.2's RTL (commit 7ed95a3),
+       without the cases added for the mends
+     - 12 runs, 661,297 cycles: four equal cycle by cycle, eight with their
+       BUILD passes shorter equal in the order of beats, terms, grants and
+       APB transfers; 2 ID reads differ (0x4C4B5003)
+     - r14, own checks
+   * - Setup at SS at 909 ps in ``func``, +20 ps aimed at; shift mode at 10
+       ns; hold at FF at least +5 ps in both modes
+     - sign-off ``slack``
+     - +35.8 ps, +648.0 ps; hold +6.9 ps (the flow's margin 7 ps, its last
+       figure +7.1 ps)
+     - r14
+   * - Hold cells by class
+     - ``make closure-report``, ``make scan-links`` (bar 4,180)
+     - 1,886 in all: 281 on scan links, 542 at port inputs, 1,063 on
+       functional paths; 125.2 um2 (release 2.2: 2,424, 165.5 um2)
+     - r14, own checks
+   * - Standard-cell power at most 18.4 mW on the workload at 909 ps
+     - sign-off ``power``, ``scripts/power_units.py``
+     - 17.33 mW (17.01), 15.75 pJ a cycle
+     - r14
+   * - Static IR drop at most 3% per rail, each SRAM at about 4.3 mW
+     - sign-off ``ir``
+     - VDD 1.37%, VSS 1.31%
+     - r14
+   * - SLVT at most 28% of cells
+     - ``make slvt-share``
+     - 12.0%
+     - r14, own checks
+   * - Footprint and pins equal to release 2.0's; starting utilization of the
+       fixed L within 45.9 to 46.1%
+     - ``make check-pin-positions``, ``make check-notch-pins``, ``make
+       check-floorplan``
+     - macro lines and 712 of 712 pins equal; 67 of 67 term pins; 46.023%
+       (46.020% by the check, which names the fixed outline)
+     - r14, own checks
+   * - Registers' clock arrival spread at SS, 35 ps aimed at
+     - the flow's final report, sign-off ``clocks``
+     - **Missed.** 40.4 ps in the flow, sign-off's skew 38.2 ps
+     - r14
+   * - Port-register skew and clock slew
+     - sign-off ``clocks``
+     - 19.4 ps (18.1 ps in ``func``, limit 45.45 ps), 32.2 ps
+     - r14
+   * - Spares of every kind within 25 um of every register
+     - ``make check-spares``
+     - 84 groups, 1,512 cells, 21.4 um at the farthest
+     - r14, own checks
+   * - Global route without overflow
+     - the route stage
+     - 0 overflow, 16.79%
+     - r14
+   * - Wire share on the worst 200 sort and merge paths
+     - ``make network-report``
+     - 1.1% driver to load, 7.4% with the load
+     - r14, own checks
+   * - DRC, LVS, routing; equivalence of the synthesized, placed and final
+       netlists; bench on the netlists
+     - sign-off ``drc``, ``lvs``, ``routing``, ``equiv``, ``gatesim``;
+       ``make equiv equiv-place equiv-final``, ``make sim-gates``, ``make
+       sim-xcheck``
+     - 0 violations, clean, only the 134 pin-end findings of the router;
+       equivalent; 24 of 24 runs
+     - r14, own checks
+   * - Hand-off views regenerated and committed
+     - ``make handoff``, sign-off ``rebuilt``
+     - 9 of 9 equal
+     - r14
+   * - A clean build of release 2.3 passes sign-off
+     - ``make signoff`` from a fresh clone without tags
+     - SIGNOFF PASS, 30 checks passed, ``lock`` compared apart (PASS),
+       ``antenna`` and ``levels`` with nothing to judge, make exit 0; r13 at
+       commit 96d9a79 built the same views and failed only the floorplan
+       check's derivation item, since mended
+     - r14, commit 871edc9
