@@ -60,6 +60,14 @@ for byte. An earlier clean run at commit 96d9a79 (r13) built the same layout
 and views and failed only the floorplan check's derivation item, which the
 release's commit mends.
 
+CI (``.ci/run``) runs the function checks, the flow through placement with
+its equivalence proof and early sign-off, the floorplan check and its
+selftest, the release comparison with release 2.2, the pin checks of the
+committed abstract against release 2.0's and the gate duty. In a clone of
+main made without tags, with ``HOME`` empty, it passed at commit 0e0ee3b in 9
+minutes 34 seconds. The release is tagged ``release-2.3`` at the commit that
+records this.
+
 Contents
 ~~~~~~~~
 

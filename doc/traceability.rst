@@ -1084,3 +1084,10 @@ row without evidence says so.
        commit 96d9a79 built the same views and failed only the floorplan
        check's derivation item, since mended
      - r14, commit 871edc9
+   * - CI in a clone without tags
+     - ``.ci/run`` with ``HOME`` empty (function checks, flow through
+       placement, ``equiv-place``, early sign-off, floorplan check and its
+       selftest, ``compare-release`` against release 2.2, pin checks of the
+       committed abstract and their selftest, gate duty)
+     - passed in 9 minutes 34 seconds
+     - commit 0e0ee3b
