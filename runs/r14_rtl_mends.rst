@@ -145,11 +145,11 @@ port's bound alone was written first and failed on both releases: A' and T
 share the input port and need ten input beats per eight rows there, and T
 reaches the walk through the run banks, so the rows wait for the table
 stream, the same on both releases. A probe of the build unit's stall (not
-committed) counted one output wait with TREADY high in the workload run
-(release 2.2 lost 46 to 50 rows there) and one per group of eight rows in the
-eight-value pattern, where S' and the unused values need nine output beats
-per eight rows. The interface document states these waits with the bench's
-figures.
+committed) found no output wait with TREADY high in the workload run after
+the power-on reset (release 2.2 lost 46 to 50 rows there), and 42 in the
+build_edge run, each where S' and the unused values fell due three beats in
+two cycles (40) or four in three (2). The interface document states these
+waits with the bench's figures.
 
 Synthesis and the fixed outline
 -------------------------------
