@@ -56,7 +56,11 @@ having nothing to judge, and ``record`` writing ``runs/signoff.csv`` anew
 909 ps and +648.0 ps in shift mode, hold at FF +6.9 ps in both, standard-cell
 power 17.33 mW at 909 ps, and the IR drop 1.37%. The views written by that run
 equal those of the working build that the committed views come from, byte
-for byte. An earlier clean run at commit 96d9a79 (r13) built the same layout
+for byte. A second clean run, from a fresh clone of the release commit
+2314663 made without tags beside the lock's folder, ended in SIGNOFF PASS
+with 31 checks passed, ``lock`` among them, make exit 0, in 53 minutes 32
+seconds; its hand-off manifest and ``runs/signoff.csv`` equal r14's. An
+earlier clean run at commit 96d9a79 (r13) built the same layout
 and views and failed only the floorplan check's derivation item, which the
 release's commit mends.
 

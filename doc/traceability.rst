@@ -1080,9 +1080,10 @@ row without evidence says so.
    * - A clean build of release 2.3 passes sign-off
      - ``make signoff`` from a fresh clone without tags
      - SIGNOFF PASS, 30 checks passed, ``lock`` compared apart (PASS),
-       ``antenna`` and ``levels`` with nothing to judge, make exit 0; r13 at
-       commit 96d9a79 built the same views and failed only the floorplan
-       check's derivation item, since mended
+       ``antenna`` and ``levels`` with nothing to judge, make exit 0; again at
+       the release commit 2314663 with 31 passed, ``lock`` included, the same
+       views and figures; r13 at commit 96d9a79 built the same views and
+       failed only the floorplan check's derivation item, since mended
      - r14, commit 871edc9
    * - CI in a clone without tags
      - ``.ci/run`` with ``HOME`` empty (function checks, flow through

@@ -34,6 +34,13 @@ working build that the committed views come from has the same hand-off
 manifest, so its GDS, netlist, SPEF and text views are the run's byte for
 byte.
 
+A second clean run, from a fresh clone of the release commit 2314663 (the
+run's code with the release's documents and release 1.4's ECO stage kept
+outside the build) made without tags beside the lock's folder, with
+``CPUS=0-7``, ended in SIGNOFF PASS with 31 checks passed, ``lock`` (2 of 2)
+among them, make exit 0, in 53 minutes 32 seconds; its hand-off manifest and
+``runs/signoff.csv`` equal r14's.
+
 An earlier clean run at commit 96d9a79 (r13, ``CPUS=0-7``) built the same
 netlist, layout and views (equal manifests) and ended in SIGNOFF FAIL with 29
 checks passed: the floorplan check's item "outline is the one derived from
