@@ -32,6 +32,7 @@ module lkp_build (
   logic [22:0]  length;
   logic         active;
   logic         stall;
+  logic         u_load;
 
   logic [31:0]  a_lane [8];
   logic [31:0]  a_stepped [8];
@@ -132,8 +133,10 @@ module lkp_build (
     .gclk        (pass_clk)
   );
 
-  // Freeze the unit while an output word waits
-  assign stall = (s_valid && !s_ready) || (u_valid && !u_ready);
+  // Freeze the unit while S' waits, since the next row shifts its register, but while a word of unused values
+  // waits only when the packer has the next one
+  assign u_load = compact_valid ? total > 5'd8 : flush_pending;
+  assign stall = (s_valid && !s_ready) || (u_valid && !u_ready && u_load);
 
   // Compare the current row with the table window
   // The window covers nine positions from the offset but stops at lane 6 of the next chunk, so that a step retires at most one chunk.

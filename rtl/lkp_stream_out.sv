@@ -38,9 +38,9 @@ module lkp_stream_out (
   // Registered ready and the state it qualifies
   logic         tready_q;
   logic         offered_q;
-  logic         loaded_q;
 
-  logic         last_tag_q;
+  logic         taken;
+  logic         loading;
   logic         pop;
   logic         head;
   logic         candidate_valid;
@@ -55,22 +55,28 @@ module lkp_stream_out (
   logic [7:0]   port_clk;
   logic [7:0]   skid_clk [2];
 
-  // Retire the entry that the port took at the last edge
-  assign pop = loaded_q || (offered_q && tready_q);
+  // Retire the entry that a full port register took at the last edge, once its ready is registered
+  assign taken = offered_q && tready_q;
 
-  // Offer the entry behind the one retired
-  assign head = skid_read_q ^ pop;
-  assign candidate_valid = (skid_count_q == 2'd2) || ((skid_count_q == 2'd1) && !pop);
+  // Offer the entry behind it
+  assign head = skid_read_q ^ taken;
+  assign candidate_valid = (skid_count_q == 2'd2) || ((skid_count_q == 2'd1) && !taken);
+
+  // Retire the offered entry at once where the port register is empty, since it loads the entry whatever the
+  // ready. The port register and both entries then hold three words after an idle port too. A taken entry leaves
+  // the port register full, so the two retirements never meet.
+  assign loading = !port_valid_q && candidate_valid;
+  assign pop = taken || loading;
 
   // Accept one word while an entry is free after the pop, and two while both are
   assign space = (skid_count_q != 2'd2) || pop;
   assign space_both = (skid_count_q == 2'd0) || ((skid_count_q == 2'd1) && pop);
 
-  // Put the tag not served last first when both offer, and take the second word too where both entries are
-  // free, so that BUILD's two sources meeting at the port cost the port a cycle and not the walk a row
-  assign first_tag = t1_valid && (!t0_valid || !last_tag_q);
-  assign t0_ready = space_both || (space && (!t1_valid || last_tag_q));
-  assign t1_ready = space_both || (space && (!t0_valid || !last_tag_q));
+  // Put tag 0 first when both offer, and take the second word too where both entries are free. BUILD's S' then
+  // never waits for its unused values, and the unused values wait without holding up the walk.
+  assign first_tag = !t0_valid;
+  assign t0_ready = space;
+  assign t1_ready = space_both || (space && !t0_valid);
   assign push = space && (t0_valid || t1_valid);
   assign push_both = space_both && t0_valid && t1_valid;
 
@@ -113,23 +119,18 @@ module lkp_stream_out (
     assign skid_tag_q[entry] = tag_q;
   end
 
-  // Track pointers, count and arbitration
+  // Track pointers and count
   always_ff @(posedge clk) begin
     if (rst) begin
       skid_read_q <= 1'b0;
       skid_write_q <= 1'b0;
       skid_count_q <= 2'd0;
-      last_tag_q <= 1'b0;
     end else begin
       if (pop) begin
         skid_read_q <= ~skid_read_q;
       end
       if (push && !push_both) begin
         skid_write_q <= ~skid_write_q;
-        last_tag_q <= first_tag;
-      end
-      if (push_both) begin
-        last_tag_q <= !first_tag;
       end
       skid_count_q <= skid_count_q + {1'b0, push} + {1'b0, push_both} - {1'b0, pop};
     end
@@ -182,11 +183,9 @@ module lkp_stream_out (
     if (rst) begin
       tready_q <= 1'b0;
       offered_q <= 1'b0;
-      loaded_q <= 1'b0;
     end else begin
       tready_q <= m_axis_tready;
       offered_q <= candidate_valid && port_valid_q;
-      loaded_q <= candidate_valid && !port_valid_q;
     end
   end
 
