@@ -28,9 +28,9 @@ RELEASE_1_4_COMMIT := 3a575eef784646c455cfb167c543dea71ec53dcd
 # with the tag release-2.0)
 RELEASE_2_0_COMMIT := b533f3734a71f9699feb053b0afc46f292f1cacd
 
-# Release 2.2, with whose outputs the release comparison compares this RTL, named by its commit's full hash (tag
-# release-2.2)
-RELEASE_2_2_COMMIT := 7ed95a3e6ed137b23ad6da404c8540e721aa114a
+# Release 2.3, with whose outputs the release comparison compares this RTL, named by its commit's full hash (tag
+# release-2.3)
+RELEASE_2_3_COMMIT := 2314663de77ed2ac4f0d23f469882d80d23bc7c7
 
 # Leave scan_en and test_mode free in layout, so that repair also sees the shift paths
 export SCAN_PINS_FREE := 1

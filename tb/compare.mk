@@ -10,19 +10,16 @@ endif
 COMPARE_DIR ?= build/compare
 COMPARE_JOBS ?= 4
 
-# Compare with release 2.2 (commit 7ed95a3, tag release-2.2). Release 2.3 mends four defects of it, so both sides
-# leave out the cases that the bench added for them (+cases=2.2), the release side expects release 2.2's registers
-# and its outputs at a reset (+release=2.2), and the ID may read 0x4C4B5002 against 0x4C4B5003. Every run must
-# then be equal cycle by cycle, the read data included, except the runs named in COMPARE_TIMING_FREE: their BUILD
-# passes keep one row a cycle where release 2.2 waited, so there each output tag's beats, the terms, the grants and
-# the APB transfers must be equal in order, with timing free. Releases 2.0 (commit
-# b533f3734a71f9699feb053b0afc46f292f1cacd) and 1.4 (commit 3a575eef784646c455cfb167c543dea71ec53dcd) behave as
-# release 2.2 and are compared the same way with COMPARE_REF set to them. Release 1.3 takes
-# COMPARE_REF_ARGS="+release=1.3 +cases=2.2" and COMPARE_ALLOW="--status-bit 9 --id 4C4B5001:4C4B5003".
-COMPARE_REF ?= 7ed95a3e6ed137b23ad6da404c8540e721aa114a
-COMPARE_REF_ARGS ?= +release=2.2 +cases=2.2
-COMPARE_WORKING_ARGS ?= +cases=2.2
-COMPARE_ALLOW ?= --id 4C4B5002:4C4B5003
+# Compare with release 2.3 (commit 2314663, tag release-2.3). Both sides leave out the cases that the bench added for
+# release 2.4 (+cases=2.3), and the registers are equal. Every run must then be equal cycle by cycle, the read data
+# included, except the runs named in COMPARE_TIMING_FREE: their BUILD passes no longer wait for the output port where
+# release 2.3 did, so there each output tag's beats, the terms, the grants and the APB transfers must be equal in
+# order, with timing free. Release 2.2 (commit 7ed95a3e6ed137b23ad6da404c8540e721aa114a) is compared with
+# COMPARE_REF_ARGS="+release=2.2 +cases=2.2", COMPARE_WORKING_ARGS=+cases=2.2 and COMPARE_ALLOW="--id 4C4B5002:4C4B5003".
+COMPARE_REF ?= 2314663de77ed2ac4f0d23f469882d80d23bc7c7
+COMPARE_REF_ARGS ?= +cases=2.3
+COMPARE_WORKING_ARGS ?= +cases=2.3
+COMPARE_ALLOW ?=
 COMPARE_TIMING_FREE ?= workload stalls-1 stalls-2 errors build_edge long_passes apb test_mode
 
 COMPARE_TRACE_SOURCES := tb/port_trace.sv
