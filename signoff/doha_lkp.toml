@@ -167,6 +167,12 @@ command = "make compare-release"
 says = "compare-release: FAIL reset_apb: differs at cycle"
 
 [[fault]]
+name = "output_waits_2_3"
+patch = "tests/faults/output_waits_2_3.patch"
+command = "make output-waits"
+says = "BUILD waits for the output port at 3 words"
+
+[[fault]]
 name = "open_gate"
 patch = "tests/faults/open_gate.patch"
 command = "make gate-duty"

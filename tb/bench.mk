@@ -9,8 +9,9 @@ BENCH_MODELS := tb/models/fakeram_256x64.sv tb/models/fakeram7_64x256.sv tb/mode
 BENCH_SOURCES := tb/lkp_model_pkg.sv tb/doha_lkp_tb.sv
 XCHECK_SOURCES := tb/doha_lkp_xcheck_tb.sv
 
-# The clock gate model with the gate rules stands in for the plain one wherever the bench may look inside the RTL
-BENCH_RULES := tb/gate_rules.sv
+# The clock gate model with the gate rules stands in for the plain one wherever the bench may look inside the RTL, and
+# the output wait check looks at BUILD's waits for the output port there
+BENCH_RULES := tb/gate_rules.sv tb/output_wait_check.sv
 BENCH_RULE_MODELS := $(filter-out tb/models/icg_cell.sv,$(BENCH_MODELS)) $(BENCH_RULES)
 
 # Runs of the bench, each with its plusargs
@@ -41,7 +42,7 @@ BENCH_RUN_FLAGS := +verilator+rand+reset+2 +verilator+seed+7
 BENCH_BIN := $(BENCH_DIR)/doha_lkp_tb/Vdoha_lkp_tb
 XCHECK_BIN := $(BENCH_DIR)/doha_lkp_xcheck_tb/Vdoha_lkp_xcheck_tb
 
-.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS)) bench-xcheck
+.PHONY: bench bench-build $(addprefix bench-,$(BENCH_RUNS)) bench-xcheck output-waits
 
 bench: $(addprefix bench-,$(BENCH_RUNS)) bench-xcheck
 
@@ -67,6 +68,21 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
 	@echo "bench run $* took $$(tail -n 1 $(BENCH_DIR)/$*.time) s"
 	@grep -E '^(FIGURE|BENCH|ERROR)' $(BENCH_DIR)/$*.log | head -n 20
 	$(call bench_verdict,$(BENCH_DIR)/$*.log)
+
+# Hold BUILD's waits for the output port to the interface's rule in the run that meets them
+# The sign-off bench can't look inside the design, so this build's run of build_edge is the check. The run's own
+# verdict is the bench's; this target fails where the run wrote no count, saw no wait to check, or saw a wait below
+# four words.
+output-waits: $(BENCH_BIN)
+	@echo "output-waits: run build_edge: $(bench_args_build_edge)"
+	@$(BENCH_BIN) $(BENCH_RUN_FLAGS) $(bench_args_build_edge) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/output_waits.log 2>&1 || true
+	@line=$$(grep -E 'output port waits: [0-9]+ checked' $(BENCH_DIR)/output_waits.log | tail -n 1); \
+	  test -n "$$line" || { echo "output-waits: FAIL, the run wrote no count of waits"; exit 1; }; \
+	  echo "output-waits: $${line##*waits: }"; \
+	  grep -m 1 'BUILD waits for the output port' $(BENCH_DIR)/output_waits.log || true; \
+	  echo "$$line" | grep -qE ': [1-9][0-9]* checked, [0-9]+ outside a clean window, 0 below four words$$' \
+	    || { echo "output-waits: FAIL, no wait checked or a wait below four words"; exit 1; }; \
+	  echo "output-waits: PASS"
 
 bench-xcheck: $(XCHECK_BIN)
 	@$(XCHECK_BIN) $(BENCH_RUN_FLAGS) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/xcheck.log 2>&1 || true

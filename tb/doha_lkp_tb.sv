@@ -222,12 +222,21 @@ module doha_lkp_tb;
   int error_count = 0;
   string test_name = "workload";
   string release_name = "2.3";
-  string cases_name = "2.3";
+  string cases_name = "2.4";
 
-  // Release 2.2's outputs at a reset, and the cases added in release 2.3, which release 2.2 fails
+  // Release 2.2's outputs at a reset, the cases added in release 2.3, which release 2.2 fails, and those added in
+  // release 2.4, which release 2.3 fails
   bit reset_outputs_2_2 = 1'b0;
   bit cases_2_3 = 1'b1;
+  bit cases_2_4 = 1'b1;
   register_model registers = new();
+
+  // Output port waits, counted by a probe inside the design where the build includes one
+  bit output_wait_probe = 1'b0;
+  int output_waits_checked = 0;
+  int output_waits_outside = 0;
+  int output_waits_short = 0;
+  int output_wait_smallest = -1;
 
   // Report a failed check
   function automatic void fail(string message);
@@ -1458,6 +1467,59 @@ module doha_lkp_tb;
         input_sorted.push_back(table_sorted[9 * step]);
       end
       build_span("BUILD with eight unused values after each value", "eight_unused", 1'b0);
+
+      // Keep one row a cycle with exactly eight unused values between values taken nine times
+      if (!cases_2_4) return;
+      for (int start = 0; start < 4; start++) build_nine_times(start);
+
+      // Report the rows' waits where four unused values follow each value from the first row
+      input_sorted.delete();
+      for (int row = 0; row < rows; row++) begin
+        step = (row < 410) ? row : 409;
+        input_sorted.push_back(table_sorted[5 * step]);
+      end
+      build_span("BUILD with four unused values after each value from the first row", "four_unused_first_row", 1'b0);
+
+      // Report the spans with random gaps of up to eight unused values over a longer table
+      // A draw may also wait at the start of the pass for table beats still to arrive, which the interface does not
+      // bound, so its span is only reported.
+      rows = 1 << 12;
+      table_sorted.delete();
+      for (int index = 0; index < rows; index++) table_sorted.push_back(10 * index + 5);
+      for (int draw = 1; draw <= 4; draw++) build_random_gaps(draw);
+    endtask
+
+    // Take T[start], T[start + 9], T[start + 18] and so on nine rows each, the last value five rows
+    task build_nine_times(int start);
+      input_sorted.delete();
+      for (int row = 0; row < table_sorted.size(); row++) input_sorted.push_back(table_sorted[start + 9 * (row / 9)]);
+      build_span($sformatf("BUILD with eight unused values between values taken nine times, from T[%0d]", start),
+                 $sformatf("nine_times_from_%0d", start));
+    endtask
+
+    // Take each value one to three times with zero to eight unused values after it, then repeat the last value once T
+    // runs out. A run of eight that would begin in lane 7 is drawn again, because the walk may wait there.
+    task build_random_gaps(int draw);
+      int table_index;
+      int copies;
+      int gap;
+      input_sorted.delete();
+      table_index = 0;
+      while (input_sorted.size() < table_sorted.size()) begin
+        copies = $urandom_range(3, 1);
+        repeat (copies) begin
+          if (input_sorted.size() < table_sorted.size()) input_sorted.push_back(table_sorted[table_index]);
+        end
+        gap = $urandom_range(LANES, 0);
+        if (gap == LANES && (table_index + 1) % LANES == LANES - 1) gap = $urandom_range(LANES - 1, 0);
+        if (table_index + gap + 1 < table_sorted.size()) begin
+          table_index += gap + 1;
+        end else begin
+          while (input_sorted.size() < table_sorted.size()) input_sorted.push_back(table_sorted[table_index]);
+        end
+      end
+      build_span($sformatf("BUILD with random gaps of up to eight unused values, draw %0d", draw),
+                 $sformatf("random_gaps_%0d", draw), 1'b0);
     endtask
 
     // Match the first 1,000 rows one to one, then skip the given number of unused values after each row to the end
@@ -2505,12 +2567,22 @@ module doha_lkp_tb;
       default: fail($sformatf("unknown release %s, expected 1.3, 2.2 or 2.3", release_name));
     endcase
 
-    // Leave out the cases added in release 2.3 where +cases=2.2 asks for release 2.2's stimulus
+    // Leave out the cases added after the release that +cases names, so that the run keeps that release's stimulus
     void'($value$plusargs("cases=%s", cases_name));
     case (cases_name)
-      "2.3": cases_2_3 = 1'b1;
-      "2.2": cases_2_3 = 1'b0;
-      default: fail($sformatf("unknown cases %s, expected 2.2 or 2.3", cases_name));
+      "2.4": begin
+        cases_2_3 = 1'b1;
+        cases_2_4 = 1'b1;
+      end
+      "2.3": begin
+        cases_2_3 = 1'b1;
+        cases_2_4 = 1'b0;
+      end
+      "2.2": begin
+        cases_2_3 = 1'b0;
+        cases_2_4 = 1'b0;
+      end
+      default: fail($sformatf("unknown cases %s, expected 2.2, 2.3 or 2.4", cases_name));
     endcase
     $display("[%0t] %s: seed %0d, registers of release %s, cases of release %s", $realtime, test_name, seed,
              release_name, cases_name);
@@ -2557,6 +2629,21 @@ module doha_lkp_tb;
     // Let late traffic show
     repeat (10) @(posedge pclk);
     $display("[%0t] %s: done after %0d cycles, %0d starts", $realtime, test_name, cycle, start_count);
+
+    // Report BUILD's waits for the output port
+    if (cases_2_4 && !output_wait_probe) begin
+      $display("[%0t] %s: output port waits not checked, this build has no probe inside the design", $realtime,
+               test_name);
+    end else if (cases_2_4) begin
+      $display("[%0t] %s: output port waits: %0d checked, %0d outside a clean window, %0d below four words",
+               $realtime, test_name, output_waits_checked, output_waits_outside, output_waits_short);
+      if (output_waits_checked > 0) begin
+        $display("[%0t] %s: output port waits: smallest count %0d words", $realtime, test_name,
+                 output_wait_smallest);
+        $display("FIGURE output_wait_smallest_words %0d", output_wait_smallest);
+      end
+      $display("FIGURE output_waits_checked %0d", output_waits_checked);
+    end
     if (all_errors() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", all_errors());
     $finish;
