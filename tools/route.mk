@@ -147,7 +147,7 @@ signoff: $(BUILD)/$(FINAL_STAGE).gds $(BUILD)/handoff/manifest.txt
 	  $(MAKE) checks CHECKS_DEF=$(BUILD)/$(FINAL_STAGE).def CHECKS_SPEF=$(BUILD)/$(FINAL_STAGE).spef || status=1; \
 	  $(MAKE) check-notch-pins check-pin-positions term-timing || status=1; \
 	  $(MAKE) check-floorplan sim-xcheck sim-gates || status=1; \
-	  $(MAKE) compare-release gate-duty || status=1; \
+	  $(MAKE) compare-release gate-duty output-waits || status=1; \
 	  $(MAKE) equiv equiv-place equiv-final || status=1; \
 	  env -u SCAN_PINS_FREE signoff run signoff/$(DESIGN).toml $(SIGNOFF_ARGS) || status=1; \
 	  exit $$status
