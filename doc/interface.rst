@@ -277,16 +277,21 @@ to eight unused values a cycle. A row waits where more than eight unused
 values lie between two distinct values of A', or exactly eight that begin in
 lane 7 of a table beat, because one step retires at most one table beat.
 
-Rows also wait where the table runs ahead of A' over a stretch, because A' and
-T share the input port and T reaches the walk through the run banks. With four
-unused values after each distinct value the walk keeps one row a cycle. With
-five it waits 21 cycles over 174 rows, and with eight, where A' and T need ten
-input beats and S' and the unused values nine output beats per eight rows, 145
-cycles over 227 rows (bench run ``build_edge``, with the sender's round trip
-at 64 cycles). The output port takes an S' beat and a beat of unused values in
-the same cycle, so a row waits for it only where the two need more than one
-beat a cycle. The unused values after the last distinct value of A' leave
-after the last row.
+The output port holds three beats, its output register and a two-entry skid
+buffer, and takes an S' beat and a beat of unused values in the same cycle, S'
+first. A beat of unused values that finds the port full waits in the build
+unit while the walk goes on, until the next one is packed. With TREADY high, a
+row therefore waits for the output port only where S' and the unused values
+bring it at least four beats in three cycles, more than the one beat a cycle
+that it sends.
+
+Rows also wait where the table runs ahead of A', because A' and T share the
+input port and T reaches the walk through the run banks. How long they wait
+depends on where such a stretch begins, on the order in which the sender
+serves its grants and on its round trip, so this document sets no bound on
+it. The rated figure is the workload's ``build_rows_per_cycle``, with A drawn
+from T (specification, Throughput). The unused values after the last distinct
+value of A' leave after the last row.
 
 FILL
 ^^^^
@@ -647,3 +652,14 @@ Change history
        as in release 2.2.
      - faults of release 2.2 found against this document and the integration
        notes
+   * - 2.4
+     - 0x4C4B5003
+     - none that software can see, so VERSION stays 0x03: BUILD's rows no
+       longer wait for the output port after it has stood idle. The port
+       retires a skid entry in the cycle its empty output register loads it,
+       serves S' ahead of the unused values, and a beat of unused values
+       waits without stopping the walk. Only the order in which BUILD's two
+       output tags interleave and the cycles of BUILD passes change;
+       registers, fields, reset values, port budgets and the cycles of the
+       other passes stay as in release 2.3.
+     - rows waited for the output port where it had room

@@ -270,8 +270,11 @@ The units differ from their estimates for these reasons.
   check of all eight values of every beat against p, the framing checks and the
   grant counters of both tags. The output port adds a two-entry skid buffer
   behind its port register, which takes a word of each tag in one cycle when
-  both entries are free, so that BUILD's S' and unused values never wait for
-  each other while the port has room.
+  both entries are free, tag 0 first. An entry that the empty port register
+  loads leaves the buffer at that edge, so the port holds three words after
+  it has stood idle as at any other time. The build unit stops its walk for a
+  waiting word of unused values only when the next one is packed, so BUILD's
+  rows wait for the port only where S' and the unused values outrun it.
 - The APB unit is near its estimate. It holds the registers, the start toggle
   and the status bundle, which is held on both sides of its request and
   acknowledge handshake.
@@ -1179,3 +1182,11 @@ Change history
        an APB write that met the APB reset completed and was lost;
        ``term_last`` showed 1 without ``term_valid`` at a core reset; BUILD
        rows waited where S' and unused values met at the output port
+   * - 2.4
+     - the output skid buffer retires an entry at the edge where the empty
+       port register loads it and serves tag 0 first; the build unit stops
+       its walk for a waiting word of unused values only when the next one
+       is packed. A new layout of the new netlist on release 2.0's footprint,
+       pins and power grid, with release 2.3's flow and constraints
+     - BUILD rows waited for the output port where it had room, after it had
+       stood idle
