@@ -1064,13 +1064,21 @@ row stall the port until the FIFOs hold 64 beats. The loss therefore depends
 on the order in which the sender serves its bursts, and the figures below hold
 for the testbench's sender alone. For each beat it picks a tag at random among
 those with a grant ready or a burst under way, and its round trip is 64
-cycles. The first pair then takes 10 cycles more than 1,023 for random runs
-and 62 more when run 0 lies wholly below run 1, because the merger then drains
-run 0 alone while it is still filling. The bench run ``merge_level`` measures
-a level of eight pairs of 2,048-value runs: the pass gives 3.9956 values a
-cycle for random runs and 3.9704 for disjoint runs, and 4.0 from the second
-pair on in both. The start-up loss is a fixed cost of each pass, which a
-longer level spreads thinner.
+cycles. The bench run ``merge_level`` merges a level of eight pairs of
+2,048-value runs twice, once with random runs and once with run 0 of each
+pair wholly below run 1, where the merger drains run 0 alone while it is
+still filling. Over 30,000 sequences of the sender's picks (the run with
+``+seed=1`` to ``+seed=30000``, each seed drawing its own runs as well), the
+first pair took 0 to 44 cycles more than 1,023 with random runs (more than 10
+in 7.8% of the sequences, more than 30 in 0.16%) and 28 to 92 more with
+disjoint runs (more than 62 in 33%, more than 80 in 0.18%). The pass gave at
+least 3.9791 values a cycle with random runs and 3.9561 with disjoint runs,
+and 4.0 from the second pair on in every sequence. These are the largest
+losses measured, not a proven bound: the largest grew from 36 and 82 cycles
+over the first 1,000 sequences to 44 and 92 over 30,000, so rarer sequences
+can lose a few cycles more. The run's own seed gives 10 and 62 cycles, 3.9956
+and 3.9704 values a cycle. The start-up loss is a fixed cost of each pass,
+which a longer level spreads thinner.
 
 Register revisions
 ------------------
