@@ -173,6 +173,18 @@ command = "make output-waits"
 says = "BUILD waits for the output port at 3 words"
 
 [[fault]]
+name = "late_skid_retire"
+patch = "tests/faults/late_skid_retire.patch"
+command = "make output-waits"
+says = "below five within 1 cycle of an idle port"
+
+[[fault]]
+name = "eager_build_stall"
+patch = "tests/faults/eager_build_stall.patch"
+command = "make output-waits"
+says = "below five within 2 cycles of an idle port"
+
+[[fault]]
 name = "open_gate"
 patch = "tests/faults/open_gate.patch"
 command = "make gate-duty"

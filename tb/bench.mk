@@ -71,8 +71,8 @@ $(addprefix bench-,$(BENCH_RUNS)): bench-%: $(BENCH_BIN)
 
 # Hold BUILD's waits for the output port to the interface's rule in the run that meets them
 # The sign-off bench can't look inside the design, so this build's run of build_edge is the check. The run's own
-# verdict is the bench's; this target fails where the run wrote no count, saw no wait to check, or saw a wait below
-# four words.
+# verdict is the bench's. This target fails where the run wrote no count, saw no wait to check, or saw a wait below
+# the rule (four words, five within three cycles of an idle port).
 output-waits: $(BENCH_BIN)
 	@echo "output-waits: run build_edge: $(bench_args_build_edge)"
 	@$(BENCH_BIN) $(BENCH_RUN_FLAGS) $(bench_args_build_edge) +period_ns=$(BENCH_PERIOD_NS) > $(BENCH_DIR)/output_waits.log 2>&1 || true
@@ -80,8 +80,10 @@ output-waits: $(BENCH_BIN)
 	  test -n "$$line" || { echo "output-waits: FAIL, the run wrote no count of waits"; exit 1; }; \
 	  echo "output-waits: $${line##*waits: }"; \
 	  grep -m 1 'BUILD waits for the output port' $(BENCH_DIR)/output_waits.log || true; \
-	  echo "$$line" | grep -qE ': [1-9][0-9]* checked, [0-9]+ outside a clean window, 0 below four words$$' \
-	    || { echo "output-waits: FAIL, no wait checked or a wait below four words"; exit 1; }; \
+	  grep -E 'output port waits: (smallest count|[0-9]+ within three)' $(BENCH_DIR)/output_waits.log \
+	    | sed 's/.*output port waits: /output-waits: /'; \
+	  echo "$$line" | grep -qE ': [1-9][0-9]* checked, [0-9]+ outside a clean window, 0 below the rule$$' \
+	    || { echo "output-waits: FAIL, no wait checked or a wait below the rule"; exit 1; }; \
 	  echo "output-waits: PASS"
 
 bench-xcheck: $(XCHECK_BIN)

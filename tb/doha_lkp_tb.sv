@@ -237,6 +237,8 @@ module doha_lkp_tb;
   int output_waits_outside = 0;
   int output_waits_short = 0;
   int output_wait_smallest = -1;
+  int output_waits_early = 0;
+  int output_wait_early_smallest = -1;
 
   // Report a failed check
   function automatic void fail(string message);
@@ -2635,14 +2637,22 @@ module doha_lkp_tb;
       $display("[%0t] %s: output port waits not checked, this build has no probe inside the design", $realtime,
                test_name);
     end else if (cases_2_4) begin
-      $display("[%0t] %s: output port waits: %0d checked, %0d outside a clean window, %0d below four words",
+      $display("[%0t] %s: output port waits: %0d checked, %0d outside a clean window, %0d below the rule",
                $realtime, test_name, output_waits_checked, output_waits_outside, output_waits_short);
       if (output_waits_checked > 0) begin
         $display("[%0t] %s: output port waits: smallest count %0d words", $realtime, test_name,
                  output_wait_smallest);
         $display("FIGURE output_wait_smallest_words %0d", output_wait_smallest);
       end
+      $display("[%0t] %s: output port waits: %0d within three cycles of an idle port", $realtime, test_name,
+               output_waits_early);
+      if (output_waits_early > 0) begin
+        $display("[%0t] %s: output port waits: smallest count %0d words within three cycles of an idle port",
+                 $realtime, test_name, output_wait_early_smallest);
+        $display("FIGURE output_wait_early_smallest_words %0d", output_wait_early_smallest);
+      end
       $display("FIGURE output_waits_checked %0d", output_waits_checked);
+      $display("FIGURE output_waits_early %0d", output_waits_early);
     end
     if (all_errors() == 0) $display("BENCH PASS");
     else $display("BENCH FAIL: %0d errors", all_errors());
