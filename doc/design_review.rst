@@ -5,7 +5,7 @@ The plan was reviewed against the requirements before design work began, by
 reading only, for ordinary operation, limits and mode changes, and budgets. A
 second reading of the plan added cases S1 to S6, release 1.4 added S7,
 release 2.0 added S8 and S9, release 2.1 added S10 to S12, release 2.2
-added S13 and S14, and release 2.3 added S15 to S19.
+added S13 and S14, release 2.3 added S15 to S19, and release 2.4 added S20.
 Each row gives the failing case, its severity, the fix (or why there is none)
 and the test or run that covers it. Bench runs are named by their plusargs.
 
@@ -319,6 +319,22 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        input port with A' and reaches the walk through the run banks.
      - low
      - None: such stretches are outside the rated workload, whose A is drawn
-       from T, and the interface document states the rows' waits as measured.
-     - ``test=build_edge`` (stretches of four and five unused values, eight
-       from the start, reported)
+       from T. The waits depend on where a stretch begins and on the sender's
+       order and round trip, so from release 2.4 the interface document sets
+       no bound on them.
+     - ``test=build_edge`` (stretches of four and five unused values, four
+       from the first row, eight from the start, random gaps, reported)
+   * - S20
+     - After the output port had stood idle, its skid buffer freed the entry
+       that the empty port register loaded only a cycle later, served the tag
+       not served last first, and BUILD froze its walk for any waiting word,
+       so rows waited where the port had room (28 extra cycles in 2,048 rows
+       with eight unused values between values taken nine times).
+     - low
+     - Release 2.4 retires that entry at the edge of the load, serves S'
+       first, and lets a word of unused values wait without stopping the
+       walk until the next is packed. A row now waits for the port only where
+       S' and the unused values bring it at least four beats in three cycles,
+       and five within three cycles of an idle port.
+     - ``test=build_edge`` (values taken nine times, from T[0] to T[3]),
+       ``make output-waits`` (every wait of the walk for the port)

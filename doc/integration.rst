@@ -22,9 +22,10 @@ commit 7adc7c9, is the clean build of release 2.1, release 2.0's RTL,
 footprint and pins closed with ``clk`` at 909 ps. Run r12, commit 967baf0,
 is the clean build of release 2.2, release 2.1 with its scan chains ordered
 by clock gate. Run r14, commit 871edc9, is the clean build of release 2.3,
-which mends four faults of release 2.2 in the RTL. The figures below are
-r14's unless another run is named, and the pin section describes the
-abstract of releases 2.0 to 2.3, which are equal. Figures that rest on the SRAM
+which mends four faults of release 2.2 in the RTL, and run r16, commit
+7be31e1, that of release 2.4, which changes BUILD's output path. The figures
+below are r16's unless another run is named, and the pin section describes
+the abstract of releases 2.0 to 2.4, which are equal. Figures that rest on the SRAM
 macros' single typical view (their timing, power and IR share) are estimates.
 
 Views
@@ -209,7 +210,7 @@ ends on its edge: ``term_den`` on M4 at the notch's west edge, the other term
 pins on M5 at its south edge. The block's own wires that join a pin end inside
 it, so in the abstract the obstructions on a pin's layer stop 0.091 um or more
 short of the edge (0.091 um at ``term_den`` bit 6, 0.096 um at ``term_num``
-bit 0, and 0.1 um elsewhere in r10; in r11 to r14 ``scripts/notch_pins.py`` again
+bit 0, and 0.1 um elsewhere in r10; in r11 to r16 ``scripts/notch_pins.py`` again
 found the last routing pitch of every pin free), and nothing of the block lies between a pin and its edge or
 inside the notch. Abut the neighbour's pin of the same
 net at the edge, on the same layer and track. ``scripts/notch_pins.py``
@@ -256,8 +257,9 @@ The requirements bound the static IR drop at 3% per rail, and the drops of
 the block and the top add. The block's own drop was computed with ideal
 supplies at its M9 pins, at the workload's power at 909 ps with each SRAM at
 4.31 mW, so the top's grid may lose at most the rest between its supply and
-those pins (figures at 0.7 V, r14; release 2.2 left 1.26% and 1.19%,
-release 2.1 1.26% and 1.49%, release 2.0 at 1.0 GHz 1.08% and 1.12%).
+those pins (figures at 0.7 V, r16; release 2.3 left 1.37% and 1.31%,
+release 2.2 1.26% and 1.19%, release 2.1 1.26% and 1.49%, release 2.0 at 1.0
+GHz 1.08% and 1.12%).
 
 .. list-table::
    :header-rows: 1
@@ -266,19 +268,19 @@ release 2.1 1.26% and 1.49%, release 2.0 at 1.0 GHz 1.08% and 1.12%).
      - Drop inside the block
      - Left to the top
    * - VDD
-     - 1.37% (9.6 mV)
-     - 1.63% (11.4 mV)
+     - 1.17% (8.2 mV)
+     - 1.83% (12.8 mV)
    * - VSS
-     - 1.31% (9.2 mV)
-     - 1.69% (11.8 mV)
+     - 1.08% (7.6 mV)
+     - 1.92% (13.4 mV)
 
 The power comes from the workload bench run in functional mode at the typical
-corner with ``clk`` at 909 ps (r14). Each copy draws about 86 mA at 0.7 V,
-and eight copies about 484 mW. Release 2.2 drew 60.1 mW a copy (r12),
-release 2.1 60.5 mW (r11), and release 2.0 at 1.0 GHz 56.2 mW (r10); the
-standard cells take 15.75 pJ a cycle (15.46 pJ in release 2.2, 15.80 pJ in
-release 2.1, 15.77 pJ in release 2.0), since the workload's BUILD pass no
-longer waits where its output tags meet.
+corner with ``clk`` at 909 ps (r16). Each copy draws about 86 mA at 0.7 V,
+and eight copies about 481 mW. Release 2.3 drew 60.5 mW a copy (r14),
+release 2.2 60.1 mW (r12), release 2.1 60.5 mW (r11), and release 2.0 at 1.0
+GHz 56.2 mW (r10); the standard cells take 15.44 pJ a cycle (15.75 pJ in
+release 2.3, 15.46 pJ in release 2.2, 15.80 pJ in release 2.1, 15.77 pJ in
+release 2.0).
 
 .. list-table::
    :header-rows: 1
@@ -286,17 +288,17 @@ longer waits where its output tags meet.
    * - Part
      - Power (mW)
    * - clock tree and clock gates
-     - 4.8
+     - 4.7
    * - registers
-     - 5.8
+     - 5.7
    * - other logic
-     - 6.7
+     - 6.6
    * - standard cells
-     - 17.3
+     - 17.0
    * - SRAMs, ten macros at 4.31 mW each (estimate)
      - 43.1
    * - total
-     - 60.5
+     - 60.1
 
 Clocks
 ------
@@ -310,17 +312,16 @@ mean. The Liberty views give the insertion delay against the input slew
 (``min_clock_tree_path`` and ``max_clock_tree_path``) for the top's clock tree
 tool to balance to.
 
-Most of the block's registers sit behind its 312 clock gates (12,756 of
-13,355 flip-flops), each enabled by the load condition of its group.
-``scan_en`` opens every gate as well, so the chains shift through them. The
-tree is built through the gates and evened out once it stands. At SS the
-arrivals at the registers spread over 40.4 ps in the flow's timing of the
-final layout, and sign-off's clock skew is 38.2 ps, against 42.2 ps in
-release 2.2 (r12), 45.5 ps in release 2.1 (r11), 34.4 ps in release 2.0
+Most of the block's registers sit behind its 312 clock gates (12,755 of 13,354
+flip-flops), each enabled by the load condition of its group. ``scan_en``
+opens every gate as well, so the chains shift through them. The tree is built
+through the gates and evened out once it stands. At SS the arrivals at the
+registers spread over 40.6 ps in the flow's timing of the final layout, and
+sign-off's clock skew is 39.9 ps, against 38.2 ps in release 2.3 (r14), 42.2
+ps in release 2.2 (r12), 45.5 ps in release 2.1 (r11), 34.4 ps in release 2.0
 (r10), 40.6 ps in releases 1.3 and 1.4 (r08, r09), about 50 ps in release 1.2
 (r07) and 30 ps in release 1.1 (r06). The port registers, which the port
-budgets count against, stay within 19.4 ps of the mean (18.1 ps in
-functional mode).
+budgets count against, stay within 20.9 ps of the mean in both modes.
 
 .. list-table::
    :header-rows: 1
@@ -332,29 +333,29 @@ functional mode).
      - Port registers from the mean, at most (ps)
    * - ``clk``
      - SS
-     - 248.3
-     - 224.7, 265.1
-     - 18.1
+     - 254.9
+     - 236.1, 276.7
+     - 20.9
    * - ``clk``
      - FF
-     - 146.3
-     - 130.8, 158.5
-     - 10.2
+     - 151.4
+     - 136.4, 174.0
+     - 19.9
    * - ``pclk``
      - SS
-     - 94.5
-     - 88.2, 92.4
-     - 0.8
+     - 104.1
+     - 97.9, 102.6
+     - 2.6
    * - ``pclk``
      - FF
-     - 55.5
-     - 51.2, 55.5
-     - 0.8
+     - 61.5
+     - 57.1, 61.3
+     - 2.4
 
-These are the functional mode's figures of r14. The mean and the port
+These are the functional mode's figures of r16. The mean and the port
 registers come from sign-off, and the earliest and latest register from the
-flow's timing of the final layout. The flow's mean arrival is 2.2 to 4.3 ps
-earlier than sign-off's, which puts sign-off's ``pclk`` means above the
+flow's timing of the final layout. The flow's mean arrival lies from 3.4 ps
+earlier to 0.2 ps later than sign-off's, which puts sign-off's ``pclk`` means above the
 flow's latest register. The block was closed with each clock pin driven by a
 ``BUFx4_ASAP7_75t_L``, as every input, which gives a rising slew of about
 52 ps at SS and 26 ps at FF into the 12.5 to 13.0 fF of the ``clk`` pin, and
@@ -362,13 +363,15 @@ of about 43 ps and 22 ps into the 9.0 to 9.5 fF of the ``pclk`` pin. A
 slower edge lengthens the insertion delay as the Liberty views state, up to
 their limit of about 300 ps.
 
-Hold at FF has 6.9 ps left on the worst path of the block, a link of the
-``pclk`` chain inside the APB status handshake (``u_status_sync.hold_q[102]``
-to ``hold_q[72]``). Both ends of that path hang on the block's own tree, so
-the top does not change it. The flow repairs hold to 7 ps, and the hold
-margins at the ports, 8.8 ps at the least (at a scan input), are in the
-budget table below (release 2.2 left 8.4 ps, release 2.1 10.0 ps, release
-2.0 12.1 ps, release 1.4 3.4 ps at ``s_axis_tdata[79]``).
+Hold at FF has 7.2 ps left on the worst path of the block, a scan link on
+``clk`` from the build unit's A' buffer to the fill unit's buffer
+(``u_build.g_a_buffer_lane[2].a_buffer_q[8]`` to
+``u_fill.g_buffer_lane[1].buffer_q[10]``). Both ends of that path hang on the
+block's own tree, so the top does not change it. The flow repairs hold to 7
+ps, and the hold margins at the ports, 10.9 ps at the least (at an input
+stream pin), are in the budget table below (release 2.3 left 8.8 ps, release
+2.2 8.4 ps, release 2.1 10.0 ps, release 2.0 12.1 ps, release 1.4 3.4 ps at
+``s_axis_tdata[79]``).
 
 Port budgets
 ------------
@@ -380,7 +383,7 @@ period less the budget. The minimum delays assumed outside are 0 ps, so an
 input must not change before the edge at the block's registers, and a receiver
 must not need an output to hold past that edge. The margins are what sign-off
 left beyond those figures in functional mode, at SS for setup and at FF for
-hold (r14, with ``clk`` at 909 ps; the budgets are the same delays as at 1.0
+hold (r16, with ``clk`` at 909 ps; the budgets are the same delays as at 1.0
 GHz, so at 1.0 GHz each setup margin grows by 91 ps). Skew between the top's clock at a neighbor and the block's mean
 arrival comes out of them.
 
@@ -395,28 +398,28 @@ arrival comes out of them.
    * - input stream
      - ``s_axis_*``
      - 500 ps
-     - 128.5, 134.8
-     - 12.5, 86.5
+     - 109.3, 143.3
+     - 10.9, 83.1
    * - output stream
      - ``m_axis_*``
      - 450 ps
-     - 98.5, 140.8
-     - 30.7, 45.0
+     - 107.0, 166.9
+     - 26.5, 47.7
    * - term port
      - ``term_*``
      - 350 ps
-     - 186.0, 188.3
-     - 16.4, 47.1
+     - 219.6, 215.6
+     - 17.9, 46.7
    * - APB
      - ``apb_*``
      - 4 ns of 10 ns
-     - 5,837, 5,646
-     - 13.0, 52.9
+     - 5,838, 5,674
+     - 12.6, 59.3
    * - scan pins in functional mode
      - ``scan_in``, ``scan_out``
      - 500 ps on chains 0 to 14, 4 ns on chain 15
-     - 153.4, 132.3
-     - 8.8, 53.3
+     - 122.6, 156.4
+     - 17.5, 53.8
 
 In shift mode every pin has 4 ns of its 10 ns period, and the resets are timed
 like data pins against both clocks. In functional mode ``test_mode`` and
@@ -515,11 +518,12 @@ Chains 0 to 14 shift on ``clk`` and chain 15 on ``pclk``, so no chain crosses
 a domain, and the reset synchronizers are off the chains. At the top, join
 chains only with chains of the same clock, for example the same chain of the
 eight copies end to end. Each scan flip-flop feeds the next from its inverting
-output, the only one the kit's scan flip-flop has, so a chain can deliver
-its data inverted. The chain table (``doha_lkp_chains.csv``) gives each
-chain's ports, clock, length, first and last flip-flop, the buffers and
-inverters in its links, and whether its output is inverted. In r10 to r14
-chains 0, 2, 4, 6, 8, 10 and 12 invert, and the others do not. The shift-mode
+output, the only one the kit's scan flip-flop has, so a chain can deliver its
+data inverted. The chain table (``doha_lkp_chains.csv``) gives each chain's
+ports, clock, length, first and last flip-flop, the buffers and inverters in
+its links, and whether its output is inverted. In r16 the chains of 869 flip-
+flops invert (chains 0, 1, 3, 5, 6, 8, 10, 11 and 13), and the others do not
+(in r10 to r14 chains 0, 2, 4, 6, 8, 10 and 12 inverted). The shift-mode
 Liberty views time the scan pins for the top's own chains.
 
 Metal-only fixes
@@ -628,6 +632,34 @@ The abstract's obstructions are drawn from the block's own wires, which is
 why a fix changes them. The top routes nothing over the block, so the changed
 shapes inside the outline do not change the top's routing. ``make handoff``
 checks the new abstract's pins at the notch as it checks every abstract.
+
+Taking release 2.4
+^^^^^^^^^^^^^^^^^^
+
+Release 2.4 changes BUILD's output path in the RTL and is laid out anew on the
+same footprint, pins, power grid and clock. A top that holds release 2.3
+takes every view anew; its software and its sender need no change.
+
+- Function: BUILD's rows no longer wait for the output port after it has
+  stood idle. S' beats (tag 0) go ahead of beats of unused values (tag 1)
+  where both are offered, so the two tags interleave in another order; each
+  tag's beats keep their order and content. Every other pass keeps release
+  2.3's cycles at the ports.
+- Software: ID (offset 0x000) still reads 0x4C4B5003, since no register,
+  field or error case changes.
+- Views: take every view anew. The GDS, netlist, both SPEF files, the chain
+  table, the spare table and the four Liberty views are new because the
+  netlist and layout are. Both SDC files are release 2.3's.
+- Chains: the 16 chains keep their ports and clocks, and those on ``clk``
+  keep 869 or 870 flip-flops, but the lengths moved between chains: chains
+  1, 3, 5, 11 and 13 now hold 869 and invert, chains 2, 4 and 12 hold 870
+  and no longer invert, and every chain holds other flip-flops. Regenerate
+  the test patterns from the new chain table.
+- Footprint, notch, pins, power grid and clock: unchanged. The abstract's size
+  and every pin equal release 2.0's (``make check-pin-positions``), and
+  ``clk`` runs at 909 ps or slower. Port budgets are unchanged, and the
+  Liberty views give the new delays.
+- Masks: every layer is new.
 
 Taking release 2.3
 ^^^^^^^^^^^^^^^^^^

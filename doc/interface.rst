@@ -283,7 +283,8 @@ first. A beat of unused values that finds the port full waits in the build
 unit while the walk goes on, until the next one is packed. With TREADY high, a
 row therefore waits for the output port only where S' and the unused values
 bring it at least four beats in three cycles, more than the one beat a cycle
-that it sends.
+that it sends, and at least five where the wait falls within three cycles of
+the port standing idle.
 
 Rows also wait where the table runs ahead of A', because A' and T share the
 input port and T reaches the walk through the run banks. How long they wait

@@ -1,6 +1,118 @@
 Releases
 ========
 
+Release 2.4
+-----------
+
+Release 2.4 mends BUILD's output path in the RTL, so that rows no longer
+wait for the output port where it has room. Registers, fields and error
+cases are release 2.3's, so VERSION stays 0x03 (ID 0x4C4B5003). It is laid
+out anew on release 2.0's footprint, pins, power grid and clock tree
+settings, with release 2.3's flow and constraints. A top that holds release
+2.3 takes every view anew; release 2.3 stays buildable from its commit
+2314663.
+
+What changed, and why
+~~~~~~~~~~~~~~~~~~~~~
+
+After the output port had stood idle, its skid buffer freed the entry that
+the empty port register loaded only a cycle after the load, so the port
+took two words in its first two cycles where it holds three. The skid
+buffer also served the tag not served last first, and the build unit froze
+its walk while any output word waited. With eight unused values between
+values taken nine times, output tag 0 spanned 2,097 cycles against the 2,069
+that the lane-7 rule allows, and random columns waited 9 to 17 cycles in
+4,096 rows, each time after the port had stood idle.
+
+- Output port (``lkp_stream_out``): an entry that the empty port register
+  loads leaves the skid buffer at that edge, and tag 0 (S') goes first where
+  both tags offer. Only BUILD uses tag 1, so only BUILD's interleaving of the
+  two tags changes.
+- Build unit (``lkp_build``): a waiting word of unused values stops the walk
+  only when the packer has the next one; a waiting S' still stops it, since
+  the next row shifts its register.
+
+With TREADY high, a row now waits for the output port only where S' and the
+unused values bring it at least four beats in three cycles, and five within
+three cycles of an idle port (interface, BUILD). The nine-times column spans 2,069 cycles from each of T[0] to T[3].
+The interface's BUILD paragraph no longer gives figures for waits where the
+table runs ahead of A', which depend on where such a stretch begins and on
+the sender; the rated workload keeps 1.0007 rows a cycle. The specification's
+Throughput section gives MERGE's start-up loss over 30,000 sequences of the
+bench's sender in place of one draw.
+
+The netlist (SHA-256 ``5639ceeb...``, 56,771 cells) fills the fixed L to
+45.942% at the floorplan (release 2.3: 46.023%). ``make compare-release``
+compared every bench run with release 2.3 (commit 2314663) without the new
+cases: reset_core, reset_apb, merge_disjoint and merge_level equal cycle by
+cycle, the other eight, whose BUILD passes change their cycles, equal in the
+order of every output tag's beats, the terms, the grants and the APB
+transfers; 12 runs, 739,350 cycles, no read differs.
+
+Checks
+~~~~~~
+
+``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 7be31e1
+(made without tags, beside the lock's folder), with an empty build folder,
+ended in SIGNOFF PASS with 31 checks passed, ``lock`` among them,
+``antenna`` and ``levels`` having nothing to judge, and ``record`` writing
+``runs/signoff.csv`` anew (run r16, ``runs/r16_output_waits.rst``, 55
+minutes, make exit 0). Setup at SS is +57.9 ps in functional mode at 909 ps
+and +676.5 ps in shift mode, hold at FF +7.2 ps in both, standard-cell power
+16.99 mW at 909 ps, and the IR drop 1.17%. The views written by that run
+equal those of the working build that the committed views come from, byte
+for byte.
+
+CI (``.ci/run``) runs the function checks, the flow through placement with
+its equivalence proof and early sign-off, the floorplan check and its
+selftest, the release comparison with release 2.3, the pin checks of the
+committed abstract against release 2.0's, the output wait check and the gate
+duty. In a clone of main made without tags, with ``HOME`` empty, it passed at
+commit 7be31e1 in 15 minutes 3 seconds. The release is tagged
+``release-2.4`` at the commit that records this.
+
+Contents
+~~~~~~~~
+
+Every view but the abstract's size and pins is new. The large views stay in
+the build folder; these are their sizes and SHA-256 in run r16:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bytes
+     - SHA-256
+   * - ``doha_lkp.gds``
+     - 141,177,366
+     - ``9fd86998f52450ec06867d9056c2be25a7c9adad72bb44b7859f73187a10fdae``
+   * - ``doha_lkp.v``
+     - 12,451,096
+     - ``308ceab56014133cdce3273f1364c7842f960001accfc21a4ef660a4b08bb560``
+   * - ``doha_lkp_slow_max.spef``
+     - 97,238,593
+     - ``3cead62623dcca7979b4ef20a0a8ec868fd3fa658dc6d738a50d78cb62b0d7db``
+   * - ``doha_lkp_fast_min.spef``
+     - 97,238,593
+     - ``3cead62623dcca7979b4ef20a0a8ec868fd3fa658dc6d738a50d78cb62b0d7db``
+
+The text views in ``handoff/`` are the abstract (release 2.0's size, notch
+and pins, with the new layout's obstructions), the four Liberty views, both
+SDC files (release 2.3's), the chain table (chains 0 to 14 of 869 or 870
+flops on ``clk``, the chains of 869 inverting, chain 15 of 298 on ``pclk``,
+with new flops) and the spare table (84 groups, 1,512 cells, none used).
+The integration notes' section "Taking release 2.4" lists what a top changes.
+
+Open items
+~~~~~~~~~~
+
+- The registers' clock arrivals at SS spread over 40.6 ps in the flow's final
+  report, against the 35 ps aimed at.
+- MERGE's start-up loss is measured over 30,000 sequences of the bench's
+  sender, not bounded (specification, Throughput).
+- The fill unit's surviving mutant, the 134 router findings at the term pins'
+  ends (by design) and release 1.2's standing items, as the README lists them.
+
 Release 2.3
 -----------
 

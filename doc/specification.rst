@@ -113,9 +113,9 @@ interface and the merger. No logic was added or left out to meet an estimate.
 LANES = 4 would bring the block near 50,000 cells, but it would halve the sort
 rate, which the locked goal holds at eight values a cycle, so LANES stays 8.
 
-The figures below come from the synthesis of run r07, commit 2d2ae4c (a clean
-rebuild from an empty build folder, release 1.2), and are refreshed from each
-new synthesis. The cells and Liberty area of each unit are read from the report of
+The figures below come from the synthesis of run r16 (release 2.4, a clean
+build from an empty build folder), and are refreshed from each new
+synthesis. The cells and Liberty area of each unit are read from the report of
 cells by unit (``build/doha_lkp/synth/units.rpt``), summing the instances of a
 row. The two SRAM-interface instances also hold the ten macros, whose Liberty
 area (687.971 um2 for each ``fakeram_256x64``, 1,517.411 um2 for each
@@ -133,68 +133,68 @@ and placement.
    * - Sort network
      - ``u_sort``
      - 6,000
-     - 4,863
-     - 680.6
+     - 4,904
+     - 685.4
    * - Run merger
      - ``u_merge``
      - 10,000
-     - 10,727
-     - 1,644.2
+     - 10,742
+     - 1,648.7
    * - Quotient terms
      - ``u_quotient``
      - 20,000
-     - 11,513
-     - 1,747.0
+     - 11,505
+     - 1,750.5
    * - Build
      - ``u_build``
      - 5,000 with fill
-     - 11,027
-     - 1,649.6
+     - 10,505
+     - 1,627.6
    * - Fill
      - ``u_fill``
      - with build
-     - 3,958
-     - 660.7
+     - 3,862
+     - 648.4
    * - Control
      - ``u_ctrl``, the four ``u_reset_*`` and the top level
      - 3,000
-     - 4,080
-     - 424.7
+     - 5,157
+     - 477.1
    * - Stream ports
      - ``u_stream_in``, ``u_stream_out``
      - 3,500
-     - 5,190
-     - 930.1
+     - 5,252
+     - 901.5
    * - APB and crossings
      - ``u_apb_regs``
      - 1,500
-     - 1,343
-     - 207.0
+     - 1,324
+     - 206.1
    * - SRAM interface
      - ``u_run_banks``, ``u_prefetch``, macros apart
      - 1,000
-     - 3,588
-     - 506.8
+     - 3,510
+     - 506.6
    * - Total
      -
      - 50,000
-     - 56,289
-     - 8,450.7
+     - 56,761
+     - 8,451.8
    * - of which inverters right behind a flip-flop
      - all units
      -
-     - 6,642
+     - 7,178
      -
    * - SRAM macros
      - in ``u_run_banks`` (8) and ``u_prefetch`` (2)
      - 10
      - 10
      - 8,538.6
-   * - Final layout, with taps, buffers and the scan-enable tree (r07)
+   * - Final layout, with taps, buffers and the scan-enable tree (r16)
      -
      -
-     - 72,213
-     - 11,056.9
+     - 67,448
+     - 10,638.1
 
 The total's area is the report's total less the macros. The last row is the
 standard-cell count and area that sign-off measures on the final layout.
@@ -209,19 +209,19 @@ standard-cell count and area that sign-off measures on the final layout.
    * - Sort and merge network
      - sort network, run merger
      - 16,000
-     - 18,577
+     - 15,646
    * - Quotient terms
      - quotient terms
      - 20,000
-     - 12,304
+     - 11,505
    * - Build unit and control
      - build, fill, control
      - 8,000
-     - 21,829
+     - 19,524
    * - Ports, APB and SRAM interface
      - stream ports, APB, SRAM interface
      - 6,000
-     - 11,283
+     - 10,086
 
 Two rules of the flow add cells to every unit, and no estimate counted them.
 The kit's flip-flops have only an inverted output, and synthesis keeps every
@@ -681,10 +681,10 @@ own RC stays small at this length (about 5 ps for 50 um of M4).
 A fix that threads one spare into a path adds at most twice the reach of
 wire. Those 50 um cost about 50 ps at SS behind an x1 cell (5.5% of the
 909 ps period), or about 15 ps where the group's ``BUFx6f`` drives them. In the
-final layout of run r14, at 909 ps, 83.6% of the 13,330 register data pins
+final layout of run r16, at 909 ps, 87.3% of the 13,328 register data pins
 have 100 ps of setup slack or more at SS (``make endpoint-slack`` on that
-layout; 82.7% in run r12, 82.6% in run r11, 88.8% in run r10 and 91.2% in
-run r08 at 1.0 GHz),
+layout; 83.6% in run r14, 82.7% in run r12, 82.6% in run r11, 88.8% in run
+r10 and 91.2% in run r08 at 1.0 GHz),
 which such a fix can afford.
 
 Placement
@@ -715,7 +715,7 @@ prints every tile for which it finds no room.
 The number of groups in each region therefore follows from the reach and from
 where the logic lies, not from a utilization figure. The regions follow the
 floorplan. The lower band is the part below the top of bank 0's macros, and
-the last column gives the largest distance in the final layout of run r14,
+the last column gives the largest distance in the final layout of run r16,
 over the region's functional registers and every kind, from a register to the nearest spare of that kind.
 
 .. list-table::
@@ -737,15 +737,15 @@ over the region's functional registers and every kind, from a register to the ne
      - the lower band between the banks, where the sort network and the
        merger lie
      - 17
-     - 19.9
+     - 20.9
    * - ``bank1``
      - the lower band across bank 1, its channel included
      - 4
-     - 13.7
+     - 14.2
    * - ``east``
      - the lower band east of bank 1, outside the numerator area
-     - 12
-     - 20.0
+     - 13
+     - 19.9
    * - ``numerator``
      - the numerator multiplier's guided area under the notch
      - 5
@@ -753,12 +753,12 @@ over the region's functional registers and every kind, from a register to the ne
    * - ``denominator``
      - the denominator multiplier's guided area at the east end of the arm
      - 4
-     - 16.8
+     - 18.6
    * - ``arm``
      - the upper arm with the prefetch SRAMs and the build and fill units,
        outside the denominator area
-     - 38
-     - 20.2
+     - 37
+     - 20.1
 
 Congested areas
 ~~~~~~~~~~~~~~~
@@ -775,10 +775,11 @@ Of the 98,631 gcells counted, 1,692 were at 90% or more, and they fill 73
 squares (71 in release 2.1's map, 68 in both). These lie at the top of the
 input strip, in the prefetch channel and its mouth, in the gap between bank
 1's macro rows and along its south edge, and along the notch's west and south
-edges. Release 2.2's final layout held the same 73 squares, and release 2.3's
+edges. Release 2.2's final layout held the same 73 squares, release 2.3's
 clock-tree layout holds 72 (1,590 gcells at 90% or more), 54 of them in the
-committed map. The channels between the bank columns keep room in that map,
-so spares may stand there.
+committed map, and release 2.4's 59 (1,352 gcells), 57 of them in that map.
+The channels between the bank columns keep room in that map, so spares may
+stand there.
 
 Ties and outputs
 ~~~~~~~~~~~~~~~~
@@ -840,9 +841,9 @@ Count, area and leakage
    :header-rows: 1
 
    * - Figure
-     - Final layout, run r14
+     - Final layout, run r16
    * - groups
-     - 84 (85 in release 2.2, 86 in releases 2.0 and 2.1)
+     - 84 (84 in release 2.3, 85 in release 2.2, 86 in releases 2.0 and 2.1)
    * - cells, tie cells included
      - 1,512
    * - area
@@ -968,9 +969,9 @@ The netlist's full SHA-256 is
 ``cb29edadc1b6efd69b392feaa5783357285ce244d351a33cba8af808844a8f7a``. A later
 netlist whose derivation differs keeps the fixed outline as long as its
 starting utilization stays within 45.9 to 46.1%, and the floorplan prints
-that the two differ. Release 2.3's netlist (SHA-256 ``a513cdc6...``, 57,539
-cells) has 9,457.1 um2 of standard cells at scan-flop area, so it fills the
-fixed L to 46.023%; its derivation would give 265.734 by 177.120 um.
+that the two differ. Release 2.4's netlist (SHA-256 ``5639ceeb...``, 56,771
+cells) has 9,425.3 um2 of standard cells at scan-flop area, so it fills the
+fixed L to 45.942%; its derivation would give 265.302 by 177.120 um.
 
 Data enters from the west, is sorted and merged in the centre, and leaves by the
 south edge or by the notch. From west to east the lower band (the full width,

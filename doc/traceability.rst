@@ -23,14 +23,18 @@ and every sign-off check passed. Run r12, commit 967baf0, is the clean build of 
 clone without tags; every own check and every sign-off check passed. Run r14,
 commit 871edc9, is the clean build of release 2.3, which mends four faults of
 release 2.2 in the RTL, from a fresh clone without tags; every own check and
-every sign-off check passed. The figures below are r08's, release 1.3's,
+every sign-off check passed. Run r16, commit 7be31e1, is the clean build of
+release 2.4, which mends BUILD's output path, from a fresh clone without tags;
+every own check and every sign-off check passed. The figures below are r08's,
+release 1.3's,
 unless a row names another run. The section on release 1.4 gives its
 requirement and the figures that r09 changed, the section on release 2.0 its
 targets and every figure that r10 changed on the new layout, and the last
 section on release 2.1 its targets and every figure that r11 changed at 909
 ps, the section on release 2.2 its targets and every figure that r12
-changed, and the last section release 2.3's mends, their tests and every
-figure that r14 changed;
+changed, the section on release 2.3 its mends, their tests and every
+figure that r14 changed, and the last section release 2.4's mend, its tests
+and every figure that r16 changed;
 where a row and a later section differ, the later section's figure stands. A
 row without evidence says so.
 
@@ -1092,3 +1096,127 @@ row without evidence says so.
        committed abstract and their selftest, gate duty)
      - passed in 9 minutes 34 seconds
      - commit 0e0ee3b
+   * - **Release 2.4: BUILD's output path**
+     -
+     -
+     -
+   * - With TREADY high, a BUILD row waits for the output port only where S'
+       and the unused values bring it at least four beats in three cycles,
+       and five within three cycles of an idle port
+     - ``make output-waits`` (``test=build_edge`` in a bench build that
+       counts, at every wait of the walk for the port, the beats taken in
+       the last three cycles and those waiting); the faults
+       ``output_waits_2_3`` (release 2.3's output port and stall),
+       ``late_skid_retire`` and ``eager_build_stall`` (each half of the mend
+       undone)
+     - 9 waits checked, at least 5 beats each, 1 of them within three
+       cycles of an idle port (seeds 1 to 12: 9 to 16 waits, 0 to 6 early,
+       at least 5); release 2.3: 126 of 143 waits below the rule, at 3
+       beats; each half of the mend undone: 5 below the rule, at 4 beats
+     - r16, own checks
+   * - Eight unused values between values taken nine times keep one row a
+       cycle but for the lane-7 rule
+     - ``test=build_edge``: span of output tag 0 against its bound, from T[0]
+       to T[3]
+     - 2,069 cycles from each start, the bound (release 2.3: 2,097 from T[1]
+       and T[2])
+     - r16 (bench), and the bench on release 2.3's RTL
+   * - Waits where the table runs ahead of A' (not bounded by the interface)
+     - ``test=build_edge``, spans reported
+     - four unused values after each from the first row 2,082 (bound 2,041);
+       eight after each 2,184 (2,068); four draws of random gaps over 4,096
+       rows 4,092, 4,089, 4,098 and 4,089 (4,089)
+     - r16 (bench)
+   * - MERGE's start-up loss for the testbench's sender
+     - ``test=merge_level`` with ``+seed=1`` to ``+seed=30000``
+     - first pair 0 to 44 cycles over 1,023 with random runs, 28 to 92 with
+       disjoint runs; at least 3.9791 and 3.9561 values a cycle over the
+       level; measured, not a proven bound
+     - sweep outside sign-off, on the release's RTL
+   * - Function equal to release 2.3's
+     - ``make compare-release`` against release 2.3's RTL (commit 2314663),
+       without the cases added for release 2.4
+     - 12 runs, 739,350 cycles: four equal cycle by cycle, eight with their
+       BUILD passes changed equal in the order of beats, terms, grants and
+       APB transfers; no read differs
+     - r16, own checks
+   * - Setup at SS at 909 ps in ``func``, +20 ps aimed at; shift mode at 10
+       ns; hold at FF at least +5 ps in both modes
+     - sign-off ``slack``
+     - +57.9 ps, +676.5 ps; hold +7.2 ps (the flow's margin 7 ps, its last
+       figure +7.6 ps)
+     - r16
+   * - Hold cells by class
+     - ``make closure-report``, ``make scan-links`` (bar 4,180)
+     - 2,127 in all: 279 on scan links (280 by ``make scan-links``), 688 at
+       port inputs, 1,160 on functional paths; 143.8 um2 (release 2.3:
+       1,886, 125.2 um2)
+     - r16, own checks
+   * - Standard-cell power at most 18.4 mW on the workload at 909 ps
+     - sign-off ``power``, ``scripts/power_units.py``
+     - 16.99 mW (17.33), 15.44 pJ a cycle
+     - r16
+   * - Static IR drop at most 3% per rail, each SRAM at about 4.3 mW
+     - sign-off ``ir``
+     - VDD 1.17%, VSS 1.08%
+     - r16
+   * - SLVT at most 28% of cells
+     - ``make slvt-share``
+     - 12.3%
+     - r16, own checks
+   * - Footprint and pins equal to release 2.0's; starting utilization of the
+       fixed L within 45.9 to 46.1%
+     - ``make check-pin-positions``, ``make check-notch-pins``, ``make
+       check-floorplan``
+     - macro lines and 712 of 712 pins equal; 67 of 67 term pins; 45.942%
+       (45.939% by the check, which names the fixed outline)
+     - r16, own checks
+   * - Registers' clock arrival spread at SS, 35 ps aimed at
+     - the flow's final report, sign-off ``clocks``
+     - **Missed.** 40.6 ps in the flow, sign-off's skew 39.9 ps
+     - r16
+   * - Port-register skew and clock slew
+     - sign-off ``clocks``
+     - 20.9 ps in both modes (limit 45.45 ps in ``func``), 32.4 ps
+     - r16
+   * - Spares of every kind within 25 um of every register
+     - ``make check-spares``
+     - 84 groups, 1,512 cells, 21.4 um at the farthest
+     - r16, own checks
+   * - Global route without overflow
+     - the route stage
+     - 0 overflow, 16.20%
+     - r16
+   * - Wire share on the worst 200 sort and merge paths
+     - ``make network-report``
+     - 0.7% driver to load, 4.9% with the load
+     - r16, own checks
+   * - DRC, LVS, routing; equivalence of the synthesized, placed and final
+       netlists; bench on the netlists
+     - sign-off ``drc``, ``lvs``, ``routing``, ``equiv``, ``gatesim``;
+       ``make equiv equiv-place equiv-final``, ``make sim-gates``, ``make
+       sim-xcheck``
+     - 0 violations, clean, only the 134 pin-end findings of the router;
+       equivalent; 24 of 24 runs
+     - r16, own checks
+   * - Own checks seen failing
+     - sign-off ``faults``
+     - 19 of 19 planted faults caught
+     - r16
+   * - Hand-off views regenerated and committed
+     - ``make handoff``, sign-off ``rebuilt``
+     - 9 of 9 equal
+     - r16
+   * - A clean build of release 2.4 passes sign-off
+     - ``make signoff`` from a fresh clone without tags, beside the lock's
+       folder
+     - SIGNOFF PASS, 31 checks passed, ``lock`` among them, ``antenna`` and
+       ``levels`` with nothing to judge, make exit 0
+     - r16, commit 7be31e1
+   * - CI in a clone without tags
+     - ``.ci/run`` with ``HOME`` empty (function checks, flow through
+       placement, ``equiv-place``, early sign-off, floorplan check and its
+       selftest, ``compare-release`` against release 2.3, pin checks of the
+       committed abstract and their selftest, output waits, gate duty)
+     - passed in 15 minutes 3 seconds
+     - commit 7be31e1

@@ -340,6 +340,35 @@ this table.
      - 0
      - 10,705
      - ``r14_rtl_mends.rst``
+   * - release 2.4's RTL, first working build: the output port's entry
+       retired at the load alone (rows still waited at the port)
+     - sign-off ``slack``
+     - +61.8
+     - 0
+     - +6.8
+     - 0
+     - not judged
+     -
+     - ``r16_output_waits.rst``
+   * - release 2.4's RTL, working build: also S' first and the walk stopped
+       for unused values only when the next is packed
+     - sign-off ``slack``
+     - +57.9
+     - 0
+     - +7.2
+     - 0
+     - not judged
+     -
+     - ``r16_output_waits.rst``
+   * - r16: clean build of release 2.4 (commit 7be31e1), SIGNOFF PASS
+     - sign-off
+     - +57.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 10,638
+     - ``r16_output_waits.rst``
 
 
 Area is the standard-cell area that sign-off measures, in the runs that
