@@ -22,9 +22,10 @@ commit 7adc7c9, is the clean build of release 2.1, release 2.0's RTL,
 footprint and pins closed with ``clk`` at 909 ps. Run r12, commit 967baf0,
 is the clean build of release 2.2, release 2.1 with its scan chains ordered
 by clock gate. Run r14, commit 871edc9, is the clean build of release 2.3,
-which mends four faults of release 2.2 in the RTL, and run r16, commit
-7be31e1, that of release 2.4, which changes BUILD's output path. The figures
-below are r16's unless another run is named, and the pin section describes
+which mends four faults of release 2.2 in the RTL, and runs r16, commit
+7be31e1, and r17, commit 89d1713, those of release 2.4, which changes
+BUILD's output path, with the same layout and views. The figures below are
+r16's, which r17 repeats, unless another run is named, and the pin section describes
 the abstract of releases 2.0 to 2.4, which are equal. Figures that rest on the SRAM
 macros' single typical view (their timing, power and IR share) are estimates.
 

@@ -52,12 +52,14 @@ transfers; 12 runs, 739,350 cycles, no read differs.
 Checks
 ~~~~~~
 
-``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 7be31e1
+``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit 89d1713
 (made without tags, beside the lock's folder), with an empty build folder,
 ended in SIGNOFF PASS with 31 checks passed, ``lock`` among them,
-``antenna`` and ``levels`` having nothing to judge, and ``record`` writing
-``runs/signoff.csv`` anew (run r16, ``runs/r16_output_waits.rst``, 55
-minutes, make exit 0). Setup at SS is +57.9 ps in functional mode at 909 ps
+``antenna`` and ``levels`` having nothing to judge, ``faults`` 21 of 21, and
+``record`` writing ``runs/signoff.csv`` anew (run r17,
+``runs/r16_output_waits.rst``, 47 minutes, make exit 0). An earlier clean
+run at commit 7be31e1 (r16), before the output wait check was made stricter,
+built the same views and figures and also passed. Setup at SS is +57.9 ps in functional mode at 909 ps
 and +676.5 ps in shift mode, hold at FF +7.2 ps in both, standard-cell power
 16.99 mW at 909 ps, and the IR drop 1.17%. The views written by that run
 equal those of the working build that the committed views come from, byte
@@ -68,14 +70,15 @@ its equivalence proof and early sign-off, the floorplan check and its
 selftest, the release comparison with release 2.3, the pin checks of the
 committed abstract against release 2.0's, the output wait check and the gate
 duty. In a clone of main made without tags, with ``HOME`` empty, it passed at
-commit 7be31e1 in 15 minutes 3 seconds. The release is tagged
+commit 89d1713 in 11 minutes 11 seconds (and at 7be31e1 in 15 minutes 3
+seconds). The release is tagged
 ``release-2.4`` at the commit that records this.
 
 Contents
 ~~~~~~~~
 
 Every view but the abstract's size and pins is new. The large views stay in
-the build folder; these are their sizes and SHA-256 in run r16:
+the build folder; these are their sizes and SHA-256 in runs r16 and r17:
 
 .. list-table::
    :header-rows: 1

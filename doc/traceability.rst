@@ -23,9 +23,11 @@ and every sign-off check passed. Run r12, commit 967baf0, is the clean build of 
 clone without tags; every own check and every sign-off check passed. Run r14,
 commit 871edc9, is the clean build of release 2.3, which mends four faults of
 release 2.2 in the RTL, from a fresh clone without tags; every own check and
-every sign-off check passed. Run r16, commit 7be31e1, is the clean build of
-release 2.4, which mends BUILD's output path, from a fresh clone without tags;
-every own check and every sign-off check passed. The figures below are r08's,
+every sign-off check passed. Runs r16, commit 7be31e1, and r17, commit
+89d1713, are clean builds of release 2.4, which mends BUILD's output path,
+from fresh clones without tags, with the same layout and views; r17 holds
+the release's stricter output wait check, and every own check and every
+sign-off check passed in both. The figures below are r08's,
 release 1.3's,
 unless a row names another run. The section on release 1.4 gives its
 requirement and the figures that r09 changed, the section on release 2.0 its
@@ -1201,8 +1203,8 @@ row without evidence says so.
      - r16, own checks
    * - Own checks seen failing
      - sign-off ``faults``
-     - 19 of 19 planted faults caught
-     - r16
+     - 21 of 21 planted faults caught (19 of 19 in r16)
+     - r17
    * - Hand-off views regenerated and committed
      - ``make handoff``, sign-off ``rebuilt``
      - 9 of 9 equal
@@ -1211,12 +1213,13 @@ row without evidence says so.
      - ``make signoff`` from a fresh clone without tags, beside the lock's
        folder
      - SIGNOFF PASS, 31 checks passed, ``lock`` among them, ``antenna`` and
-       ``levels`` with nothing to judge, make exit 0
-     - r16, commit 7be31e1
+       ``levels`` with nothing to judge, make exit 0; r16 at commit 7be31e1
+       the same with the earlier output wait check
+     - r17, commit 89d1713
    * - CI in a clone without tags
      - ``.ci/run`` with ``HOME`` empty (function checks, flow through
        placement, ``equiv-place``, early sign-off, floorplan check and its
        selftest, ``compare-release`` against release 2.3, pin checks of the
        committed abstract and their selftest, output waits, gate duty)
-     - passed in 15 minutes 3 seconds
-     - commit 7be31e1
+     - passed in 11 minutes 11 seconds (15 minutes 3 seconds at 7be31e1)
+     - commit 89d1713

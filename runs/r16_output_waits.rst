@@ -1,6 +1,11 @@
 Release 2.4: BUILD's output path, laid out anew
 ===============================================
 
+Two clean runs built release 2.4. Run r17, from a fresh clone of commit
+89d1713 (the release's RTL, tests and checks), is the sign-off run; run r16,
+from commit 7be31e1, built the same netlist, layout and views before the
+output wait check was made stricter. r16 went as follows.
+
 The design was built from a fresh clone of commit 7be31e1, made without tags
 beside the lock's folder, with an empty build folder, by ``make signoff
 SIGNOFF_ARGS=--record`` (``CPUS=0-7 SYNTH_CPUS=4-7``), in 55 minutes 15
@@ -30,6 +35,19 @@ working build that the committed views come from has the same hand-off
 manifest, so its GDS, netlist, SPEF and text views are the run's byte for
 byte. ``.ci/run`` in a clone of the same commit without tags, with ``HOME``
 empty and ``CPUS=11-14``, passed in 15 minutes 3 seconds.
+
+r17, from a fresh clone of commit 89d1713 made without tags beside the
+lock's folder, ``CPUS=0-7 SYNTH_CPUS=4-7``, with CI running beside it, took
+47 minutes 2 seconds, make exit 0::
+
+    PASS  faults       21 of 21 items passed
+    N/A   record       50 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS doha_lkp: 31 passed; not applicable: antenna, levels, record
+
+Its hand-off manifest and ``runs/signoff.csv`` equal r16's, and every figure
+of its report equals r16's but the RTL simulation time. ``make output-waits``
+in it: 9 waits checked, smallest 5, 1 within three cycles of an idle port.
+``.ci/run`` at the same commit passed in 11 minutes 11 seconds.
 
 The fault
 ---------
@@ -101,19 +119,28 @@ since the sign-off bench may not look inside the design. At every wait of
 the walk for the port with TREADY high since the port last held nothing, it
 counts the words taken in the last three cycles and those waiting, and holds
 them to the rule above. ``make output-waits`` runs ``build_edge`` with it.
-On the mended RTL it checked 9 waits, each at 5 words or more (seeds 2 to 20:
-11 to 16 waits, each at 5 or more). On release 2.3's RTL 120 of 143 waits
-counted below four ("BUILD waits for the output port at 3 words, below
-four"), and ``long_passes`` failed the same way. The fault
-``output_waits_2_3`` puts release 2.3's output port and stall back and
-expects that line; r16's ``faults`` check saw it.
 
-Putting back only one half of the mend, the late retirement or the eager
-stall, left every check of r16 passing: the nine-times spans stay at 2,069,
-every wait counts at least four beats, and only the reported random spans
-grow (4,095, 4,090, 4,100 and 4,095, 4,090, 4,099 against 4,092, 4,089,
-4,098). In both, waits of four beats fall within three cycles of an idle
-port, where the mended RTL never waits below five.
+As first committed (r16) the check held every wait to four words. On the
+mended RTL it checked 9 waits, each at 5 words or more (seeds 2 to 20: 11 to
+16 waits, each at 5 or more). On release 2.3's RTL 120 of 143 waits counted
+below four ("BUILD waits for the output port at 3 words, below four"), and
+``long_passes`` failed the same way. The fault ``output_waits_2_3`` puts
+release 2.3's output port and stall back and expects that line; r16's
+``faults`` check saw it. But putting back only one half of the mend, the late
+retirement or the eager stall, left every check of r16 passing: the
+nine-times spans stay at 2,069, every wait counts at least four words, and
+only the reported random spans grow (4,095, 4,090, 4,100 and 4,095, 4,090,
+4,099 against 4,092, 4,089, 4,098). In both, the four-word waits fall within
+three cycles of an idle port, where the mended RTL never waits below five.
+
+The check now needs five words at a wait one to three edges after the port
+last held nothing, and four elsewhere. On the mended RTL, seeds 1 to 12 of
+``build_edge`` gave 9 to 16 waits, 0 to 6 of them early, each at 5 words or
+more. Release 2.3's RTL: 126 of 143 below the rule ("at 3 words, below five
+within 1 cycle of an idle port"). With the late retirement alone 5 of 22
+waits fall below it ("at 4 words, below five within 1 cycle of an idle
+port"), with the eager stall alone 5 of 18 ("within 2 cycles"); the faults
+``late_skid_retire`` and ``eager_build_stall`` plant each.
 
 The release comparison
 ----------------------

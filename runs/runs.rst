@@ -369,6 +369,16 @@ this table.
      - 0
      - 10,638
      - ``r16_output_waits.rst``
+   * - r17: clean build of release 2.4 (commit 89d1713), the stricter output
+       wait check, SIGNOFF PASS, views equal r16's
+     - sign-off
+     - +57.9
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 10,638
+     - ``r16_output_waits.rst``
 
 
 Area is the standard-cell area that sign-off measures, in the runs that
